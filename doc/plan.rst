@@ -30,14 +30,14 @@ interface document (Fulnek-ED interface, all sections).
 
 The levels are listed below.
 
-======================  ==========  =========================  ==========================================
-Level                   Module      Instances                  SRAM macros
-======================  ==========  =========================  ==========================================
-Top                     fulnek      1                          2 x RM_IHPSG13_1P_512x64_c2_bm_bist,
-                                                               2 x RM_IHPSG13_1P_256x64_c2_bm_bist
-Partition               fulnek_lane u_lane0 to u_lane3         2 x RM_IHPSG13_1P_512x32_c2_bm_bist,
-                                                               1 x RM_IHPSG13_1P_512x64_c2_bm_bist
-======================  ==========  =========================  ==========================================
+======================  ============  =========================  ==========================================
+Level                   Module        Instances                  SRAM macros
+======================  ============  =========================  ==========================================
+Top                     fulnek        1                          2 x RM_IHPSG13_1P_512x64_c2_bm_bist,
+                                                                 2 x RM_IHPSG13_1P_256x64_c2_bm_bist
+Partition               fulnek_lane   u_lane0 to u_lane3         2 x RM_IHPSG13_1P_512x32_c2_bm_bist,
+                                                                 1 x RM_IHPSG13_1P_512x64_c2_bm_bist
+======================  ============  =========================  ==========================================
 
 The number of streams in a lane is the parameter ``STREAMS_PER_LANE``. It is
 2, since one stream per lane retires a bin only every other cycle and the
@@ -285,3 +285,587 @@ fills a whole number of 16-beat bursts.
 The format prescribes only the decoder. The reference model's encoder is a
 range coder with carry propagation that mirrors section 2.7, and it flushes
 enough bits that decoding with zero pad bits gives the coded bins.
+
+3 Units
+=======
+
+3.1 Top level
+-------------
+
+The top level contains the units below. The APB register file and the pclk
+halves of the crossing and reset wrappers are the only logic on ``pclk``.
+
+=========================  ======  ==============================================================
+Unit                       Clock   Function
+=========================  ======  ==============================================================
+APB register file          pclk    registers, descriptor queue of two entries, status and
+                                   interrupt (interface specification, section 3)
+Domain crossings           both    synchronizer, pulse and handshake wrappers between pclk
+                                   and clk, each with a half in either domain
+AXI read master            clk     header, slice table and slice byte bursts of up to 16 beats,
+                                   up to 4 reads outstanding
+Dispatcher                 clk     parses the header and the slice table, checks the format
+                                   limits, hands slices in order to free streams and starts
+                                   the next picture while the current one finishes, with at
+                                   most two pictures in flight
+Prefetch (two)             clk     one 512x64 SRAM each, holding a ring of slice bytes for each
+                                   of the four streams of lanes 0 and 1 or lanes 2 and 3
+Output packer (two)        clk     packs four coefficients to a word into one 256x64 SRAM each,
+                                   and flags all-zero words in flops instead of writing them
+AXI write master           clk     16-beat bursts from the write-combining SRAMs, response
+                                   tracking per slice
+Picture done               clk     completes a picture on ``pic_done_`` once every write of it
+                                   has its response, strictly in picture order, and frees its
+                                   descriptor entry
+Reset and clock wrappers   both    reset synchronizers, clock gates, SRAM wrappers
+=========================  ======  ==============================================================
+
+3.2 Lane
+--------
+
+Each lane runs on ``clk`` alone and contains the units below. Every unit except
+the arithmetic decoder is either kept per stream or shared at less than one
+access per cycle, so the decoder is the only unit that both streams need in
+every cycle.
+
+=========================  ======  ==============================================================
+Unit                       Clock   Function
+=========================  ======  ==============================================================
+Stream input               clk     per-stream word buffer of 8 words and bit buffer, fed by the
+                                   top against credits; supplies zero pad bits past the slice's
+                                   last byte without stalling (section 2.3)
+Slice header               clk     per-stream quantizer indices from the slice header
+Context banks              clk     per stream, 17 probabilities of 16 bits in flops, set at
+                                   every slice start (section 2.6)
+Context select             clk     context index from the debinarization state, the parent
+                                   significance and the left, above and above-left magnitudes
+Arithmetic decoder         clk     one, two register stages, shared by both streams (section 4)
+Debinarization             clk     interleaved exp-Golomb and zero-skip flags, state per stream
+Dequantization             clk     quantizer factor per band, one coefficient per cycle per lane
+Neighbour store            clk     two row stores and the parent store, each read ahead into a
+                                   small window of flops; a pending write is forwarded to a read
+                                   of the same word
+Lane output                clk     coefficients and slice completion to the top, one queue per
+                                   stream so that a run of zeros from one stream never blocks
+                                   the other
+=========================  ======  ==============================================================
+
+4 Decoder pipeline and the two-cycle recurrence
+===============================================
+
+4.1 Pipeline
+------------
+
+The arithmetic decoder has two register stages, and the two streams of a lane
+alternate through them. A bin of stream A is in stage 1 in cycle t and in
+stage 2 in cycle t+1, while stream B occupies the other stage. The next bin of
+stream A enters stage 1 in cycle t+2. Each stream therefore has exactly two
+cycles from one bin to the next, and that loop covers context select, the
+16x16 range-probability product, the compare with the value, renormalization
+and the probability update of section 2.7.
+
+With both streams busy the lane retires one bin per cycle, and the four lanes
+reach the peak of four bins per cycle. With one stream busy the other slot is
+empty, so the lane retires a bin only every other cycle. A bin's context and
+interval depend on the previous bin of the same stream, so one stream can
+never use the decoder in two consecutive cycles.
+
+The work is split between the stages as follows.
+
+=======  ====================================================================  ========
+Stage    Logic                                                                 Estimate
+=======  ====================================================================  ========
+1        starts from the registered context index, reads the probability,      5.1 ns
+         recodes the range radix-4 Booth and reduces the nine partial
+         product rows in four compressor levels to carry-save form
+2        final add merged into the compare, range and value update,            4.6 ns
+         renormalization, probability update, and the next context index
+         formed for both bin values, of which the bin selects the one that
+         is registered
+=======  ====================================================================  ========
+
+A radix-4 Booth recoding of the 16-bit unsigned range gives nine partial
+product rows. Rows of 3:2 compressors reduce them from nine to six, four,
+three and two, which takes four levels. The kit has no adder cells, so a
+compressor level costs two XOR delays, about 0.57 ns at the slow corner, and
+the tree takes about 2.3 ns of stage 1.
+
+4.2 Stage budget
+----------------
+
+Each stage is a single-cycle path between scan flops and pays its own
+overheads. The logic allowed per stage at placement is derived below. The 5%
+derate is removed last, so the result compares with cell delays before
+derating.
+
+=============================================  ==========
+Item                                           ns
+=============================================  ==========
+Clock period                                   8.62
+Setup uncertainty                              -0.26
+Stage margin after placement                   -0.86
+Scan-flop setup                                -0.34
+Clock-to-output and logic, derated             7.16
+Same, before the 5% derate (7.16 / 1.05)       6.82
+Scan-flop clock-to-output                      -0.43
+Logic per stage, before derate                 6.39
+=============================================  ==========
+
+A stage thus has about 6.4 ns of slow-corner logic. Stage 1 leaves about
+1.3 ns of this for wire and stage 2 about 1.8 ns. The loop of two stages is not a
+17.2 ns path, because every stage pays clock-to-output, setup, uncertainty and
+margin again.
+
+4.3 What stays out of the loop
+------------------------------
+
+No SRAM pin, FIFO pop, dequantizer or output handshake may lie on the loop. An
+SRAM alone takes about 6.45 ns from clock to data, more than the logic of a
+whole stage, and a FIFO or a handshake would tie the decoder's timing to the
+state of another unit and to the lane's ports. The neighbour and parent values
+of the next coefficient are read ahead of the decode position and held in
+flops, which context select reads. A stall of the stream input or the lane
+output holds a stream between bins, where its state is all in registers.
+
+5 Memories
+==========
+
+5.1 Macros
+----------
+
+The block contains 16 SRAM macros, four at the top and three in each lane.
+Each is behind its wrapper (``fulnek_sram_512x64``, ``fulnek_sram_256x64`` or
+``fulnek_sram_512x32``), and all are listed below.
+
+===========  ================  ==================================  =====  ======================================  ==========
+Level        Memory            Macro                               Count  Use                                     Words per
+                                                                                                                  stream
+===========  ================  ==================================  =====  ======================================  ==========
+Top          Prefetch          RM_IHPSG13_1P_512x64_c2_bm_bist     2      slice bytes, a 128-word ring for each   128
+                                                                          of four streams
+Top          Write-combining   RM_IHPSG13_1P_256x64_c2_bm_bist     2      output words of four streams, four      64
+                                                                          coefficients a word
+Lane         Row store         RM_IHPSG13_1P_512x32_c2_bm_bist     2      previous row of the band being          512
+                                                                          decoded, one store per stream
+Lane         Parent store      RM_IHPSG13_1P_512x64_c2_bm_bist     1      parent significance bits, split in      256
+                                                                          halves by stream
+===========  ================  ==================================  =====  ======================================  ==========
+
+The prefetch and write-combining SRAMs each serve the four streams of two
+lanes, so 4 x 128 and 4 x 64 words fill them. A stream's 64 write-combining
+words are four 16-beat bursts.
+
+5.2 Row store
+-------------
+
+The widest band row is a level-1 luma row of W/2 coefficients, which is 1024
+at the largest width of 2048. A row store keeps two 16-bit values in a 32-bit
+word, so 1024 values need exactly the 512 words of the macro. This is the
+reason for the upper width limit of section 2.2.
+
+5.3 Parent store
+----------------
+
+Every band except those of level 1 is a parent (section 2.4). A band of level
+L holds Wc x R / 4^L coefficients, so the parents of a component take
+
+   4 x Wc x R / 256 + 3 x Wc x R / 64 + 3 x Wc x R / 16 = Wc x R / 4
+
+significance bits. For the luma of a 2048-wide slice of 32 rows this is
+2048 x 32 / 4 = 16,384 bits, which is 256 words of 64 bits and exactly half
+of the 512x64 store. Parents lie in the component being decoded, so the store
+holds one component at a time, and a chroma component needs half of this.
+The store is therefore split in halves, one per stream.
+
+5.4 Read capture
+----------------
+
+SRAM read data appears on the wrapper's ``read_data`` in the cycle after the
+read and is captured by a flop with no logic in between, placed within about
+100 um of the macro's pins. This holds for every SRAM at both levels. The
+reason is the 512-word macros, which give data about 6.45 ns after the clock
+at the slow corner, or 6.75 ns with the 5% derate. Of the period that leaves
+
+   8.62 - 6.75 - 0.26 (uncertainty) - 0.86 (placement margin) - 0.34 (setup) = 0.41 ns
+
+for wire, and that holds the capture flop to about 100 um from the pins.
+
+A path from a top SRAM to a lane interface register therefore takes two
+cycles, one to the capture flops at the macro and one across the strip to the
+register north of the lane. Lane 1's registers lie 1 to 1.9 mm from the
+prefetch SRAM of lanes 0 and 1. The input credits count a word from its
+prefetch read until the lane frees it, and the output credits count a
+coefficient until its packer slot is free, so the extra register stages never
+let a buffer overflow. Inside the lane the capture flops sit in the memory
+channel between the macros (section 7.3).
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clocks
+----------
+
+The block has two clocks, listed below. The SDC clock names equal the port
+names.
+
+=======  ==================================  ===============  ===============================
+Clock    Functional                          Scan shift       Source
+=======  ==================================  ===============  ===============================
+clk      8.62 ns (116 MHz)                   40 ns (25 MHz)   chip clock pad, entering at the
+                                                              southwest corner
+pclk     20 ns (50 MHz), asynchronous        40 ns (25 MHz)   APB subsystem, west edge
+         to clk
+=======  ==================================  ===============  ===============================
+
+Every clock in every mode has an uncertainty of 0.26 ns for setup and 0.05 ns
+for hold, with 5% derates on cells and nets.
+
+6.2 Modes
+---------
+
+The two modes and the values held in each by case analysis are given below.
+Both modes are timed at every corner.
+
+=======  =====================================  ==================  ====================================
+Mode     scan_en                                test_mode           Clocks
+=======  =====================================  ==================  ====================================
+func     0, case analysis                       0, case analysis    clk and pclk, asynchronous
+shift    timed input, delay on both clocks      1, case analysis    both at 40 ns, still unrelated
+=======  =====================================  ==================  ====================================
+
+The clocks stay unrelated in ``shift`` and no chain mixes them, so the crossing
+bounds of section 8.4 apply in both modes. The fanout of ``scan_en`` is timed at
+25 MHz in ``shift``.
+
+6.3 Scan
+--------
+
+Scan is full scan with mux-D scan flops. A lane has four chains
+(``scan_in[3:0]`` to ``scan_out[3:0]``) declared in its RTL. The top has 17
+chains, listed below.
+
+==========  ======  ==================================================  ==========
+Chains      Clock   Contents                                            Pins
+==========  ======  ==================================================  ==========
+0 to 7      clk     chain k is a segment of top clk registers followed  west
+                    by chain k mod 4 of lane k div 4 (lanes 0 and 1)
+8 to 15     clk     the same for lanes 2 and 3                          east
+16          pclk    the pclk registers                                  west
+==========  ======  ==================================================  ==========
+
+No chain mixes clocks, and no chain ends on the first stage of a
+synchronizer. Register banks with a common enable are clocked through
+``fulnek_clock_gate``, whose test enable is tied to ``scan_en`` so that every
+gated flop shifts.
+
+6.4 Resets
+----------
+
+The resets are ``rst_n`` for clk and ``presetn`` for pclk, both active low.
+Each is asserted asynchronously and released through its own two-stage
+synchronizer (``fulnek_reset_sync``) in its domain. In ``test_mode`` the
+synchronizer is bypassed, so the reset is driven from its port during scan.
+
+The lanes receive the synchronized core reset on their ``rst_n`` port as a
+timed input, with no register in between. A reset register at the lane edge
+would sit inside a scan chain, and a 0 shifted through it would clear the lane
+during shift. Either reset clears both halves of every crossing wrapper.
+
+The reset rules seen at the ports are those of the interface specification,
+section 5: the minimum length, the ports in reset, each reset alone and the
+crossing wrappers.
+
+7 Floorplan and clocking
+========================
+
+7.1 Die
+-------
+
+The die is a 2:1 rectangle with a preliminary outline of 3.9 mm by 1.95 mm. It
+is fixed at RTL freeze from the first synthesized areas, so the figures of
+this section are derived again then. The regions are given below.
+
+=============  ================================  ================================================
+Region         Size                              Content
+=============  ================================  ================================================
+Edge margin    30 um on every side, inside the   pin buffers, clock trunk buffers on the west side
+               top's core, with cell rows
+Top strip      full width, about 0.42 mm tall,   top logic and its four SRAMs
+               north
+Lane row       four lanes of about 0.93 mm by    u_lane0 (west) to u_lane3 (east), all R0
+               1.44 mm, south
+Channels       at most 30 um                     between neighbouring lanes, and between the
+                                                 lane row and the strip
+=============  ================================  ================================================
+
+The height is the margin, a lane, a channel, the strip and the margin:
+
+   0.03 + 1.44 + 0.03 + 0.42 + 0.03 = 1.95 mm
+
+The lane row needs 4 x 0.93 + 3 x 0.03 + 2 x 0.03 = 3.87 mm, which the 3.9 mm
+width of a 2:1 outline contains.
+
+The pins lie on the sides given below.
+
+==================================  ==========================================
+Ports                               Side
+==================================  ==========================================
+m_axi_*                             north, in the central gap of the strip
+apb_*, irq, pclk, presetn, rst_n    west
+pic_done_*                          east
+clk                                 southwest corner
+scan_en, test_mode                  west
+scan chains 0 to 7 and 16           west
+scan chains 8 to 15                 east
+==================================  ==========================================
+
+7.2 Top strip
+-------------
+
+The four SRAMs of the top stand against the north margin, R0, with their pins
+facing south into the logic of the strip. From west to east they are the
+prefetch SRAM of lanes 0 and 1, the write-combining SRAM of lanes 0 and 1, a
+central gap of about 0.65 mm, the write-combining SRAM of lanes 2 and 3 and the
+prefetch SRAM of lanes 2 and 3. The AXI pins, both AXI masters and the
+dispatcher sit in the central gap. The APB register file sits at the west end
+beside its pins, and picture done at the east end. The top's registers for
+each lane's ports sit in the strip directly north of that lane.
+
+7.3 Lane
+--------
+
+Inside a lane, every port, ``clk`` included, sits on the north edge, with
+``clk`` in the middle. The macros are placed as below.
+
+==============  ==============================  ===========  ======
+Macro           Place                           Orientation  Pins
+==============  ==============================  ===========  ======
+Row stores      side by side on the south edge  MX           north
+Parent store    above the row stores, flush     R0           south
+                with the west edge
+==============  ==============================  ===========  ======
+
+Both rows of pins face one memory channel of about 80 um, which holds the SRAM
+interface registers and so keeps the capture flops within 100 um of the pins.
+The parent store leaves a gap of about 140 um on the east side, through which
+the channel's registered links reach the logic. The decoder, the context banks
+and debinarization fill the lane north of the parent store. The SRAMs block
+Metal1 to Metal4, so only Metal5 is free for signals above them. Lane
+utilization is 53%, counted as standard cells and macros over the lane core at
+the routed database.
+
+7.4 Clock tree
+--------------
+
+The clock enters at the southwest corner, far from lanes 1 to 3. A trunk of
+large buffers runs north in the west margin on TopMetal1 and then east along
+the strip on Metal5, because TopMetal1 runs only north-south and TopMetal2
+carries power. It ends at a tree centre in the middle of the strip. The trunk
+buffers stand in the margin's rows and in the strip below the SRAMs. From the
+centre an H-tree with equal branches drives the four lane ``clk`` pins and the
+top's own clusters, which are balanced to the lane's internal latency as the
+lane's timing views give it.
+
+The clock budgets are shared between the levels as below.
+
+===================  =========  ====================================================
+Item                 Limit      Plan
+===================  =========  ====================================================
+Insertion delay      5.1 ns     about 2.5 ns to the lane pins and 2 ns inside a lane
+Skew                 0.7 ns     0.25 ns inside a lane, 0.2 ns between lane pins, the
+                                rest for the top's own sinks
+===================  =========  ====================================================
+
+The insertion delay counts from the clock port to every flop and SRAM clock
+pin. Both figures are measured flat across the hierarchy.
+
+7.5 Power grid and layers
+-------------------------
+
+The supplies are ``VDD`` and ``VSS``. The SRAM pins ``VDD!`` and ``VDDARRAY!``
+join ``VDD``, and ``VSS!`` joins ``VSS``. The layers of each level are given
+below.
+
+=======  ====================  ==============================================================
+Level    Signals               Grid
+=======  ====================  ==============================================================
+Lane     Metal1 to Metal5      Metal1 rails, Metal5 straps crossing every SRAM's Metal4
+                               supply pins, TopMetal1 straps, supply pins on TopMetal1
+Top      Metal1 to TopMetal1   Metal1 rails, Metal5 and TopMetal1 in the strip, TopMetal2
+                               straps over the whole die joined to each lane's TopMetal1
+                               pins
+=======  ====================  ==============================================================
+
+The static IR drop is at most 3% per rail. A lane's drop adds to the drop of
+the top's grid at its pins, so the limit is shared as 2.0% inside a lane and
+1.0% at the top.
+
+8 Timing budgets
+================
+
+8.1 Corners and stage margins
+-----------------------------
+
+Setup is closed at the slow corner (1.08 V, 125 C, maximum RC) with 5% OCV.
+Hold is closed at the fast corner (1.32 V, -40 C, minimum RC) and at the
+others. The stage margins on setup slack below are recorded for every run, and
+hold is met from clock tree synthesis onward.
+
+=============================  ===========
+Stage                          Setup slack
+=============================  ===========
+After placement                0.86 ns
+After clock tree synthesis     0.43 ns
+After global routing           0.17 ns
+=============================  ===========
+
+8.2 Top ports
+-------------
+
+The port budgets of the top are given below. The neighbouring blocks are
+modelled as a ``sg13g2_buf_4`` driver and a 20 fF load on every port.
+
+=============  =====  ===========  ===========
+Ports          Mode   Input delay  Output delay
+=============  =====  ===========  ===========
+m_axi_*        func   3.9 ns       3.9 ns
+apb_*          func   8.0 ns       8.0 ns
+irq            func                3.4 ns
+pic_done_*     func   3.4 ns       3.4 ns
+scan_*         shift  10.0 ns      10.0 ns
+=============  =====  ===========  ===========
+
+The delays count from the mean clock arrival at the block's registers (the
+sign-off library's ``at_mean_arrival``). Before clock tree synthesis that is
+the clock itself, and after it the insertion delay is carried at every corner,
+so the budgets stay correct with a tree of about 4.5 ns. The SDC is read again
+after clock tree synthesis for this reason. The ports of chain 16 are timed
+against pclk.
+
+8.3 Lane ports
+--------------
+
+Every ``slc_``, ``in_`` and ``out_`` port is registered in the lane and again
+in the top next to the lane, so each crossing of the lane edge is one
+register-to-register path shared between the levels. The lane gets at least
+60% of the period, so the lane's SDC sets an input and output delay of
+0.4 x 8.62 = 3.45 ns on these ports.
+
+8.4 Crossings and exceptions
+----------------------------
+
+Paths between clk and pclk, and from the asynchronous reset ports, are bounded
+by ``set_max_delay -ignore_clock_latency`` of 8.62 ns, with hold removed by
+``set_false_path -hold``. Every exception in the SDC carries its reason.
+
+8.5 RC agreement
+----------------
+
+The technology set-up is generated by script from the installed kit. It gives
+a don't-use list with a reason for each excluded cell family, and per-layer and
+via RC fitted to extraction of this block. After global routing the estimated
+setup WNS must lie within 0.26 ns of the extracted figure, and for 90% of the
+nets longer than 200 um the estimated delay must lie within 10% of the
+extracted delay.
+
+9 Sizes
+=======
+
+The planned cell counts are 16,000 for a lane and 14,000 for the top's own
+logic, so 4 x 16,000 + 14,000 = 78,000 cells in all. The sign-off limits set
+each ceiling at twice the plan. ``STREAMS_PER_LANE`` stays at 2, and a count
+that differs from the plan changes the plan, not the parameter. The measured
+counts and the lane and die outlines derived from them are recorded below at
+the first synthesis.
+
+===================  ==================  ==========  ===================
+Item                 Planned             Ceiling     Measured
+===================  ==================  ==========  ===================
+Lane cells           16,000              32,000      not yet measured
+Top cells (own)      14,000              28,000      not yet measured
+Block cells          78,000                          not yet measured
+Lane outline         0.93 mm x 1.44 mm               not yet measured
+Die outline          3.9 mm x 1.95 mm                not yet measured
+===================  ==================  ==========  ===================
+
+10 Verification
+===============
+
+10.1 Reference model and cases
+------------------------------
+
+The Python reference model in ``model/`` contains an encoder that writes test
+streams and a decoder that is bit-exact to section 2. It generates the test
+cases in ``tests/cases/``, each with its inputs and the expected output.
+
+10.2 Testbenches
+----------------
+
+The self-checking top-level testbench is written from this specification and
+the interface specification. It serves AXI reads with a 32-cycle latency and
+random back-pressure, and checks every written word, every handshake and every
+status. Its runs are selected with ``+test=NAME``. A run named after a case
+uses that case, and the others use case ``small``. The runs are listed below.
+
+============  ================================================================
+Run           Checks
+============  ================================================================
+workload      three 256x256 pictures back to back, about two coded bits per
+              coefficient, the throughput figure and the activity for power
+mixed         random AXI latency and back-pressure, codeblock edges, skipped
+              and dense chroma level-4 bands, a dense stream beside an
+              all-skip partner
+order         completions in push order when the later picture finishes
+              decoding first
+errors        read and write error responses, header errors, slices of 0, 1
+              and 2 bytes and a truncated slice
+wide          a 2048-wide picture
+last_short    a 1280x720 picture with a 16-row last slice and dense chroma
+              bands in it (parent read-ahead)
+hd            1920x1080 coded as 1088 rows, rows per band and words written
+apb           register accesses, refused pushes and error responses
+core_reset    ``rst_n`` alone in mid-traffic
+apb_reset     ``presetn`` alone in mid-traffic
+reset_sweep   each reset at its minimum length, alone and together, from a
+              random start state and in every clk and pclk cycle of a
+              descriptor push and of a picture-done transfer
+============  ================================================================
+
+Every reset run also makes an access in the first cycle after each reset
+ends.
+
+The lane has a bench of its own for short runs, selected with ``+case=NAME``,
+one for each lane case: ``lane_basic``, ``lane_edges``, ``lane_narrow``,
+``lane_parent``, ``lane_short``, ``lane_wide`` and ``lane_max``. It checks
+every coefficient against the model.
+
+The workload run prints the throughput figure ``FIGURE bins_per_kcycle N``,
+which is defined with its target in the interface specification, section 6.
+
+10.3 Project checks
+-------------------
+
+The project's own scripts cover what the sign-off command does not measure:
+
+* a scan shift simulation through every chain, with patterns that pass zeros,
+  ``rst_n`` high and pclk out of phase with clk;
+* a short four-state simulation in Icarus in which no control output is
+  unknown after reset;
+* flat timing across the hierarchy, from each level's routed netlist and
+  parasitics, which also measures the clock insertion delay and skew of
+  section 7.4;
+* a floorplan check in CI that holds the placed design and the flow settings to
+  the floorplan and scan targets (utilization, keep-outs, pin sides, macro
+  orientation, chains, routing layers and the distance of the SRAM capture
+  flops).
+
+10.4 Sign-off
+-------------
+
+Each level is signed off by the ``signoff`` command with its configuration in
+``signoff/``, the lane first and then the top. CI runs
+``signoff run --only lock,design,bench``, ``signoff run --early`` on every
+level, the flow of the lane through global placement and the floorplan check.
+``make signoff`` rebuilds every level from a clean checkout to GDS and runs the
+command and the project's scripts. A target that is not met yet stands in
+``signoff/pending`` with its figure.

@@ -1,0 +1,201 @@
+.. ==================================================================
+.. design_review.rst
+.. Design review findings and their coverage
+.. ==================================================================
+
+==========================================
+Fulnek-ED design review
+==========================================
+
+1 Findings on the plan
+======================
+
+Each finding below was shown on the plan with a failing case before design
+work began, and the specification was corrected without easing any target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A dense last slice of picture N is still decoding when picture N+1,
+       with every codeblock skipped, finishes. Picture done signals N+1 first,
+       and the freed descriptor entry lets a third picture in.
+     - high
+     - Picture done and descriptor release strictly in picture order, at most
+       two pictures in flight (interface specification, section 3.2).
+     - Top bench run ``+test=order`` on case ``order``.
+   * - R2
+     - 1080 = 33 x 32 + 24, so the last slice of a 1080-row picture has 1.5
+       rows at level 4.
+     - medium
+     - Coded height a multiple of 16 (1080 coded as 1088), last slice 16 or 32
+       rows, 4:2:2 only (specification, section 2.2).
+     - Top bench run ``+test=hd`` on case ``hd``.
+   * - R3
+     - The 512x64 prefetch SRAM gives data 6.75 ns after its clock at the slow
+       corner with derate, which leaves about 0.4 ns for wire after the
+       placement margin, while lane 1's interface registers lie 1 to 1.9 mm
+       away.
+     - high
+     - Every SRAM at both levels is captured within about 100 um with no logic
+       in between, and the credit loops count the extra cycle (specification,
+       section 5.4).
+     - Top's placed run, path group from the SRAM clock pins at the slow
+       corner against 0.86 ns, and the CI floorplan check on the capture flops'
+       distance.
+   * - R4
+     - Lanes 0 and 1 emitting one coefficient per cycle each in skipped
+       codeblocks need half a write and half a read per cycle of a
+       single-port 256x64, with no slack, and a shared lane output then stalls
+       the partner stream.
+     - medium
+     - All-zero words are flagged in flops and not written to the SRAM, and
+       the lane has one output queue per stream.
+     - Top bench run ``+test=mixed`` on case ``mixed`` and the throughput
+       figure of ``+test=workload``.
+   * - R5
+     - With codeblocks coded one after another, the row store holds another
+       row at a codeblock's left edge, so the left and above-left neighbours
+       differ from the model's.
+     - high
+     - Raster order along whole band rows, each zero-skip flag decoded when
+       the scan first enters its codeblock (specification, sections 2.4 and
+       2.5).
+     - Lane bench run ``+case=lane_edges`` and top bench run
+       ``+test=mixed``.
+   * - R6
+     - A lane ``rst_n`` registered at the lane edge sits in the scan chains,
+       so a 0 shifted through it clears the lane mid-shift and 16 of 17 chains
+       unload zeros.
+     - high
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode`` and the scan data ports
+       are not registered at the lane edge, and the test-mode bypass is at the
+       top's synchronizer.
+     - Scan shift simulation through every chain with patterns that pass
+       zeros and ``rst_n`` high.
+   * - R7
+     - ``presetn`` clears a descriptor after the clk side has taken its
+       request, so the dispatcher takes an all-zero descriptor and reads from
+       address 0. A wrapper reset on one side only gives a phantom
+       picture-done interrupt.
+     - high
+     - Either reset clears both halves of every crossing wrapper (interface
+       specification, section 5.5).
+     - Top bench run ``+test=reset_sweep`` on case ``small``, each reset at
+       its minimum length in every clk and pclk cycle of a descriptor push and
+       of a picture-done transfer.
+   * - R8
+     - Chain 16 holds pclk registers but its ports were timed against clk, so
+       they either fail the 8.62 ns crossing bound by 1.38 ns or go
+       unconstrained, and ``scan_en`` reaches pclk flops.
+     - medium
+     - The clocks stay unrelated in ``shift``, no chain mixes clocks, chain
+       16's ports are timed against pclk and ``scan_en`` has an input delay on
+       both clocks.
+     - ``signoff run --early`` in ``shift`` mode, and the scan shift
+       simulation of chain 16 with pclk out of phase with clk.
+   * - R9
+     - Renormalization reads past the last byte while a stalled stream input
+       holds the stream, so a one-byte slice never completes and picture done
+       never comes.
+     - medium
+     - The slice command carries the byte count, and past it the stream input
+       supplies zero pad bits without stalling (specification, section 2.3).
+     - Top bench run ``+test=errors`` on case ``errors`` and lane bench run
+       ``+case=lane_short``.
+   * - R10
+     - A row-store read reaches the window about 3 cycles after its address
+       and a write reaches the SRAM about 3 cycles after its decision, so in a
+       skipped band under about 7 coefficients wide a read returns a stale
+       word.
+     - medium
+     - Minimum luma width 256, so the narrowest band has 8 coefficients, and a
+       pending write is forwarded to a read of the same word.
+     - Lane bench run ``+case=lane_narrow`` and top bench run
+       ``+test=mixed`` on case ``mixed``.
+   * - R11
+     - The two-cycle recurrence was budgeted as one 17.2 ns path, but each
+       stage pays its own overheads and has about 6.4 ns of logic, while stage
+       1 as first planned came to 6.54 ns before wire.
+     - high
+     - Stage 2 registers the next context index selected by the bin, and
+       stage 1 recodes the range radix-4 Booth (nine rows, four compressor
+       levels), about 5.1 ns (specification, section 4).
+     - Lane's placed run with the decoder stage registers in their own path
+       group, worst slack at least 0.86 ns at the slow corner, recorded every
+       run.
+   * - R12
+     - The 30 um margin lay outside the core, so no clock buffer could stand
+       within 1.47 mm of the southwest clock pin, and the eastward legs cannot
+       use TopMetal1, which runs north-south.
+     - medium
+     - The margins are inside the top's core with rows, the vertical trunk is
+       on TopMetal1 and the eastward legs and H-tree are on Metal5
+       (specification, section 7.4).
+     - CI floorplan check on the trunk buffers' legal placement, and flat
+       timing after clock tree synthesis against the 5.1 ns and 0.7 ns
+       budgets.
+
+2 Findings on the specification
+===============================
+
+A second review of the specification and the interface specification gave
+the cases below, listed with their outcome as the design now stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - S1
+     - A reset of one domain clears, asynchronously, flops of a crossing
+       wrapper that the other, running domain reads.
+     - high
+     - Fixed in the interface specification, section 5.5. The reset reaches
+       the other half through a two-stage synchronizer and clears it
+       synchronously, and the request path is one stage longer than that
+       synchronizer.
+     - Top bench run ``+test=reset_sweep``, each reset at its minimum length
+       in every cycle of a transfer.
+   * - S2
+     - A luma width that is an odd multiple of 16 gives chroma a fractional
+       band width (1936 gives a chroma level-4 width of 60.5).
+     - medium
+     - Fixed. The width is a multiple of 32, and any other width is a header
+       error (specification, section 2.2).
+     - Header-error picture of case ``errors`` and the model's tests.
+   * - S3
+     - After one reset alone, the descriptor queue and the pictures in flight
+       disagree.
+     - high
+     - Fixed. ``rst_n`` empties the queue and raises LOST, and after
+       ``presetn`` the core finishes its pictures without reporting them to
+       pclk (interface specification, sections 5.3 and 5.4).
+     - Top bench runs ``+test=core_reset`` (``rst_n`` alone) and
+       ``+test=apb_reset`` (``presetn`` alone).
+   * - S4
+     - The port delays had no clock reference, although the clock tree is
+       about 4.5 ns deep.
+     - high
+     - Handled. Port delays count from the mean clock arrival at the
+       registers (``at_mean_arrival``), so the insertion delay is carried at
+       every corner after the tree (specification, section 8.2).
+     - Sign-off timing.
+   * - S5
+     - Parent read-ahead holds a word whose last significance bits are not yet
+       decoded (1280x720, 16-row last slice, 40-wide Cb LL band).
+     - high
+     - Handled in the design. A later significance write is merged into a
+       matching word already in the read-ahead window.
+     - Top bench run ``+test=last_short`` on case ``last_short`` and lane
+       bench run ``+case=lane_parent``.
