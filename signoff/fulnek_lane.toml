@@ -1,0 +1,64 @@
+# ------------------------------------------------------------------
+# fulnek_lane.toml
+# Lane partition sign-off configuration
+# ------------------------------------------------------------------
+
+include = "signoff/fulnek_lane.limits.toml"
+design  = "designs/fulnek_lane.json"
+
+[files]
+synth = "build/flow/lane/results/ihp-sg13g2/fulnek_lane/main/1_2_yosys.v"
+odb   = "build/flow/lane/results/ihp-sg13g2/fulnek_lane/main/6_final.odb"
+gds   = "build/flow/lane/results/ihp-sg13g2/fulnek_lane/main/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/fulnek_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fulnek_lane.shift.sdc"]
+
+# Memories
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Neighbouring logic, the top's lane interface registers
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 20
+
+# Every slc_, in_ and out_ port is registered on both sides of the edge,
+# so the lane keeps 60% of the period and the top 40% (3.45 ns)
+[[timing.port]]
+name      = "slc_*"
+input_ns  = [0.0, 3.45]
+output_ns = [0.0, 3.45]
+
+[[timing.port]]
+name      = "in_*"
+input_ns  = [0.0, 3.45]
+output_ns = [0.0, 3.45]
+
+[[timing.port]]
+name      = "out_*"
+input_ns  = [0.0, 3.45]
+output_ns = [0.0, 3.45]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched by the flow after synthesis"
