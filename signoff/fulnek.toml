@@ -1,0 +1,81 @@
+# ------------------------------------------------------------------
+# fulnek.toml
+# Top-level sign-off configuration
+# ------------------------------------------------------------------
+
+include  = "signoff/fulnek.limits.toml"
+design   = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/top/results/ihp-sg13g2/fulnek/main/1_2_yosys.v"
+odb   = "build/flow/top/results/ihp-sg13g2/fulnek/main/6_final.odb"
+gds   = "build/flow/top/results/ihp-sg13g2/fulnek/main/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/fulnek.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fulnek.shift.sdc"]
+
+# Memories
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# Hardened lane, views from its own run
+[[macro]]
+name = "fulnek_lane"
+lef  = "build/flow/lane/results/ihp-sg13g2/fulnek_lane/main/fulnek_lane.lef"
+gds  = "build/flow/lane/results/ihp-sg13g2/fulnek_lane/main/6_final.gds"
+lib  = { slow = "build/flow/lane/results/ihp-sg13g2/fulnek_lane/main/fulnek_lane_slow.lib", fast = "build/flow/lane/results/ihp-sg13g2/fulnek_lane/main/fulnek_lane_fast.lib" }
+
+# Interfaces also timed in shift, at the functional budgets
+[[timing.port]]
+name      = "m_axi_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name      = "irq"
+modes     = ["shift"]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name      = "pic_done_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched by the flow after synthesis"
+
+# Outputs that the format fixes
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_awlen", "m_axi_arlen[7]", "m_axi_arlen[6]", "m_axi_arlen[5]", "m_axi_arlen[4]"]
+reason = "every write burst has 16 beats and no read burst more than 16"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word aligned, so the byte offset within a word is ignored"
