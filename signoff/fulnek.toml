@@ -7,6 +7,9 @@ include  = "signoff/fulnek.limits.toml"
 design   = "design.json"
 patience = 4
 
+[vars]
+lane = "build/flow/lane/results/ihp-sg13g2/fulnek_lane/main"
+
 [files]
 synth = "build/flow/top/results/ihp-sg13g2/fulnek/main/1_2_yosys.v"
 odb   = "build/flow/top/results/ihp-sg13g2/fulnek/main/6_final.odb"
@@ -34,9 +37,9 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 # Hardened lane, views from its own run
 [[macro]]
 name = "fulnek_lane"
-lef  = "build/flow/lane/results/ihp-sg13g2/fulnek_lane/main/fulnek_lane.lef"
-gds  = "build/flow/lane/results/ihp-sg13g2/fulnek_lane/main/6_final.gds"
-lib  = { slow = "build/flow/lane/results/ihp-sg13g2/fulnek_lane/main/fulnek_lane_slow.lib", fast = "build/flow/lane/results/ihp-sg13g2/fulnek_lane/main/fulnek_lane_fast.lib" }
+lef  = "$lane/fulnek_lane.lef"
+gds  = "$lane/6_final.gds"
+lib  = { slow = "$lane/fulnek_lane_slow.lib", typical = "$lane/fulnek_lane_typ.lib", fast = "$lane/fulnek_lane_fast.lib" }
 
 # Interfaces also timed in shift, at the functional budgets
 [[timing.port]]

@@ -50,6 +50,11 @@ name      = "out_*"
 input_ns  = [0.0, 3.45]
 output_ns = [0.0, 3.45]
 
+# The top's synchronized core reset, with no register at the edge
+[[timing.port]]
+name      = "rst_n"
+input_ns  = [0.0, 3.45]
+
 [[timing.port]]
 name      = "scan_*"
 modes     = ["shift"]

@@ -1,0 +1,8 @@
+# ==================================================================
+# post_place.tcl
+# Placed timing report and margin record
+# ==================================================================
+
+source $::env(FULNEK_FLOW_DIR)/common/supply_connect.tcl
+source $::env(FULNEK_FLOW_DIR)/common/record_stage.tcl
+record_stage place

@@ -1,0 +1,7 @@
+# ==================================================================
+# scan_netlist.tcl
+# Verilog netlist of a stitched database
+# ==================================================================
+
+read_db $::env(SCAN_DB)
+write_verilog $::env(SCAN_NETLIST)

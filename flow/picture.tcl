@@ -1,0 +1,7 @@
+# ==================================================================
+# picture.tcl
+# DEF of a placed database for the layout picture
+# ==================================================================
+
+read_db $::env(PICTURE_DB)
+write_def $::env(PICTURE_DEF)

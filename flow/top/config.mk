@@ -1,0 +1,72 @@
+# ==================================================================
+# config.mk
+# ORFS configuration of the top level
+# ==================================================================
+
+export DESIGN_NAME     = fulnek
+export DESIGN_NICKNAME = fulnek
+
+SRAM_MASTERS = RM_IHPSG13_1P_512x64_c2_bm_bist \
+               RM_IHPSG13_1P_256x64_c2_bm_bist
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+TOP_DIR := $(FLOW_DIR)/top
+
+# ------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------
+
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT)/rtl/common/*.sv)) \
+                        $(sort $(wildcard $(PROJECT)/rtl/lane/*.sv)) \
+                        $(sort $(wildcard $(PROJECT)/rtl/top/*.sv))
+export SDC_FILE      ?= $(PROJECT)/constraints/fulnek.func.sdc
+
+# The lane is a hardened block. Synthesis keeps it a black box from its
+# RTL ports, so the top's netlist needs no lane run; the later stages
+# read its abstract and one timing view per corner.
+export SYNTH_BLACKBOXES       = fulnek_lane
+export SYNTH_CANONICALIZE_TCL = $(TOP_DIR)/synth_blackbox.tcl
+LANE_RESULTS ?= $(PROJECT)/build/flow/lane/results/ihp-sg13g2/fulnek_lane/main
+export ADDITIONAL_LEFS      += $(LANE_RESULTS)/fulnek_lane.lef
+export ADDITIONAL_SLOW_LIBS += $(LANE_RESULTS)/fulnek_lane_slow.lib
+export ADDITIONAL_FAST_LIBS += $(LANE_RESULTS)/fulnek_lane_fast.lib
+
+# Synthesis still elaborates the lane's RTL, so it also reads the lane
+# SRAM's view, though no instance of it is mapped at the top
+export LIB_FILES = $(filter-out $(LANE_RESULTS)/%,$(SLOW_LIB_FILES)) \
+                   $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+# A 2:1 die around four lanes of 963.84 x 1493.10 um (run L1):
+# 30.72 um margins, 29.76 um channels and a 420 um strip
+export DIE_AREA  = 0 0 4006.08 2003.40
+export CORE_AREA = 0 0 4006.08 2003.40
+
+export FULNEK_EDGE_MARGIN  = 30.72
+export FULNEK_LANE_CHANNEL = 29.76
+export FULNEK_LANE_Y       = 30.24
+
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
+export MACRO_PLACE_HALO    = 10 10
+export PDN_TCL             = $(TOP_DIR)/pdn.tcl
+
+# The AXI pins follow the SRAMs' positions, so the pin script runs after
+# macro placement; the pin placer finds its constraints in the database
+export POST_MACRO_PLACE_TCL = $(TOP_DIR)/pins.tcl
+
+export IO_PLACER_V      = Metal4
+export IO_PLACER_H      = Metal3
+export FULNEK_PIN_LAYER = $(IO_PLACER_H)
+
+# ------------------------------------------------------------------
+# Placement and routing
+# ------------------------------------------------------------------
+
+export PLACE_DENSITY ?= 0.60
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1

@@ -1,0 +1,39 @@
+# ==================================================================
+# ci.mk
+# Checks run by continuous integration
+# ==================================================================
+
+CI_OUT := $(BUILD)/ci
+
+# Sign-off checks that need only the sources
+CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+
+.PHONY: ci ci-lock ci-function-lane ci-function-top ci-early-lane ci-early-top
+
+## ci                every check of a landing (the README's test command)
+ci:
+	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-checks THREADS=3 FLOW_THREADS=3
+	@echo "CI: all checks passed"
+
+.PHONY: ci-checks
+ci-checks: ci-lock test-model ci-function-lane ci-function-top ci-lane-gpl check-floorplan check-floorplan-fault ci-early-lane ci-early-top
+
+## ci-lock           the locked limits are unchanged
+ci-lock:
+	signoff lock
+
+## ci-function-lane  lane design, bench and mutants by signoff
+ci-function-lane:
+	signoff run signoff/fulnek_lane.toml --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI_OUT)/lane-function
+
+## ci-function-top   top design, bench and mutants by signoff
+ci-function-top:
+	signoff run signoff/fulnek.toml --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI_OUT)/top-function
+
+## ci-early-lane     lane constraints on the placed database
+ci-early-lane: ci-lane-gpl
+	signoff run signoff/fulnek_lane.toml --early $(LANE_EARLY_DB) -j $(THREADS) --out $(CI_OUT)/lane-early
+
+## ci-early-top      top constraints on the synthesized netlist
+ci-early-top: top-synth
+	signoff run signoff/fulnek.toml --early $(TOP_EARLY_NETLIST) -j $(THREADS) --out $(CI_OUT)/top-early

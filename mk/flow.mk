@@ -1,0 +1,127 @@
+# ==================================================================
+# flow.mk
+# Physical flow of the lane and the top on ORFS
+# ==================================================================
+
+FLOW_THREADS := 6
+LANE_RUN     ?= main
+TOP_RUN      ?= main
+CI_RUN       := ci
+PLATFORM_ID  := ihp-sg13g2
+
+LANE_WORK    := $(BUILD)/flow/lane
+TOP_WORK     := $(BUILD)/flow/top
+LANE_RESULTS  = $(LANE_WORK)/results/$(PLATFORM_ID)/fulnek_lane/$(LANE_RUN)
+TOP_RESULTS   = $(TOP_WORK)/results/$(PLATFORM_ID)/fulnek/$(TOP_RUN)
+LANE_CI_DIR   = $(LANE_WORK)/results/$(PLATFORM_ID)/fulnek_lane/$(CI_RUN)
+
+ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_THREADS)
+LANE_ORFS = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/lane/config.mk WORK_HOME=$(LANE_WORK) FLOW_VARIANT=$(LANE_RUN)
+TOP_ORFS  = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/top/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_RUN) \
+            LANE_RESULTS=$(LANE_RESULTS)
+
+SLOW_LIBERTY = $(FLOW_HOME)/platforms/$(PLATFORM_ID)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+               $(foreach m,512x32 512x64 256x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(m)_c2_bm_bist_slow_1p08V_125C.lib)
+
+KLAYOUT_PICTURE = klayout -zz -r flow/picture.py -rd width=1200
+PICTURE_LEFS    = $(FLOW_HOME)/platforms/$(PLATFORM_ID)/lef/sg13g2_tech.lef \
+                  $(FLOW_HOME)/platforms/$(PLATFORM_ID)/lef/sg13g2_stdcell.lef \
+                  $(foreach m,512x32 512x64 256x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(m)_c2_bm_bist.lef)
+
+OPENROAD_PY = openroad -python -no_splash -exit -threads $(FLOW_THREADS)
+OPENROAD_TCL = openroad -no_splash -no_init -exit -threads $(FLOW_THREADS)
+
+# Databases that CI and sign-off's early run read
+LANE_EARLY_DB     = $(LANE_CI_DIR)/3_3_place_gp.odb
+TOP_EARLY_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
+
+.PHONY: lane-synth lane-floorplan lane-place lane-abstract lane-picture
+.PHONY: top-synth top-floorplan top-place top-picture
+.PHONY: ci-lane-gpl lane-gpl check-floorplan check-floorplan-top check-floorplan-fault
+
+# ------------------------------------------------------------------
+# Lane
+# ------------------------------------------------------------------
+
+## lane-synth          lane synthesis and its cell count against the plan
+lane-synth:
+	$(LANE_ORFS) synth
+	$(PYTHON) flow/synth_size.py --level lane --liberty $(SLOW_LIBERTY) \
+	    --stat $(LANE_WORK)/reports/$(PLATFORM_ID)/fulnek_lane/$(LANE_RUN)/synth_stat.txt
+
+## lane-floorplan      lane outline, SRAMs, pins, scan flops and power grid
+lane-floorplan: lane-synth
+	$(LANE_ORFS) floorplan
+
+## lane-place          lane placement, timing report and layout picture
+lane-place: lane-floorplan
+	$(LANE_ORFS) place
+	$(MAKE) --no-print-directory lane-picture
+
+## lane-picture        PNG of the placed lane in runs/
+lane-picture:
+	PICTURE_DB=$(LANE_RESULTS)/3_place.odb PICTURE_DEF=$(LANE_RESULTS)/3_place_picture.def \
+	    $(OPENROAD_TCL) flow/picture.tcl
+	$(KLAYOUT_PICTURE) -rd def_file=$(LANE_RESULTS)/3_place_picture.def \
+	    -rd lefs="$(PICTURE_LEFS)" -rd png=runs/fulnek_lane_place.png
+
+## lane-abstract       lane LEF and one timing view per corner from the placed lane
+lane-abstract:
+	$(LANE_ORFS) FULNEK_VIEW_SOURCE=3_place CORNERS=slow RUN_SCRIPT=$(ROOT)/flow/lane/write_views.tcl \
+	    RUN_LOG_NAME_STEM=views_slow run
+	$(LANE_ORFS) FULNEK_VIEW_SOURCE=3_place CORNERS=fast RUN_SCRIPT=$(ROOT)/flow/lane/write_views.tcl \
+	    RUN_LOG_NAME_STEM=views_fast run
+
+# ------------------------------------------------------------------
+# Top
+# ------------------------------------------------------------------
+
+## top-synth           top synthesis with the lane as a black box
+top-synth:
+	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
+	$(PYTHON) flow/synth_size.py --level top --liberty $(SLOW_LIBERTY) \
+	    --stat $(TOP_WORK)/reports/$(PLATFORM_ID)/fulnek/$(TOP_RUN)/synth_stat.txt
+
+## top-floorplan       die, lane row, top strip, pins, scan flops and power grid
+top-floorplan: top-synth
+	$(TOP_ORFS) floorplan
+
+## top-place           top placement, timing report and layout picture
+top-place: top-floorplan
+	$(TOP_ORFS) place
+	$(MAKE) --no-print-directory top-picture
+
+## top-picture         PNG of the placed top in runs/
+top-picture:
+	PICTURE_DB=$(TOP_RESULTS)/3_place.odb PICTURE_DEF=$(TOP_RESULTS)/3_place_picture.def \
+	    $(OPENROAD_TCL) flow/picture.tcl
+	$(KLAYOUT_PICTURE) -rd def_file=$(TOP_RESULTS)/3_place_picture.def \
+	    -rd lefs="$(PICTURE_LEFS) $(LANE_RESULTS)/fulnek_lane.lef" -rd png=runs/fulnek_place.png
+
+# ------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------
+
+## ci-lane-gpl         lane through global placement, then its constraint, macro and supply checks
+ci-lane-gpl:
+	$(MAKE) --no-print-directory LANE_RUN=$(CI_RUN) lane-gpl
+
+lane-gpl: lane-synth
+	$(LANE_ORFS) floorplan 3_3_place_gp
+	$(LANE_ORFS) RUN_SCRIPT=$(ROOT)/flow/checks/check_gpl.tcl RUN_LOG_NAME_STEM=check_gpl run
+	$(PYTHON) flow/checks/scan_log.py $(LANE_WORK)/logs/$(PLATFORM_ID)/fulnek_lane/$(LANE_RUN)/check_gpl.log
+
+## check-floorplan     lane database from CI against the floorplan and scan targets
+check-floorplan: ci-lane-gpl
+	$(OPENROAD_PY) flow/checks/check_floorplan.py --level lane --stage gpl --odb $(LANE_EARLY_DB)
+
+## check-floorplan-top placed top against the floorplan and scan targets
+check-floorplan-top:
+	$(OPENROAD_PY) flow/checks/check_floorplan.py --level top --odb $(TOP_RESULTS)/3_place.odb
+
+## check-floorplan-fault the floorplan check must miss a parent store turned to MX
+check-floorplan-fault: ci-lane-gpl
+	status=0; $(OPENROAD_PY) flow/checks/check_floorplan.py --level lane --stage gpl --odb $(LANE_EARLY_DB) \
+	    --fault parent_orientation > $(LANE_WORK)/check_floorplan_fault.log 2>&1 || status=$$?; \
+	cat $(LANE_WORK)/check_floorplan_fault.log; \
+	test $$status -eq 2 && grep -q "FLOORPLAN FAIL parent store .* is MX, expected R0" $(LANE_WORK)/check_floorplan_fault.log
