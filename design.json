@@ -79,7 +79,7 @@
       "+test=order",
       "+test=wide",
       "+test=last_short",
-      "+test=hd",
+      "+test=tall",
       "+test=apb",
       "+test=core_reset +seed=3",
       "+test=apb_reset +seed=4",
@@ -91,7 +91,8 @@
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
-    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "fulnek_lane"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -36,7 +36,8 @@ work began, and the specification was corrected without easing any target.
      - medium
      - Coded height a multiple of 16 (1080 coded as 1088), last slice 16 or 32
        rows, 4:2:2 only (specification, section 2.2).
-     - Top bench run ``+test=hd`` on case ``hd``.
+     - Top bench run ``+test=tall`` on case ``tall`` (256x1088, 34 slices)
+       and the long run ``+test=hd`` on case ``hd`` (1920x1088) at sign-off.
    * - R3
      - The 512x64 prefetch SRAM gives data 6.75 ns after its clock at the slow
        corner with derate, which leaves about 0.4 ns for wire after the
@@ -107,8 +108,9 @@ work began, and the specification was corrected without easing any target.
      - medium
      - The slice command carries the byte count, and past it the stream input
        supplies zero pad bits without stalling (specification, section 2.3).
-     - Top bench run ``+test=errors`` on case ``errors`` and lane bench run
-       ``+case=lane_short``.
+     - Top bench run ``+test=errors`` on case ``errors`` (a truncated slice
+       and a 0-byte slice) and lane bench run ``+case=lane_short`` (slices of
+       0, 1 and 2 bytes and a truncated slice).
    * - R10
      - A row-store read reaches the window about 3 cycles after its address
        and a write reaches the SRAM about 3 cycles after its decision, so in a
@@ -197,5 +199,5 @@ the cases below, listed with their outcome as the design now stands.
      - high
      - Handled in the design. A later significance write is merged into a
        matching word already in the read-ahead window.
-     - Top bench run ``+test=last_short`` on case ``last_short`` and lane
-       bench run ``+case=lane_parent``.
+     - Top bench run ``+test=last_short`` on case ``last_short`` (1280x48,
+       16-row last slice) and lane bench run ``+case=lane_parent``.

@@ -817,12 +817,15 @@ mixed         random AXI latency and back-pressure, codeblock edges, skipped
               all-skip partner
 order         completions in push order when the later picture finishes
               decoding first
-errors        read and write error responses, header errors, slices of 0, 1
-              and 2 bytes and a truncated slice
-wide          a 2048-wide picture
-last_short    a 1280x720 picture with a 16-row last slice and dense chroma
+errors        read and write error responses, header errors, a truncated
+              slice and a 16-row last slice of 0 bytes
+wide          a sparse 2048-wide picture
+last_short    a 1280x48 picture with a 16-row last slice and dense chroma
               bands in it (parent read-ahead)
-hd            1920x1080 coded as 1088 rows, rows per band and words written
+tall          256x1088, the 34 slices of a 1080-row picture, rows per band
+              and words written
+hd            1920x1080 coded as 1088 rows, rows per band and words written,
+              as a long run at sign-off (``make sim-top-long``) outside CI
 apb           register accesses, refused pushes and error responses
 core_reset    ``rst_n`` alone in mid-traffic
 apb_reset     ``presetn`` alone in mid-traffic

@@ -34,13 +34,20 @@ define TOP_SIM_RUNS
 +test=order
 +test=wide
 +test=last_short
-+test=hd
++test=tall
 +test=apb
 +test=core_reset +seed=3
 +test=apb_reset +seed=4
 +test=reset_sweep +seed=5
 endef
 export TOP_SIM_RUNS
+
+# Long regression outside the bench's time budget, run at sign-off
+define TOP_SIM_LONG_RUNS
++test=hd
++test=mixed +seed=2
+endef
+export TOP_SIM_LONG_RUNS
 
 TOP_SIM_VERILATOR := verilator --binary --timing -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
 	-j $(TOP_SIM_THREADS) --threads 1 --top-module fulnek_tb -Mdir $(TOP_SIM_DIR)/obj -o fulnek_tb
@@ -53,7 +60,35 @@ status=0; \
 ! grep -q -E 'BENCH FAIL|%Error|%Fatal|Assertion failed|\$$readmem file not found' "$$log" || status=1
 endef
 
-.PHONY: sim-top sim-top-one sim-top-build
+# Run every line of the exported list $(1) and print one summary line each
+define TOP_SIM_EACH
+passed=0; failed=0; total_start=$$(date +%s%N); \
+while read -r run; do \
+	[ -n "$$run" ] || continue; \
+	name=$$(echo "$$run" | sed -e 's/^+//' -e 's/ +/,/g'); \
+	log="$(TOP_SIM_DIR)/$$name.log"; \
+	start=$$(date +%s%N); \
+	$(TOP_SIM_EXE) $$run +period_ns=$(TOP_SIM_PERIOD) > "$$log" 2>&1; \
+	code=$$?; \
+	seconds=$$(awk -v a=$$start -v b=$$(date +%s%N) 'BEGIN { printf "%.2f", (b - a) / 1e9 }'); \
+	$(TOP_SIM_JUDGE); \
+	[ $$code -eq 0 ] || status=1; \
+	figure=$$(grep -h '^FIGURE ' "$$log" | tr '\n' ' '); \
+	if [ $$status -eq 0 ]; then \
+		passed=$$((passed + 1)); \
+		printf 'PASS  %6s s  %-42s %s\n' "$$seconds" "$$run" "$$figure"; \
+	else \
+		failed=$$((failed + 1)); \
+		reason=$$(grep -m 1 'BENCH FAIL\|%Error' "$$log" | cut -c 1-160); \
+		printf 'FAIL  %6s s  %-42s %s\n' "$$seconds" "$$run" "$$reason"; \
+	fi; \
+done <<< "$$$(1)"; \
+total=$$(awk -v a=$$total_start -v b=$$(date +%s%N) 'BEGIN { printf "%.1f", (b - a) / 1e9 }'); \
+echo "$(2): $$passed passed, $$failed failed, $$total s"; \
+[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+endef
+
+.PHONY: sim-top sim-top-long sim-top-one sim-top-build
 
 ## sim-top-build   build the top-level testbench with Verilator
 sim-top-build: $(TOP_SIM_EXE)
@@ -67,30 +102,11 @@ $(TOP_SIM_EXE): $(TOP_SIM_SOURCES) mk/sim.mk
 
 ## sim-top         build and run every top-level run, one summary line each
 sim-top: $(TOP_SIM_EXE)
-	@passed=0; failed=0; total_start=$$(date +%s%N); \
-	while read -r run; do \
-		[ -n "$$run" ] || continue; \
-		name=$$(echo "$$run" | sed -e 's/^+//' -e 's/ +/,/g'); \
-		log="$(TOP_SIM_DIR)/$$name.log"; \
-		start=$$(date +%s%N); \
-		$(TOP_SIM_EXE) $$run +period_ns=$(TOP_SIM_PERIOD) > "$$log" 2>&1; \
-		code=$$?; \
-		seconds=$$(awk -v a=$$start -v b=$$(date +%s%N) 'BEGIN { printf "%.2f", (b - a) / 1e9 }'); \
-		$(TOP_SIM_JUDGE); \
-		[ $$code -eq 0 ] || status=1; \
-		figure=$$(grep -h '^FIGURE ' "$$log" | tr '\n' ' '); \
-		if [ $$status -eq 0 ]; then \
-			passed=$$((passed + 1)); \
-			printf 'PASS  %6s s  %-42s %s\n' "$$seconds" "$$run" "$$figure"; \
-		else \
-			failed=$$((failed + 1)); \
-			reason=$$(grep -m 1 'BENCH FAIL\|%Error' "$$log" | cut -c 1-160); \
-			printf 'FAIL  %6s s  %-42s %s\n' "$$seconds" "$$run" "$$reason"; \
-		fi; \
-	done <<< "$$TOP_SIM_RUNS"; \
-	total=$$(awk -v a=$$total_start -v b=$$(date +%s%N) 'BEGIN { printf "%.1f", (b - a) / 1e9 }'); \
-	echo "sim-top: $$passed passed, $$failed failed, $$total s"; \
-	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+	@$(call TOP_SIM_EACH,TOP_SIM_RUNS,sim-top)
+
+## sim-top-long    long top-level runs for sign-off (1920x1088, more seeds)
+sim-top-long: $(TOP_SIM_EXE)
+	@$(call TOP_SIM_EACH,TOP_SIM_LONG_RUNS,sim-top-long)
 
 ## sim-top-one     one top-level run with its log on the console, e.g. RUN='+test=apb'
 sim-top-one: $(TOP_SIM_EXE)

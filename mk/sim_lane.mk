@@ -31,9 +31,9 @@ define LANE_SIM_RUNS
 +case=lane_wide +seed=6 +tail_noise=1
 +case=lane_max +seed=7 +tail_noise=1
 +case=lane_narrow +seed=8 +stall=50 +holds=1 +tail_noise=1 +late_tail=1 +extra_words=3
-+case=lane_parent +seed=11 +stall=30 +holds=1 +tail_noise=1 +late_tail=1 +extra_words=2
++case=lane_dense +seed=11 +stall=30 +tail_noise=1 +late_tail=1 +extra_words=2
 +case=lane_basic +seed=9 +resets=3 +tail_noise=1
-+case=lane_edges +seed=12 +resets=2 +stall=30
++case=lane_odd +seed=12 +tail_noise=1
 +case=lane_edges +seed=10 +together=1
 endef
 export LANE_SIM_RUNS

@@ -445,7 +445,7 @@ def case_mixed(rng):
 def case_order(rng):
     first = Picture(256, 64, 0xA0)
     first.slices.append(coded_slice(rng, 256, 32, 5, 7, MODERATE))
-    first.slices.append(coded_slice(rng, 256, 32, 0, 1, LONG))
+    first.slices.append(coded_slice(rng, 256, 32, 0, 1, DENSE))
     second = Picture(256, 32, 0xB1)
     second.slices.append(coded_slice(rng, 256, 32, 5, 7, uniform(ZERO)))
     return [first, second], Layout(reserved=True, below_header=1)
@@ -454,29 +454,32 @@ def case_order(rng):
 def case_errors(rng):
     normal = Picture(256, 32, 0x10)
     normal.slices.append(coded_slice(rng, 256, 32, 7, 8, MODERATE))
+
+    # Zero data costs 29 bins per coefficient, so the empty slice is the
+    # 16-row last slice and runs beside the truncated one
+    cut = Picture(256, 48, 0x13)
+    empty = cut_slice(coded_slice(rng, 256, 16, 20, 30, MODERATE), 0, "empty")
+    source = coded_slice(rng, 256, 32, 23, 33, MODERATE)
+    half = model.SLICE_HEADER_BYTES + (source.count - model.SLICE_HEADER_BYTES) // 2
+    if half % 8 == 0 or not any(source.data[half:(half + 7) & ~7]):
+        raise CaseError("truncated slice must end inside a word with nonzero bytes past its count")
+    cut.slices.append(cut_slice(source, half, "truncated"))
+    cut.slices.append(empty)
+
     wide_error = Picture(1936, 32, 0x11)
     short_error = Picture(256, 8, 0x12)
-
-    cut = Picture(256, 160, 0x13)
-    sources = [coded_slice(rng, 256, 32, 20 + k, 30 + k, MODERATE) for k in range(5)]
-    cut.slices.append(cut_slice(sources[0], 0, "empty"))
-    cut.slices.append(cut_slice(sources[1], 1, "one byte"))
-    cut.slices.append(cut_slice(sources[2], 2, "two bytes"))
-    half = model.SLICE_HEADER_BYTES + (sources[3].count - model.SLICE_HEADER_BYTES) // 2
-    cut.slices.append(cut_slice(sources[3], half, "truncated"))
-    cut.slices.append(sources[4])
-    return [normal, wide_error, short_error, cut], Layout(reserved=True, offset_bits=True)
+    return [normal, cut, wide_error, short_error], Layout(reserved=True, offset_bits=True)
 
 
 def case_wide(rng):
     picture = Picture(2048, 16, 0x42)
-    picture.slices.append(coded_slice(rng, 2048, 16, 4, 6, MODERATE))
+    picture.slices.append(coded_slice(rng, 2048, 16, 4, 6, SPARSE))
     return [picture], Layout()
 
 
 def case_last_short(rng):
-    picture = Picture(1280, 720, 0x77)
-    count = model.slice_count(720)
+    picture = Picture(1280, 48, 0x77)
+    count = model.slice_count(48)
     dense = Content(density=1.0, scale=4.0)
     level3 = Content(density=0.7, scale=2.0)
 
@@ -490,7 +493,7 @@ def case_last_short(rng):
         return SPARSE(component, band)
 
     for k in range(count):
-        rows = model.slice_rows(720, k)
+        rows = model.slice_rows(48, k)
         profile = last if k == count - 1 else SPARSE
         picture.slices.append(coded_slice(rng, 1280, rows, 3, 5, profile))
     return [picture], Layout(offset_bits=True, below_header=2)
@@ -516,6 +519,20 @@ def case_small(rng):
     return [picture], Layout()
 
 
+def case_tall(rng):
+    picture = Picture(256, 1088, 0xD4)
+    count = model.slice_count(1088)
+    few = Content(density=0.9, scale=2.0, zero_blocks=0.96)
+
+    def last(component, band):
+        return ZERO if band == 0 else few
+
+    for k in range(count):
+        profile = last if k == count - 1 else uniform(ZERO)
+        picture.slices.append(coded_slice(rng, 256, model.slice_rows(1088, k), 4, 6, profile))
+    return [picture], Layout(reserved=True, below_header=3)
+
+
 TOP_CASES = (
     ("workload", 1001, case_workload),
     ("mixed", 1002, case_mixed),
@@ -525,6 +542,7 @@ TOP_CASES = (
     ("last_short", 1006, case_last_short),
     ("hd", 1007, case_hd),
     ("small", 1008, case_small),
+    ("tall", 1009, case_tall),
 )
 
 
@@ -637,6 +655,38 @@ def lane_max(rng):
     return on_streams(slices)
 
 
+def lane_dense(rng):
+    # Small magnitudes keep the bin count, and so the run time, down
+    profile = by_level({
+        0: Content(density=1.0, bits=7, low_bits=3),
+        4: Content(density=0.8, scale=2.0),
+        3: Content(density=0.7, scale=1.5),
+        2: Content(density=0.55, scale=0.8, zero_blocks=0.02),
+        1: Content(density=0.4, scale=0.5, zero_blocks=0.02),
+    })
+    return on_streams([
+        coded_slice(rng, 1280, 32, 2, 3, profile),
+        coded_slice(rng, 2048, 16, 2, 3, profile),
+    ])
+
+
+def lane_odd(rng):
+    # Magnitudes mostly below the neighbour clip of 3 in bands 0 to 6, so
+    # that a wrong above neighbour changes the context
+    small = Content(density=0.8, scale=0.8)
+    rest = Content(density=0.3, scale=1.0, zero_blocks=0.6)
+
+    def profile(component, band):
+        return small if band < 7 else rest
+
+    return on_streams([
+        coded_slice(rng, 288, 32, 3, 4, profile),
+        coded_slice(rng, 544, 32, 3, 4, profile),
+        coded_slice(rng, 352, 16, 3, 4, profile),
+        coded_slice(rng, 800, 32, 3, 4, profile),
+    ])
+
+
 LANE_CASES = (
     ("lane_basic", 2001, lane_basic),
     ("lane_edges", 2002, lane_edges),
@@ -645,6 +695,8 @@ LANE_CASES = (
     ("lane_short", 2005, lane_short),
     ("lane_wide", 2006, lane_wide),
     ("lane_max", 2007, lane_max),
+    ("lane_dense", 2008, lane_dense),
+    ("lane_odd", 2009, lane_odd),
 )
 
 

@@ -231,6 +231,20 @@ def test_geometry_1280x720_last_slice_short():
     assert model.picture_words(1280, 720) == 22 * 20480 + 10240
 
 
+def test_geometry_1280x48_last_slice_short():
+    assert model.slice_count(48) == 2
+    assert [model.slice_rows(48, k) for k in range(2)] == [32, 16]
+    assert model.band_size(640, 16, 0) == (40, 1)
+    assert model.picture_words(1280, 48) == 20480 + 10240
+
+
+def test_geometry_256x1088():
+    assert not model.header_error(256, 1088)
+    assert model.slice_count(1088) == 34
+    assert model.slice_rows(1088, 33) == 32
+    assert model.picture_words(256, 1088) == 34 * 4096 == 139_264
+
+
 @pytest.mark.parametrize("width, height, error", [
     (256, 16, False),
     (2048, 4096, False),
@@ -426,6 +440,71 @@ def test_top_case_files_read_back(name):
     assert areas[-1][1] <= generate_cases.OUTPUT_END
 
 
+def top_case_pictures(name):
+    """(picture list entries, picture results) of a committed top-level case."""
+    directory = os.path.join(ROOT, "tests", "cases", name)
+    memory = model.Memory()
+    memory.words = read_hex(os.path.join(directory, "input.hex"))
+    pictures = read_hex(os.path.join(directory, "pictures.hex"))
+    entries = [tuple(pictures[1 + 8 * number + i] for i in range(8)) for number in range(pictures[0])]
+    return memory, entries, [model.decode_picture(memory, entry[0]) for entry in entries]
+
+
+def test_errors_case_holds_truncated_and_empty_slices():
+    memory, entries, results = top_case_pictures("errors")
+    assert [result.status for result in results] == [0, 0, 1, 1]
+    assert [(result.width, result.height) for result in results[2:]] == [(1936, 32), (256, 8)]
+
+    # Picture 1: a truncated 32-row slice whose last word holds nonzero
+    # bytes past its count, then an empty 16-row last slice
+    _, _, table = model.picture_slice_table(memory, entries[1][0])
+    truncated, empty = results[1].slices
+    (address, count), (_, empty_count) = table
+    assert (truncated.rows, empty.rows) == (32, 16)
+    assert empty_count == 0 and count % 8
+    assert memory.read_word(address + count - 1) >> (8 * (count % 8)) != 0
+    codeblocks = sum(columns * rows for columns, rows in
+                     (model.codeblock_grid(w, h) for _, band, w, h in model.slice_bands(256, 16) if band))
+    assert empty.bins == model.slice_coefficients(256, 16) * (2 * model.DATA_BINS + 1) + codeblocks
+    assert truncated.bins < empty.bins
+
+
+def test_order_case_last_slice_outlasts_the_skipped_picture():
+    _, _, results = top_case_pictures("order")
+    first, second = results
+    assert (first.width, first.height, second.width, second.height) == (256, 64, 256, 32)
+    assert all(flag for component in second.slices[0].skips for flags in component for flag in flags)
+
+    # A stream takes two cycles for a bin and two for a skipped
+    # coefficient, so the last slice of A lasts over four times as long
+    # as B
+    assert first.slices[1].bins > 4 * model.slice_coefficients(256, 32)
+    assert first.slices[1].bins > 2 * first.slices[0].bins
+
+
+def test_last_short_case_has_dense_chroma_in_the_short_slice():
+    _, _, results = top_case_pictures("last_short")
+    (result,) = results
+    assert (result.width, result.height, len(result.slices)) == (1280, 48, 2)
+    last = result.slices[1]
+    assert last.rows == 16
+    for component in (1, 2):
+        for band in range(4):
+            values = last.bands[component][band]
+            assert len(values) == 40 and sum(1 for value in values if value) >= 36
+
+
+def test_tall_case_skips_all_but_a_few_codeblocks():
+    _, _, results = top_case_pictures("tall")
+    (result,) = results
+    assert (result.width, result.height, len(result.slices)) == (256, 1088, 34)
+    assert result.words == 139_264
+    coded = [sum(1 for component in s.skips for flags in component for flag in flags if not flag)
+             for s in result.slices]
+    assert coded[:-1] == [0] * 33
+    assert 4 <= coded[-1] <= 40
+
+
 @pytest.mark.parametrize("name", [name for name, _, _ in generate_cases.LANE_CASES])
 def test_lane_case_files_read_back(name):
     directory = os.path.join(ROOT, "tests", "cases", name)
@@ -452,3 +531,50 @@ def test_lane_case_files_read_back(name):
     assert index == len(records) - 1
     assert [coefficients[i] for i in range(len(coefficients))] == decoded
     assert (info[0], info[1], info[2]) == (slices, len(decoded), bins)
+
+
+def lane_case_slices(name):
+    """(stream, decoded slice) for every record of a committed lane case."""
+    records = read_hex(os.path.join(ROOT, "tests", "cases", name, "slices.hex"))
+    index = 0
+    slices = []
+    while records[index] != (1 << 64) - 1:
+        record = records[index]
+        width = record & 0xFFF
+        rows = 16 if (record >> 12) & 1 else 32
+        count = (record >> 24) & 0xFF_FFFF
+        words = (count + 7) // 8
+        data = b"".join(records[index + 1 + i].to_bytes(8, "little") for i in range(words))
+        slices.append(((record >> 13) & 1, model.decode_slice(data, count, width, rows)))
+        index += 1 + words
+    return slices
+
+
+def test_lane_dense_has_dense_fine_bands_on_both_streams():
+    slices = lane_case_slices("lane_dense")
+    assert {stream for stream, _ in slices} == {0, 1}
+    assert {(result.width, result.rows) for _, result in slices} == {(1280, 32), (2048, 16)}
+    for _, result in slices:
+        for component_bands in result.bands:
+            for band in range(7, 13):
+                values = component_bands[band]
+                assert sum(1 for value in values if value) > 0.3 * len(values)
+
+
+def test_lane_odd_has_odd_chroma_level4_rows_that_matter():
+    slices = lane_case_slices("lane_odd")
+    assert {stream for stream, _ in slices} == {0, 1}
+    odd = [result for _, result in slices if result.rows == 32 and (result.width // 32) % 2]
+    assert len(odd) >= 3
+    for result in odd:
+        band_width, band_height = model.band_size(result.width // 2, 32, 1)
+        assert band_width % 2 and band_height == 2
+
+        # The last column of row 0 is the above neighbour of the last column
+        # of row 1, and its clipped magnitude must vary across the bands
+        clips = set()
+        for component in (1, 2):
+            for band in range(4):
+                values = result.bands[component][band]
+                clips.add(min(abs(values[band_width - 1]), 3))
+        assert len(clips) >= 2

@@ -117,6 +117,7 @@ module fulnek_lane_neighbour
         generated                 = '0;
         generated.last            = last_position;
         generated.first           = (column == '0);
+        generated.row_end         = row_end;
         generated.flag            = (band != '0) & (column[3:0] == '0) & (row[1:0] == '0);
         generated.segment         = (column[3:0] == '0) & ~generated.flag;
         generated.skipped         = (band != '0) & skip_flags[column[9:4]];
@@ -330,15 +331,18 @@ module fulnek_lane_neighbour
     assign retire_value = {retire_sign, retire_magnitude};
     assign significant  = (retire_magnitude != '0);
 
-    // Row store pairs
+    // Row store pairs. A word is also written when the row ends, because
+    // a row of odd width (chroma level 4 with W / 32 odd) ends on a low
+    // half that the next row reads.
     logic        pair_odd;
-    logic [15:0] pair_low;
     logic [8:0]  pair_address;
     logic        pair_odd_now;
     logic [8:0]  pair_address_now;
+    logic        pair_close;
 
     assign pair_odd_now     = ~retired.first & pair_odd;
     assign pair_address_now = retired.first ? '0 : pair_address;
+    assign pair_close       = pair_odd_now | retired.row_end;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -347,23 +351,25 @@ module fulnek_lane_neighbour
             pair_address      <= '0;
             row_write_address <= '0;
         end else begin
-            row_write_pending <= retire & pair_odd_now;
+            row_write_pending <= retire & pair_close;
             if (retire) begin
                 pair_odd     <= ~pair_odd_now;
                 pair_address <= pair_address_now + {8'd0, pair_odd_now};
-                if (pair_odd_now) begin
+                if (pair_close) begin
                     row_write_address <= pair_address_now;
                 end
             end
         end
     end
 
+    // The high half of a row's lone last word is left stale, since it lies
+    // past the end of the row and is never read
     always_ff @(posedge clk) begin
         if (retire) begin
             if (pair_odd_now) begin
-                row_write_data <= {retire_value, pair_low};
+                row_write_data[31:16] <= retire_value;
             end else begin
-                pair_low <= retire_value;
+                row_write_data[15:0] <= retire_value;
             end
         end
     end

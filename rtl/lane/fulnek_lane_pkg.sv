@@ -10,6 +10,7 @@ package fulnek_lane_pkg;
     typedef struct packed {
         logic       last;
         logic       first;
+        logic       row_end;
         logic       flag;
         logic       segment;
         logic       skipped;
