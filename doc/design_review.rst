@@ -117,10 +117,14 @@ work began, and the specification was corrected without easing any target.
        skipped band under about 7 coefficients wide a read returns a stale
        word.
      - medium
-     - Minimum luma width 256, so the narrowest band has 8 coefficients, and a
-       pending write is forwarded to a read of the same word.
-     - Lane bench run ``+case=lane_narrow`` and top bench run
-       ``+test=mixed`` on case ``mixed``.
+     - Minimum luma width 256, so the narrowest band has 8 coefficients. The
+       row store needs no forwarding: a position is read ahead only while
+       fewer than 6 are undecoded, and a write has priority over a read, so
+       every word is in the SRAM before the next row reads it for bands of 7
+       or more. The last word of an odd-width row is written at the row end.
+       The parent window forwards the pending write and merges later writes.
+     - Lane bench runs ``+case=lane_narrow`` and ``+case=lane_odd``, and top
+       bench run ``+test=mixed`` on case ``mixed``.
    * - R11
      - The two-cycle recurrence was budgeted as one 17.2 ns path, but each
        stage pays its own overheads and has about 6.4 ns of logic, while stage

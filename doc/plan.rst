@@ -774,19 +774,33 @@ extracted delay.
 The planned cell counts are 16,000 for a lane and 14,000 for the top's own
 logic, so 4 x 16,000 + 14,000 = 78,000 cells in all. The sign-off limits set
 each ceiling at twice the plan. ``STREAMS_PER_LANE`` stays at 2, and a count
-that differs from the plan changes the plan, not the parameter. The measured
-counts and the lane and die outlines derived from them are recorded below at
-the first synthesis.
+that differs from the plan changes the plan, not the parameter. The lane RTL
+is written for two streams per lane, with the stream count fixed in its
+package.
 
-===================  ==================  ==========  ===================
+The first synthesis of each level gives the counts below (logic cells, ABC's
+buffers left out, flow runs L1 and T4 of the run table). The placed counts
+include scan, tie and repair cells.
+
+===================  ==================  ==========  ========================
 Item                 Planned             Ceiling     Measured
-===================  ==================  ==========  ===================
-Lane cells           16,000              32,000      not yet measured
-Top cells (own)      14,000              28,000      not yet measured
-Block cells          78,000                          not yet measured
-Lane outline         0.93 mm x 1.44 mm               not yet measured
-Die outline          3.9 mm x 1.95 mm                not yet measured
-===================  ==================  ==========  ===================
+===================  ==================  ==========  ========================
+Lane cells           16,000              32,000      19,326 synthesized,
+                                                     25,030 placed
+Top cells (own)      14,000              28,000      15,022 synthesized,
+                                                     18,720 placed
+Block cells          78,000                          92,326 synthesized
+Lane outline         0.93 mm x 1.44 mm               963.84 um x 1493.10 um
+Die outline          3.9 mm x 1.95 mm                4006.08 um x 2003.40 um
+===================  ==================  ==========  ========================
+
+The lane outline follows from the synthesized area with scan flops, grown by
+17.5% for the clock tree and repair, plus the three SRAMs, at the lane
+utilization of 53% (``flow/synth_size.py``). The die then holds four lanes and
+three channels of 29.76 um in its width, with 30.72 um margins, and is twice
+as wide as it is tall, so 4 W + 150 um = 2 (H + 510 um) with the top strip of
+419.3 um. The lane is already at 51.3% placed, so the outline is confirmed at
+the routed database before the outline is frozen.
 
 10 Verification
 ===============
@@ -839,8 +853,10 @@ ends.
 
 The lane has a bench of its own for short runs, selected with ``+case=NAME``,
 one for each lane case: ``lane_basic``, ``lane_edges``, ``lane_narrow``,
-``lane_parent``, ``lane_short``, ``lane_wide`` and ``lane_max``. It checks
-every coefficient against the model.
+``lane_parent``, ``lane_short``, ``lane_wide``, ``lane_max``, ``lane_dense``
+(dense level-1 and level-2 bands at widths 1280 and 2048) and ``lane_odd``
+(widths whose chroma level-4 band is odd, 288 to 800). It checks every
+coefficient against the model.
 
 The workload run prints the throughput figure ``FIGURE bins_per_kcycle N``,
 which is defined with its target in the interface specification, section 6.
