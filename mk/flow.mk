@@ -15,7 +15,8 @@ LANE_RESULTS  = $(LANE_WORK)/results/$(PLATFORM_ID)/fulnek_lane/$(LANE_RUN)
 TOP_RESULTS   = $(TOP_WORK)/results/$(PLATFORM_ID)/fulnek/$(TOP_RUN)
 LANE_CI_DIR   = $(LANE_WORK)/results/$(PLATFORM_ID)/fulnek_lane/$(CI_RUN)
 
-ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_THREADS)
+# ORFS stages are not safe under a parallel make
+ORFS = $(MAKE) --no-print-directory -j 1 --file=$(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_THREADS)
 LANE_ORFS = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/lane/config.mk WORK_HOME=$(LANE_WORK) FLOW_VARIANT=$(LANE_RUN)
 TOP_ORFS  = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/top/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_RUN) \
             LANE_RESULTS=$(LANE_RESULTS)

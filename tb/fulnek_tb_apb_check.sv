@@ -58,9 +58,9 @@ module fulnek_tb_apb_check (
                 reset_edges++;
             end
 
-            // Ready in every access once out of reset, so each access takes two cycles
-            if (edges_out_of_reset >= 4 && psel && penable && !pready) begin
-                report("apb_pready low in an access phase with pclk logic out of reset");
+            // Ready in every cycle once out of reset, so each access takes two cycles
+            if (edges_out_of_reset >= 4 && !pready) begin
+                report("apb_pready low with pclk logic out of reset");
             end
             if (edges_out_of_reset < 1000) begin
                 edges_out_of_reset++;

@@ -78,6 +78,13 @@ module fulnek_tb_axi_check (
         end
     end
 
+    // The burst length of every write is fixed, in reset too
+    always @(posedge clk) begin
+        if (awlen != 8'd15) begin
+            report($sformatf("m_axi_awlen %0d, always 15 by the interface", awlen));
+        end
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
             if ($realtime != reset_fell) begin
@@ -150,13 +157,8 @@ module fulnek_tb_axi_check (
                                      aw_address, aw_length, awaddr, awlen));
                 end
             end
-            if (awvalid) begin
-                if (awaddr[6:0] != 7'd0) begin
-                    report($sformatf("m_axi_awaddr 0x%08x is not a multiple of 128", awaddr));
-                end
-                if (awlen != 8'd15) begin
-                    report($sformatf("m_axi_awlen %0d is not 15", awlen));
-                end
+            if (awvalid && awaddr[6:0] != 7'd0) begin
+                report($sformatf("m_axi_awaddr 0x%08x is not a multiple of 128", awaddr));
             end
             aw_waiting = awvalid && !awready;
             aw_address = awaddr;
