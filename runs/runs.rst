@@ -31,7 +31,10 @@ T1     L1      placed     -0.392    -1.319    +1.865    -4.705     64.6%     n/a
 T2     L1      placed     +0.889    0.000     +3.150    -2.262     64.7%     n/a    18,751  423,076    83.1%
 T3     L2      placed     +0.884    0.000     +3.136    -2.197     64.7%     n/a    18,720  422,753    83.1%
 T4     main    placed     +0.884    0.000     +3.136    -2.197     64.7%     n/a    18,720  422,753    83.1%
-main   own     placed     +0.589    0.000     +3.812    -0.477     10.0%     n/a    25,030  429,209    51.3%
+L4     own     placed     +0.505    0.000     +3.926    -0.469     n/a       n/a    24,987  427,865    51.0%
+L4     own     cts        +0.19     0.000     n/a       n/a        n/a       n/a    27,052  496,053    56.0%
+L4     own     grt fail   n/a       n/a       n/a       n/a        2,025     n/a    27,052  496,053    56.0%
+T5     L4      placed     +1.098    0.000     +3.231    -2.190     n/a       n/a    18,702  422,577    83.0%
 =====  ======  =========  ========  ========  ========  =========  ========  =====  ======  =========  =====
 
 Cells and area are the standard cells of the level itself. Utilization

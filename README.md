@@ -8,7 +8,7 @@ write master. Its four lanes are one hardened partition, `fulnek_lane`, placed
 four times. Each lane holds two decode streams that share one two-stage binary
 arithmetic decoder. Software queues pictures over APB3 on its own clock.
 
-![Placed top level, run T4](runs/fulnek_place.png)
+![Placed top level, run T5](runs/fulnek_place.png)
 
 The design is **not signed off**. It is at the placed trial netlist: both
 levels are synthesized at full size with all 16 SRAMs and placed on the
@@ -26,17 +26,18 @@ they are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock | 8.62 ns (116 MHz) | 8.62 ns in every run | all |
-| Setup slack after placement, lane | at least 0.86 ns | +0.589 ns (miss) | flow `main` (as L2) |
-| Setup slack after placement, top | at least 0.86 ns | +0.884 ns | flow T4 |
-| Setup slack after clock tree / global route | 0.43 / 0.17 ns | not run | |
+| Setup slack after placement, lane | at least 0.86 ns | +0.505 ns (miss) | flow L4 |
+| Setup slack after placement, top | at least 0.86 ns | +1.098 ns | flow T5 |
+| Setup slack after clock tree, lane | at least 0.43 ns | +0.19 ns (miss) | flow L4 |
+| Setup slack after global route | at least 0.17 ns | global route fails (2,025 overflow over the parent store) | flow L4 |
 | Hold from clock tree synthesis on | met | not run | |
 | Throughput | at least 3200 bins per 1000 cycles | 3906 | bench `+test=workload` |
 | Lane throughput, both streams busy | one bin per cycle | 995 bins per 1000 cycles | lane bench `+case=lane_basic` |
 | Lane cells at first synthesis | 16,000 planned | 19,326 (+20.8%) | flow L1 |
 | Top cells at first synthesis | 14,000 planned | 15,022 (+7.3%) | flow T4 |
-| Lane utilization | 53% at the routed database | 51.3% placed | flow `main` |
-| Outline | 2:1 | 4006.08 x 2003.40 um (lane 963.84 x 1493.10 um) | flow T4 |
-| Channels between partitions | at most 30 um | 29.76 um | flow T4 |
+| Lane utilization | 53% at the routed database | 51.0% placed, 56.0% after the clock tree | flow L4 |
+| Outline | 2:1 | 4006.08 x 2003.40 um (lane 963.84 x 1493.10 um) | flow T5 |
+| Channels between partitions | at most 30 um | 29.76 um | flow T5 |
 | Clock insertion / skew | at most 5.1 / 0.7 ns | not run | |
 | Static IR drop | 2.0% lane, 1.0% top | not run | |
 | RC agreement after global route | WNS within 0.26 ns, 90% of long nets within 10% | not run | |
@@ -49,7 +50,9 @@ constraints per mode and level, the technology set-up, scan swap and
 stitching, and both levels through placement. Open, with their figures in
 signoff/pending and tb/pending:
 
-- the lane misses the 0.86 ns placement margin by 0.27 ns;
+- the lane misses the 0.86 ns placement margin by 0.36 ns and the 0.43 ns
+  clock-tree margin by 0.24 ns, and its global route overflows over the
+  parent store (runs/L4.rst);
 - the top testbench's runs take about 42 s together, over the 40 s budget;
 - clock trunk and H-tree, routing, antenna repair, GDS, abstracts from routed
   data and the whole `signoff run` of both levels;
