@@ -48,7 +48,7 @@ Closed: the specification (doc/plan.rst, doc/interface.rst), the reference
 model and its cases, the RTL of both levels, both testbenches, the
 constraints per mode and level, the technology set-up, scan swap and
 stitching, and both levels through placement. Open, with their figures in
-signoff/pending and tb/pending:
+signoff/pending:
 
 - the lane misses the 0.86 ns placement margin by 0.36 ns and the 0.43 ns
   clock-tree margin by 0.24 ns, and its global route overflows over the
