@@ -35,6 +35,9 @@ L4     own     placed     +0.505    0.000     +3.926    -0.469     n/a       n/a
 L4     own     cts        +0.19     0.000     n/a       n/a        n/a       n/a    27,052  496,053    56.0%
 L4     own     grt fail   n/a       n/a       n/a       n/a        2,025     n/a    27,052  496,053    56.0%
 T5     L4      placed     +1.098    0.000     +3.231    -2.190     n/a       n/a    18,702  422,577    83.0%
+L5     own     placed     -0.338    -6.528    +4.006    -0.462     n/a       n/a    26,134  441,848    52.2%
+L5     own     cts        +0.01     0.000     n/a       n/a        n/a       n/a    28,348  515,620    57.3%
+L5     own     grt fail   n/a       n/a       n/a       n/a        2,783     n/a    28,348  515,620    57.3%
 =====  ======  =========  ========  ========  ========  =========  ========  =====  ======  =========  =====
 
 Cells and area are the standard cells of the level itself. Utilization
@@ -53,7 +56,9 @@ The runs that decided something have a record of their own:
 - L2.rst: scan chains and supply connections found by the CI check;
 - T3.rst: chain 16 pins found on the wrong edge by the floorplan check;
 - L3.rst: placement blockages over the halos, tried and taken out;
-- T4.rst: the top synthesized with the lane as a black box.
+- T4.rst: the top synthesized with the lane as a black box;
+- L4.rst: clock tree and the first global route, failed over the parent store;
+- L5.rst: SRAM interface fences in the channel and the east gap.
 
 The lane run ``main`` and the top run T4 were made with the scripts as
 they stand and match L2 and T3.
