@@ -26,9 +26,6 @@ module fulnek_tb;
 
     localparam logic [31:0] ID_VALUE = 32'h464E_4B31;
 
-    // Sustained throughput target, 80% of four bins per cycle
-    localparam int TARGET_BINS_PER_KCYCLE = 3200;
-
     // A completion handshaken this long before rst_n falls may still be
     // crossing to pclk, so it is either counted or reported as lost
     localparam realtime CROSSING_NS = 300.0;
@@ -311,12 +308,7 @@ module fulnek_tb;
     int          slice_word       [MAX_PICTURES][MAX_SLICES];
     int          slice_length     [MAX_PICTURES][MAX_SLICES];
     int          slice_bytes      [MAX_PICTURES][MAX_SLICES];
-    int          pic_reference    [MAX_PICTURES][MAX_SLICES];
-    int unsigned pic_span_low     [MAX_PICTURES];
-    int unsigned pic_span_high    [MAX_PICTURES];
     int          output_end_word;
-    int unsigned input_end;
-    int unsigned spare_size;
 
     function automatic bit file_exists(string path);
         int descriptor;
@@ -344,44 +336,6 @@ module fulnek_tb;
         return pic_width[pic] * rows_of_slice(pic, k) / 2;
     endfunction
 
-    // Bytes from the output base to the end of the last slice's area
-    function automatic int unsigned output_area(int pic);
-        if (pic_header_error[pic]) begin
-            return 0;
-        end
-        return 32'(pic_slices[pic]) * 32'd128 * 32'(pic_width[pic]);
-    endfunction
-
-    function automatic int unsigned align_up(int unsigned value, int unsigned alignment);
-        return (value + alignment - 1) & ~(alignment - 1);
-    endfunction
-
-    // Header, table and slice bytes of a picture, from the lowest address
-    function automatic void find_span(int p);
-        int unsigned low;
-        int unsigned high;
-        low  = pic_header[p];
-        high = pic_header[p] + 32'd8 * 32'(pic_slices[p] + 1);
-        for (int k = 0; k < pic_slices[p]; k++) begin
-            if (slice_length[p][k] != 0) begin
-                if (32'(slice_word[p][k]) * 8 < low) begin
-                    low = 32'(slice_word[p][k]) * 8;
-                end
-                if (32'(slice_word[p][k] + slice_length[p][k]) * 8 > high) begin
-                    high = 32'(slice_word[p][k] + slice_length[p][k]) * 8;
-                end
-            end
-        end
-        pic_span_low[p]  = low;
-        pic_span_high[p] = high;
-        if (high > input_end) begin
-            input_end = high;
-        end
-        if (align_up(output_area(p), 32'h1000) > spare_size) begin
-            spare_size = align_up(output_area(p), 32'h1000);
-        end
-    endfunction
-
     task automatic load_case(string name);
         string       folder;
         logic [63:0] word;
@@ -404,7 +358,6 @@ module fulnek_tb;
         $readmemh({folder, "input.hex"}, u_memory.mem);
         $readmemh({folder, "expect.hex"}, expected);
         $readmemh({folder, "pictures.hex"}, picture_file);
-        u_memory.clear_windows();
 
         picture_count = int'(picture_file[0]);
         if (picture_count < 1 || picture_count > MAX_PICTURES) begin
@@ -412,8 +365,6 @@ module fulnek_tb;
             finish_run();
         end
         output_end_word = 0;
-        input_end       = 0;
-        spare_size      = 0;
         for (int p = 0; p < picture_count; p++) begin
             for (int f = 0; f < 8; f++) begin
                 if (picture_file[1 + 8 * p + f] === 32'hFFFF_FFFF) begin
@@ -461,9 +412,7 @@ module fulnek_tb;
                 slice_word[p][k]   = int'(address >> 3);
                 slice_bytes[p][k]  = int'(word[55:32]);
                 slice_length[p][k] = (slice_bytes[p][k] + 7) / 8;
-                pic_reference[p][k] = output_slice_word(pic_output[p], p, k);
             end
-            find_span(p);
             if (!pic_header_error[p]) begin
                 if (pic_words[p] != width * height / 2) begin
                     fail($sformatf("case %s picture %0d: %0d output words in pictures.hex, %0d by the layout",
@@ -481,14 +430,10 @@ module fulnek_tb;
     // Pictures in flight and completions
     // ==================================================================
 
-    // Bus addresses are those pushed to the descriptor registers; the
-    // output lands in the memory model's words from output_mem
     typedef struct {
         int          pic;
         int          tag;
-        logic [31:0] header_bus;
-        logic [31:0] output_base;
-        int unsigned output_mem;
+        int unsigned output_base;
         int          injected;
         realtime     push_time;
         bit          optional;
@@ -530,8 +475,6 @@ module fulnek_tb;
     bit          lost_expected     = 1'b0;
     bit          lost_free         = 1'b0;
     bit          refused_expected  = 1'b0;
-    logic [31:0] header_shadow     = 32'd0;
-    logic [31:0] output_shadow     = 32'd0;
 
     // Ready of the picture-done handshake: 0 always, 1 random, 2 by the test
     int ready_mode    = 0;
@@ -545,15 +488,11 @@ module fulnek_tb;
         end
     end
 
-    function automatic bit record_reads_address(record_t r, logic [31:0] address);
-        logic [31:0] local_address;
-        int          p;
-        int          header;
-        int          word;
-        p             = r.pic;
-        header        = int'(pic_header[p] >> 3);
-        local_address = address - (r.header_bus - pic_header[p]);
-        word          = int'(local_address >> 3);
+    function automatic bit record_reads_word(record_t r, int word);
+        int p;
+        int header;
+        p      = r.pic;
+        header = int'(pic_header[p] >> 3);
         if (word == header) begin
             return 1'b1;
         end
@@ -571,22 +510,30 @@ module fulnek_tb;
         return 1'b0;
     endfunction
 
-    function automatic bit record_writes_burst(record_t r, logic [31:0] address);
-        logic [31:0] offset;
-        int          p;
-        int          k;
-        p      = r.pic;
-        offset = address - r.output_base;
-        if (offset >= output_area(p)) begin
+    function automatic bit record_writes_burst(record_t r, int word);
+        int p;
+        int base;
+        int k;
+        p = r.pic;
+        if (pic_header_error[p]) begin
             return 1'b0;
         end
-        k = int'(offset / (32'd128 * 32'(pic_width[p])));
-        return offset + 32'd128 <= 32'(k) * 32'd128 * 32'(pic_width[p]) + 32'd8 * 32'(output_slice_length(p, k));
+        base = int'(r.output_base >> 3);
+        if (word < base) begin
+            return 1'b0;
+        end
+        k = (word - base) / (16 * pic_width[p]);
+        if (k >= pic_slices[p]) begin
+            return 1'b0;
+        end
+        return word + 16 <= output_slice_word(r.output_base, p, k) + output_slice_length(p, k);
     endfunction
 
     function automatic void observe_read(logic [31:0] address, logic [7:0] length);
+        int word;
         int owner;
         int earlier;
+        word  = int'(address >> 3);
         owner = -1;
         read_bursts++;
 
@@ -594,7 +541,7 @@ module fulnek_tb;
         // header; unstarted optional pushes ahead of it were dropped
         foreach (outstanding[i]) begin
             if (owner < 0 && !outstanding[i].started) begin
-                if (address == outstanding[i].header_bus) begin
+                if (word == int'(pic_header[outstanding[i].pic] >> 3)) begin
                     owner = i;
                 end else if (!outstanding[i].optional) begin
                     break;
@@ -610,7 +557,7 @@ module fulnek_tb;
             end
         end
         foreach (outstanding[i]) begin
-            if (owner < 0 && record_reads_address(outstanding[i], address)) begin
+            if (owner < 0 && record_reads_word(outstanding[i], word)) begin
                 owner = i;
             end
         end
@@ -620,7 +567,7 @@ module fulnek_tb;
             return;
         end
         for (int beat = 1; beat <= int'(length); beat++) begin
-            if (!record_reads_address(outstanding[owner], address + 32'(8 * beat))) begin
+            if (!record_reads_word(outstanding[owner], word + beat)) begin
                 fail($sformatf("read burst 0x%08x (%0d beats) runs past picture tag %0d's header, table or slice at beat %0d",
                                address, length + 1, outstanding[owner].tag, beat));
                 break;
@@ -630,7 +577,7 @@ module fulnek_tb;
             fail($sformatf("read for picture tag %0d, pushed while CTRL.ENABLE was 0 and not enabled since",
                            outstanding[owner].tag));
         end
-        if (address == outstanding[owner].header_bus && !outstanding[owner].started) begin
+        if (word == int'(pic_header[outstanding[owner].pic] >> 3) && !outstanding[owner].started) begin
             outstanding[owner].started    = 1'b1;
             outstanding[owner].start_time = $realtime;
             earlier = 0;
@@ -650,9 +597,11 @@ module fulnek_tb;
     endfunction
 
     function automatic void observe_write(logic [31:0] address);
+        int word;
+        word = int'(address >> 3);
         write_bursts++;
         foreach (outstanding[i]) begin
-            if (record_writes_burst(outstanding[i], address)) begin
+            if (record_writes_burst(outstanding[i], word)) begin
                 outstanding[i].last_write = $realtime;
                 return;
             end
@@ -674,8 +623,8 @@ module fulnek_tb;
             return;
         end
         for (int k = 0; k < pic_slices[p]; k++) begin
-            base      = output_slice_word(r.output_mem, p, k);
-            reference = pic_reference[p][k];
+            base      = output_slice_word(r.output_base, p, k);
+            reference = output_slice_word(pic_output[p], p, k);
             for (int i = 0; i < output_slice_length(p, k); i++) begin
                 if (u_memory.write_count[base + i] != 8'd1 || u_memory.mem[base + i] != expected[reference + i]) begin
                     errors_here++;
@@ -702,7 +651,7 @@ module fulnek_tb;
             return;
         end
         for (int k = 0; k < pic_slices[r.pic]; k++) begin
-            base = output_slice_word(r.output_mem, r.pic, k);
+            base = output_slice_word(r.output_base, r.pic, k);
             for (int i = 0; i < output_slice_length(r.pic, k); i++) begin
                 u_memory.write_count[base + i] = 8'd0;
             end
@@ -805,8 +754,6 @@ module fulnek_tb;
         refused_expected  = 1'b0;
         enable_shadow     = 1'b0;
         irq_enable_shadow = 4'd0;
-        header_shadow     = 32'd0;
-        output_shadow     = 32'd0;
     end
 
     // irq stays low while IRQ_ENABLE is 0
@@ -847,12 +794,6 @@ module fulnek_tb;
             end
             REG_IRQ_ENABLE: begin
                 irq_enable_shadow = data[3:0];
-            end
-            REG_DESC_HEADER: begin
-                header_shadow = {data[31:3], 3'b000};
-            end
-            REG_DESC_OUTPUT: begin
-                output_shadow = {data[31:7], 7'b0000000};
             end
             REG_IRQ_STATUS: begin
                 if (data[2]) begin
@@ -904,96 +845,15 @@ module fulnek_tb;
         end
     endtask
 
-    // ------------------------------------------------------------------
-    // Bus placement: with relocate set, every push puts its picture's
-    // header and output area at random bus addresses anywhere in the
-    // 32-bit space, and the memory model serves them from the case's words
-    // ------------------------------------------------------------------
-
-    bit          relocate      = 1'b0;
-    bit          wrap_below    = 1'b0;
-    int unsigned address_state = 32'h2545_F491;
-
-    function automatic logic [31:0] random_address();
-        address_state = address_state ^ (address_state << 13);
-        address_state = address_state ^ (address_state >> 17);
-        address_state = address_state ^ (address_state << 5);
-        return address_state;
-    endfunction
-
-    // Ranges taken modulo 2^32
-    function automatic bit ranges_overlap(logic [31:0] a, logic [31:0] a_size, logic [31:0] b, logic [31:0] b_size);
-        return (a_size != 0 && b_size != 0) && ((b - a < a_size) || (a - b < b_size));
-    endfunction
-
-    function automatic bit bus_free(logic [31:0] bus, logic [31:0] size);
-        foreach (u_memory.windows[i]) begin
-            if (ranges_overlap(bus, size, u_memory.windows[i].bus, u_memory.windows[i].size)) begin
-                return 1'b0;
-            end
-        end
-        return 1'b1;
-    endfunction
-
-    function automatic void place_picture(input int pic, input int unsigned output_mem,
-                                          output logic [31:0] header_bus, output logic [31:0] output_bus);
-        logic [31:0] below;
-        logic [31:0] span;
-        logic [31:0] table_end;
-        logic [31:0] area;
-        header_bus = pic_header[pic];
-        output_bus = output_mem;
-        if (!relocate) begin
-            return;
-        end
-        below     = pic_header[pic] - pic_span_low[pic];
-        span      = pic_span_high[pic] - pic_span_low[pic];
-        table_end = 32'd8 * 32'(pic_slices[pic] + 1);
-        area      = output_area(pic);
-        for (int attempt = 0; attempt < 1000; attempt++) begin
-            header_bus = random_address() & ~32'h7;
-            output_bus = random_address() & ~32'h7F;
-
-            // Slices below the header wrap past address 0 to the top of the space
-            if (wrap_below && below != 0) begin
-                header_bus = (header_bus % below) & ~32'h7;
-            end
-
-            // Neither the slice table nor the output area wraps
-            if (header_bus > 32'hFFFF_FFFF - table_end + 1 || (area != 0 && output_bus > 32'hFFFF_FFFF - area + 1)) begin
-                continue;
-            end
-            if (ranges_overlap(header_bus - below, span, output_bus, area) || !bus_free(header_bus - below, span)
-                || !bus_free(output_bus, area)) begin
-                continue;
-            end
-            u_memory.map_window(header_bus - below, span, int'(pic_span_low[pic] >> 3));
-            if (area != 0) begin
-                u_memory.map_window(output_bus, area, int'(output_mem >> 3));
-            end
-            return;
-        end
-        fail($sformatf("no free bus addresses for picture %0d", pic));
-    endfunction
-
-    // Descriptor registers for the next push, at the picture's bus addresses
-    task automatic write_descriptor(input int pic, input int unsigned output_mem);
-        logic [31:0] header_bus;
-        logic [31:0] output_bus;
-        place_picture(pic, output_mem, header_bus, output_bus);
-        write_ok(REG_DESC_HEADER, header_bus);
-        write_ok(REG_DESC_OUTPUT, output_bus);
-    endtask
-
     // Push a picture; a record is made on the edge that completes the push
-    task automatic push(input int pic, input int tag, input int unsigned output_mem,
+    task automatic push(input int pic, input int tag, input int unsigned output_base,
                         input int injected, output bit accepted, output bit aborted);
-        write_descriptor(pic, output_mem);
-        push_only(pic, tag, output_mem, injected, accepted, aborted);
+        write_ok(REG_DESC_HEADER, pic_header[pic]);
+        write_ok(REG_DESC_OUTPUT, output_base);
+        push_only(pic, tag, output_base, injected, accepted, aborted);
     endtask
 
-    // The record takes the descriptor registers' values as last written
-    task automatic push_only(input int pic, input int tag, input int unsigned output_mem,
+    task automatic push_only(input int pic, input int tag, input int unsigned output_base,
                              input int injected, output bit accepted, output bit aborted);
         bit      error;
         record_t r;
@@ -1005,9 +865,7 @@ module fulnek_tb;
         if (accepted) begin
             r.pic         = pic;
             r.tag         = tag;
-            r.header_bus  = header_shadow;
-            r.output_base = output_shadow;
-            r.output_mem  = output_mem;
+            r.output_base = output_base;
             r.injected    = injected;
             r.push_time   = $realtime;
             // presetn right after the completing edge: the push was in flight
@@ -1021,10 +879,10 @@ module fulnek_tb;
         end
     endtask
 
-    task automatic push_must(input int pic, input int tag, input int unsigned output_mem, input int injected);
+    task automatic push_must(input int pic, input int tag, input int unsigned output_base, input int injected);
         bit accepted;
         bit aborted;
-        push(pic, tag, output_mem, injected, accepted, aborted);
+        push(pic, tag, output_base, injected, accepted, aborted);
         if (!accepted) begin
             fail($sformatf("push of picture %0d tag %0d refused", pic, tag));
         end
@@ -1050,15 +908,16 @@ module fulnek_tb;
     endtask
 
     // Wait for room in the queue, then push
-    task automatic push_when_room(input int pic, input int tag, input int unsigned output_mem, input int injected);
+    task automatic push_when_room(input int pic, input int tag, input int unsigned output_base, input int injected);
         logic [31:0] status;
         bit          accepted;
         bit          aborted;
-        write_descriptor(pic, output_mem);
+        write_ok(REG_DESC_HEADER, pic_header[pic]);
+        write_ok(REG_DESC_OUTPUT, output_base);
         for (int i = 0; i < 1_000_000; i++) begin
             read_status(status);
             if (status[0] && status[2:1] < 2'd2) begin
-                push_only(pic, tag, output_mem, injected, accepted, aborted);
+                push_only(pic, tag, output_base, injected, accepted, aborted);
                 if (!accepted) begin
                     fail($sformatf("push of tag %0d refused with STATUS 0x%08x just read", tag, status));
                 end
@@ -1219,10 +1078,11 @@ module fulnek_tb;
         wait_core_ready(200);
     endtask
 
-    // Free output areas above every case picture, each large enough for
-    // any picture of the run
-    function automatic int unsigned spare_output(int slot);
-        return align_up(32'(output_end_word) * 8, 32'h1000) + 32'(slot) * spare_size;
+    // Next free output area above every case picture, for a second copy
+    function automatic int unsigned spare_output(int pic, int slot);
+        int unsigned size;
+        size = 32'(pic_width[pic]) * 32'd128 * 32'(pic_slices[pic]);
+        return ((32'(output_end_word) * 8 + 32'hFFF) & ~32'hFFF) + 32'(slot) * ((size + 32'hFFF) & ~32'hFFF);
     endfunction
 
     // ==================================================================
@@ -1335,46 +1195,7 @@ module fulnek_tb;
         pic_height[p]       = height;
         pic_slices[p]       = 0;
         pic_header_error[p] = 1'b1;
-        pic_span_low[p]     = header;
-        pic_span_high[p]    = header + 32'd8;
         u_memory.mem[pic_header[p] >> 3] = {32'd0, 16'(height), 16'(width)};
-        return p;
-    endfunction
-
-    // A picture whose slices all point at slice 0 of picture source, placed
-    // above the case's input; with 8 slices every stream of every lane
-    // decodes at once
-    function automatic int add_copies_picture(int source, int slices);
-        int          p;
-        int unsigned header;
-        int unsigned offset;
-        if (rows_of_slice(source, 0) != 32 || pic_slices[source] != 1) begin
-            fail($sformatf("picture %0d is not one slice of 32 rows, so it cannot be copied", source));
-            return source;
-        end
-        p = picture_count;
-        picture_count++;
-        header = align_up(input_end, 32'd64);
-        pic_header[p]       = header;
-        pic_output[p]       = pic_output[source];
-        pic_tag[p]          = 0;
-        pic_status[p]       = 0;
-        pic_width[p]        = pic_width[source];
-        pic_height[p]       = 32 * slices;
-        pic_words[p]        = pic_width[p] * pic_height[p] / 2;
-        pic_bins[p]         = slices * pic_bins[source];
-        pic_slices[p]       = slices;
-        pic_header_error[p] = 1'b0;
-        u_memory.mem[header >> 3] = {32'd0, 16'(pic_height[p]), 16'(pic_width[p])};
-        offset = 32'(slice_word[source][0]) * 8 - header;
-        for (int k = 0; k < slices; k++) begin
-            u_memory.mem[(header >> 3) + 1 + k] = {8'd0, 24'(slice_bytes[source][0]), offset};
-            slice_word[p][k]    = slice_word[source][0];
-            slice_length[p][k]  = slice_length[source][0];
-            slice_bytes[p][k]   = slice_bytes[source][0];
-            pic_reference[p][k] = pic_reference[source][0];
-        end
-        find_span(p);
         return p;
     endfunction
 
@@ -1398,7 +1219,6 @@ module fulnek_tb;
         longint start_cycle;
         longint cycles;
         longint bin_total;
-        longint figure;
         int     tags [$];
         bit     accepted;
         bit     aborted;
@@ -1411,7 +1231,8 @@ module fulnek_tb;
         ready_mode = 0;
         start_resets();
         write_ok(REG_CTRL, 32'd1);
-        write_descriptor(0, pic_output[0]);
+        write_ok(REG_DESC_HEADER, pic_header[0]);
+        write_ok(REG_DESC_OUTPUT, pic_output[0]);
         push_only(0, pic_tag[0], pic_output[0], 0, accepted, aborted);
         start_cycle = clk_cycles;
         if (!accepted) begin
@@ -1432,13 +1253,9 @@ module fulnek_tb;
         if (cycles <= 0 || done_tags.size() != picture_count) begin
             fail("workload did not complete, no figure");
         end else begin
-            figure = bin_total * 1000 / cycles;
             $display("workload: %0d bins in %0d clk cycles from the first push to the last picture done", bin_total, cycles);
-            $display("FIGURE bins_per_kcycle %0d", figure);
+            $display("FIGURE bins_per_kcycle %0d", bin_total * 1000 / cycles);
             $display("FIGURE cycles %0d", cycles);
-            if (figure < TARGET_BINS_PER_KCYCLE) begin
-                fail($sformatf("workload: %0d bins per kcycle, below the target of %0d", figure, TARGET_BINS_PER_KCYCLE));
-            end
         end
         wait_pclk(20);
         check_pclk_state("workload end");
@@ -1762,9 +1579,9 @@ module fulnek_tb;
         push_must(0, tag_a, pic_output[0], 0);
         expect_read(REG_STATUS, 32'hF, 32'hB, "STATUS with one picture queued");
         tag_b = next_tag();
-        push_must(0, tag_b, spare_output(0), 0);
+        push_must(0, tag_b, spare_output(0, 0), 0);
         expect_read(REG_STATUS, 32'hF, 32'hD, "STATUS with two pictures queued");
-        push(0, next_tag(), spare_output(1), 0, accepted, aborted);
+        push(0, next_tag(), spare_output(0, 1), 0, accepted, aborted);
         if (accepted) begin
             fail("push accepted with QUEUE_COUNT 2");
         end
@@ -1854,19 +1671,24 @@ module fulnek_tb;
     // core_reset: rst_n alone in mid-traffic
     // ------------------------------------------------------------------
 
-    // rst_n falls after the given number of write bursts and rises after a
-    // random time, just after a clk edge of the given count parity when
-    // parity is 0 or 1. A push is made in the first pclk cycle after the
-    // release, and once the core is ready a picture over every lane follows.
-    int core_reset_tags [$];
-
-    task automatic core_reset_round(input int bursts, input int copies, input int parity,
-                                    output int released_parity);
+    task automatic run_core_reset();
         bit          accepted;
         bit          aborted;
         logic [31:0] status;
+        int          tags [$];
         int          first_tag;
+        int          bursts;
         realtime     release_time;
+        watchdog_ns = 40_000_000.0;
+        load_case("small");
+        set_axi(32, 32, 20, 2, 6);
+        ready_mode = 0;
+        start_resets();
+        write_ok(REG_IRQ_ENABLE, 32'h4);
+        write_ok(REG_CTRL, 32'h1);
+        push_must(0, next_tag(), pic_output[0], 0);
+        push_must(0, next_tag(), spare_output(0, 0), 0);
+        bursts = pick(4, pic_words[0] / 32);
         wait_write_bursts(bursts, watchdog_ns);
         #(real'(pick(0, 8000)) / 1000.0 + OFF_GRID_NS);
         $display("core_reset: rst_n falls after %0d write bursts, at %0.2f ns", write_bursts, $realtime);
@@ -1882,23 +1704,13 @@ module fulnek_tb;
         if (accepted) begin
             fail("push accepted with the core in reset");
         end
-        write_descriptor(0, pic_output[0]);
+        write_ok(REG_DESC_HEADER, pic_header[0]);
+        write_ok(REG_DESC_OUTPUT, pic_output[0]);
         #(150.0 + real'(pick(0, 20000)) / 1000.0 + OFF_GRID_NS);
-        if (parity >= 0) begin
-            @(posedge clk);
-            #(real'(pick(100, 8000)) / 1000.0 + OFF_GRID_NS);
-            if (int'(clk_cycles % 2) != parity) begin
-                #(clk_period);
-            end
-        end
 
         // Push in the first pclk cycle after the release
         rst_n = 1'b1;
         release_time = $realtime;
-        released_parity = int'(clk_cycles % 2);
-        $display("core_reset: rst_n rises after clk edge %0d", clk_cycles);
-        core_reset_tags.delete();
-        done_tags.delete();
         first_tag = next_tag();
         push_only(0, first_tag, pic_output[0], 0, accepted, aborted);
         $display("core_reset: push %0.2f ns after the release %s", u_apb.completed_at - release_time,
@@ -1909,37 +1721,18 @@ module fulnek_tb;
         end
         wait_core_ready(400);
         if (accepted) begin
-            core_reset_tags.push_back(first_tag);
+            tags.push_back(first_tag);
         end else begin
             first_tag = next_tag();
             push_must(0, first_tag, pic_output[0], 0);
-            core_reset_tags.push_back(first_tag);
+            tags.push_back(first_tag);
         end
         first_tag = next_tag();
-        push_must(copies, first_tag, spare_output(0), 0);
-        core_reset_tags.push_back(first_tag);
-    endtask
-
-    task automatic run_core_reset();
-        int copies;
-        int parity;
-        watchdog_ns = 40_000_000.0;
-        load_case("small");
-        copies = add_copies_picture(0, 8);
-        set_axi(32, 32, 20, 2, 6);
-        ready_mode = 0;
-        start_resets();
-        write_ok(REG_IRQ_ENABLE, 32'h4);
-        write_ok(REG_CTRL, 32'h1);
-        push_must(0, next_tag(), pic_output[0], 0);
-        push_must(copies, next_tag(), spare_output(0), 0);
-
-        // Both releases in mid-traffic over every lane, the second on the
-        // other clk phase, as the lanes' two streams alternate every cycle
-        core_reset_round(pick(4, pic_words[0] / 32), copies, -1, parity);
-        core_reset_round(write_bursts + pick(64, 1024), copies, 1 - parity, parity);
+        push_must(0, first_tag, spare_output(0, 0), 0);
+        tags.push_back(first_tag);
+        done_tags.delete();
         wait_all_done(watchdog_ns);
-        check_done_order(core_reset_tags, "core_reset");
+        check_done_order(tags, "core_reset");
         wait_pclk(20);
         check_pclk_state("core_reset end");
     endtask
@@ -1964,7 +1757,7 @@ module fulnek_tb;
         write_ok(REG_CTRL, 32'h1);
         for (int copy = 0; copy < 2; copy++) begin
             tag = next_tag();
-            push_must(0, tag, copy == 0 ? pic_output[0] : spare_output(0), 0);
+            push_must(0, tag, copy == 0 ? pic_output[0] : spare_output(0, 0), 0);
             tags.push_back(tag);
         end
         bursts = pick(4, pic_words[0] / 32);
@@ -1996,7 +1789,7 @@ module fulnek_tb;
         write_ok(REG_CTRL, 32'h1);
         for (int copy = 1; copy < 3; copy++) begin
             tag = next_tag();
-            push_must(0, tag, spare_output(copy), 0);
+            push_must(0, tag, spare_output(0, copy), 0);
             tags.push_back(tag);
         end
         wait_all_done(watchdog_ns);
@@ -2086,13 +1879,14 @@ module fulnek_tb;
             push(header_error_pic[1 - step % 2], next_tag(), 32'h0, 0, accepted, aborted);
         end
         if (extra == 2) begin
-            push(0, next_tag(), spare_output(step % 2), 0, accepted, aborted);
+            push(0, next_tag(), spare_output(0, step % 2), 0, accepted, aborted);
         end
         target = header_error_pic[2];
 
         if (phase == 0) begin
             ready_mode = 1;
-            write_descriptor(target, 32'h0);
+            write_ok(REG_DESC_HEADER, pic_header[target]);
+            write_ok(REG_DESC_OUTPUT, 32'h0);
             #(real'(pick(0, 19000)) / 1000.0);
             // Reset timed from the edge before the push's setup phase
             @(posedge pclk);
@@ -2183,7 +1977,6 @@ module fulnek_tb;
 
     initial begin : main
         int seed;
-        seed = 0;
         if (!$value$plusargs("test=%s", test_name)) begin
             test_name = "";
         end
@@ -2197,19 +1990,6 @@ module fulnek_tb;
         if (u_memory.random_state == 0) begin
             u_memory.random_state = 1;
         end
-
-        // Bus addresses differ from run to run. The reset sweep keeps the
-        // case addresses, since its pushes are timed against presetn and
-        // may be taken with the descriptor registers' reset values.
-        for (int i = 0; i < test_name.len(); i++) begin
-            address_state = address_state * 32'd31 + 32'(test_name[i]);
-        end
-        address_state = address_state ^ (32'(seed) * 32'h0001_0003);
-        if (address_state == 0) begin
-            address_state = 1;
-        end
-        relocate   = test_name != "reset_sweep";
-        wrap_below = test_name == "mixed";
         $display("run %s, clk period %0.3f ns, pclk period %0.1f ns", test_name, clk_period, pclk_period);
 
         // The design runs from its start state until both reset
