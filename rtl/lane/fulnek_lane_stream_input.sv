@@ -103,8 +103,16 @@ module fulnek_lane_stream_input (
         logic [63:0] stored;
 
         if (i < DEPTH - 1) begin : g_shift
+            logic take_word;
+
+            // An entry below the last two filled ones is only ever shifted
+            // and any other only ever written, so the data select follows
+            // the count alone. That keeps pop, which comes from the decode,
+            // off the 64 selects of every entry.
+            assign take_word = (count <= 4'(i + 1));
+
             always_ff @(posedge gated_clk) begin
-                stored <= write_here ? word_masked : entry[i+1];
+                stored <= take_word ? word_masked : entry[i+1];
             end
         end else begin : g_last
             always_ff @(posedge gated_clk) begin
