@@ -205,3 +205,62 @@ the cases below, listed with their outcome as the design now stands.
        matching word already in the read-ahead window.
      - Top bench run ``+test=last_short`` on case ``last_short`` (1280x48,
        16-row last slice) and lane bench run ``+case=lane_parent``.
+
+3 Findings on the lane floorplan change
+=======================================
+
+Flow runs L4 and L5 showed that the lane floorplan of the plan could not be
+routed (specification, section 7.3). The changed floorplan, with the parent
+store centred and its pins facing north, was reviewed as the plan was, on the
+requirements and the specification alone. The findings are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The new outline of 994.08 x 1553.58 um gives 49.4% at the placed
+       utilization of the older outline, against 53%.
+     - high
+     - Not adopted. The older outline read 56.0% after the clock tree's
+       repair in flow run L4, so the outline follows the cell growth measured
+       there (specification, section 9).
+     - Lane utilization at the routed database, flow run L7.
+   * - F2
+     - The die and lane sizes of sections 7.1 and 9 still gave the older
+       outline, whose 3.9 mm width no longer holds the lane row.
+     - medium
+     - Fixed. Both sections give the new outline and its derivation.
+     - The floorplan check of the top (``make check-floorplan-top``).
+   * - F3
+     - Nothing held the parent store's capture flops near its pins. A capture
+       flop placed 355 um or more from its pin exceeds the 0.064 pF limit of
+       ``A_DOUT``.
+     - medium
+     - Fixed. The cells on the parent store's pins are fenced along its pin
+       edge during global placement.
+     - Flow run L7, capacitance in the lane's sign-off run.
+   * - F4
+     - The channel fence spanned the full width, so a row store's capture
+       flop could sit 406 um along the channel from its pin.
+     - medium
+     - Fixed. Each SRAM has its own fence, within its width.
+     - Flow run L7.
+   * - F5
+     - Section 5.4 still put every lane capture flop in the channel, 191 um
+       from the parent store's pins.
+     - low
+     - Fixed in the specification, section 5.4.
+     - None needed (text).
+   * - F6
+     - Halo and row store positions were not stated, and with side-by-side
+       row stores the farthest channel link ran up to 525 um to its gap.
+     - low
+     - Fixed. A 10 um halo is stated, and the row stores sit in the south
+       corners, each below its gap.
+     - The lane floorplan check (``make check-floorplan``).

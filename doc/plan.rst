@@ -496,8 +496,9 @@ register north of the lane. Lane 1's registers lie 1 to 1.9 mm from the
 prefetch SRAM of lanes 0 and 1. The input credits count a word from its
 prefetch read until the lane frees it, and the output credits count a
 coefficient until its packer slot is free, so the extra register stages never
-let a buffer overflow. Inside the lane the capture flops sit in the memory
-channel between the macros (section 7.3).
+let a buffer overflow. Inside the lane the row stores' capture flops sit in the
+memory channel and the parent store's in the rows just north of it, each held
+there by a placement fence along the pin edge (section 7.3).
 
 6 Clocks, resets and modes
 ==========================
@@ -581,9 +582,8 @@ crossing wrappers.
 7.1 Die
 -------
 
-The die is a 2:1 rectangle with a preliminary outline of 3.9 mm by 1.95 mm. It
-is fixed at RTL freeze from the first synthesized areas, so the figures of
-this section are derived again then. The regions are given below.
+The die is a 2:1 rectangle of 4127.04 um by 2063.88 um, fixed at RTL freeze
+from the measured areas (section 9). The regions are given below.
 
 =============  ================================  ================================================
 Region         Size                              Content
@@ -592,18 +592,18 @@ Edge margin    30 um on every side, inside the   pin buffers, clock trunk buffer
                top's core, with cell rows
 Top strip      full width, about 0.42 mm tall,   top logic and its four SRAMs
                north
-Lane row       four lanes of about 0.93 mm by    u_lane0 (west) to u_lane3 (east), all R0
-               1.44 mm, south
+Lane row       four lanes of 994.08 um by        u_lane0 (west) to u_lane3 (east), all R0
+               1553.58 um, south
 Channels       at most 30 um                     between neighbouring lanes, and between the
                                                  lane row and the strip
 =============  ================================  ================================================
 
 The height is the margin, a lane, a channel, the strip and the margin:
 
-   0.03 + 1.44 + 0.03 + 0.42 + 0.03 = 1.95 mm
+   30.72 + 1553.58 + 29.76 + 419.10 + 30.72 = 2063.88 um
 
-The lane row needs 4 x 0.93 + 3 x 0.03 + 2 x 0.03 = 3.87 mm, which the 3.9 mm
-width of a 2:1 outline contains.
+The lane row takes 4 x 994.08 + 3 x 29.76 + 2 x 30.72 = 4127.04 um, the full
+width, and 4127.04 / 2063.88 = 1.9996.
 
 The pins lie on the sides given below.
 
@@ -640,19 +640,38 @@ Inside a lane, every port, ``clk`` included, sits on the north edge, with
 ==============  ==============================  ===========  ======
 Macro           Place                           Orientation  Pins
 ==============  ==============================  ===========  ======
-Row stores      side by side on the south edge  MX           north
-Parent store    above the row stores, flush     R0           south
-                with the west edge
+Row stores      in the two south corners        MX           north
+Parent store    80 um above the row stores,     MX           north
+                centred across the lane
 ==============  ==============================  ===========  ======
 
-Both rows of pins face one memory channel of about 80 um, which holds the SRAM
-interface registers and so keeps the capture flops within 100 um of the pins.
-The parent store leaves a gap of about 140 um on the east side, through which
-the channel's registered links reach the logic. The decoder, the context banks
-and debinarization fill the lane north of the parent store. The SRAMs block
-Metal1 to Metal4, so only Metal5 is free for signals above them. Lane
-utilization is 53%, counted as standard cells and macros over the lane core at
-the routed database.
+The lane core equals its outline, and every macro has a halo of 10 um. The row
+stores' pins face a memory channel of 80 um between them and the parent store,
+which holds their interface registers. The parent store is centred, which
+leaves gaps of about 105 um on both sides. Each row store lies below one gap,
+and its registered links reach the logic through that gap. The parent store's
+pins face north into the logic that reads and writes it, so its links need no
+gap. The decoder, the context banks and debinarization fill the lane north of
+the parent store. The SRAMs block Metal1 to Metal4, so only Metal5 is free for
+signals above them.
+
+The placer's wire length does not see a macro, so a cell on an SRAM pin would
+be placed anywhere between the pin and its other loads. During global
+placement the cells on each SRAM's signal pins are therefore fenced into seven
+rows (26.46 um) along its pin edge and within its width, which keeps every
+capture flop within 100 um of its pins (section 5.4).
+
+Lane utilization is 53%, counted as standard cells and macros over the lane
+core at the routed database.
+
+An earlier floorplan placed the row stores side by side from the west edge
+and turned the parent store's pins south into the same channel, with the
+parent store flush with the west edge. The placer, whose
+wire length does not see a macro, then put the loads of the parent store's
+pins north of it, and global routing failed with 2,025 overflowing edges over
+the macro (flow run L4). Holding those cells in the channel moved the overflow
+into the channel, which lacks the tracks to carry both memories' links to one
+gap (flow run L5).
 
 7.4 Clock tree
 --------------
@@ -778,29 +797,35 @@ that differs from the plan changes the plan, not the parameter. The lane RTL
 is written for two streams per lane, with the stream count fixed in its
 package.
 
-The first synthesis of each level gives the counts below (logic cells, ABC's
-buffers left out, flow runs L1 and T4 of the run table). The placed counts
-include scan, tie and repair cells.
+The synthesis of each level gives the counts below (logic cells, ABC's
+buffers left out). The placed and routed counts include scan, tie, repair and
+clock tree cells. The lane figures come from flow run L6, the top's from T4.
 
 ===================  ==================  ==========  ========================
 Item                 Planned             Ceiling     Measured
 ===================  ==================  ==========  ========================
-Lane cells           16,000              32,000      19,326 synthesized,
-                                                     25,030 placed
-Top cells (own)      14,000              28,000      15,022 synthesized,
-                                                     18,720 placed
-Block cells          78,000                          92,326 synthesized
-Lane outline         0.93 mm x 1.44 mm               963.84 um x 1493.10 um
-Die outline          3.9 mm x 1.95 mm                4006.08 um x 2003.40 um
+Lane cells           16,000              32,000      20,157 synthesized,
+                                                     25,740 placed,
+                                                     27,837 at global route
+Top cells (own)      14,000              28,000      15,022 synthesized
+Block cells          78,000                          95,650 synthesized
+Lane outline         0.93 mm x 1.44 mm               994.08 um x 1553.58 um
+Die outline          3.9 mm x 1.95 mm                4127.04 um x 2063.88 um
 ===================  ==================  ==========  ========================
 
-The lane outline follows from the synthesized area with scan flops, grown by
-17.5% for the clock tree and repair, plus the three SRAMs, at the lane
-utilization of 53% (``flow/synth_size.py``). The die then holds four lanes and
-three channels of 29.76 um in its width, with 30.72 um margins, and is twice
-as wide as it is tall, so 4 W + 150 um = 2 (H + 510 um) with the top strip of
-419.3 um. The lane is already at 51.3% placed, so the outline is confirmed at
-the routed database before the outline is frozen.
+The lane outline follows from the measured areas (``flow/synth_size.py``).
+The synthesized lane with scan flops takes 384,420 um2. Flow run L4 measured
+the cells after the clock tree's repair at 1.283 times that, and 3% more is
+allowed for the repair, hold buffers and antenna diodes of global routing, so
+the routed cells are taken at 1.32 times the scan netlist, 507,400 um2. With
+the three SRAMs (309,542 um2) at the lane utilization of 53%, the lane core is
+1,541,470 um2. The die holds four lanes, three channels of 29.76 um and two
+margins of 30.72 um in its width, and is twice as wide as it is tall, with a
+strip of about 420 um, so 4 W + 150 um = 2 (H + 510 um). With W H equal to the
+core and the sides on the site and row grid, the lane is 994.08 um by
+1553.58 um. The die is 4 x 994.08 + 150.72 = 4127.04 um wide, and its height,
+rounded up to whole rows, is 2063.88 um, which leaves the strip 419.10 um.
+Flow run L6 reached 52.1% at global route on this outline.
 
 10 Verification
 ===============

@@ -73,7 +73,25 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/common/post_place.tcl
 # The kit's fanout limit of 8 binds the tree's leaves as well
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
-export HOLD_SLACK_MARGIN      = 0.03
+# A hold margin of 0.03 ns left nothing at sign-off on this kit
+export HOLD_SLACK_MARGIN      = 0.08
+
+# Port delays follow the built tree, so the stock repair, which still
+# sees the ideal-clock budgets, is replaced by the hook's
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/common/post_cts.tcl
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/common/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/post_global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Filler cells only, since decap cells put in after routing break
+# the Metal1 spacing rules
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # ------------------------------------------------------------------
 # Hooks' own settings
@@ -82,5 +100,6 @@ export HOLD_SLACK_MARGIN      = 0.03
 # ORFS unsets SDC_FILE after synthesis, so the hooks read it under
 # a name of their own
 export FULNEK_SDC       = $(SDC_FILE)
+export FULNEK_PROJECT   = $(PROJECT)
 export FULNEK_FLOW_DIR  = $(abspath $(FLOW_DIR))
 export FULNEK_TECHSETUP = $(abspath $(TECHSETUP))

@@ -4,6 +4,7 @@
 # ==================================================================
 
 import argparse
+import math
 import re
 import sys
 
@@ -14,8 +15,10 @@ parser.add_argument("--level", choices=sorted(PLANNED), required=True)
 parser.add_argument("--stat", required=True, help="Yosys synth_stat.txt")
 parser.add_argument("--liberty", nargs="+", required=True)
 parser.add_argument("--utilization", type=float, default=0.53)
-parser.add_argument("--growth", type=float, default=1.175,
-                    help="placed, tree and repair area over the scan netlist")
+# Run L4 measured 1.283 after the tree's repair; 3% more is allowed for
+# the repairs, hold buffers and antenna diodes of global routing
+parser.add_argument("--growth", type=float, default=1.32,
+                    help="routed cell area over the scan netlist")
 arguments = parser.parse_args()
 
 # Yosys prints areas to three digits, so each cell's area comes from Liberty
@@ -93,5 +96,12 @@ width = round((2 * height + 870) / 4 / site) * site
 print(f"Scan netlist {scan_netlist:.0f} um2, grown x{arguments.growth} plus macros "
       f"{groups['macros'][1]:.0f} um2: {placed:.0f} um2, core at "
       f"{100 * arguments.utilization:.0f}%: {core:.0f} um2")
+
+# The die uses the flow's on-grid margins (30.72 um) and channels
+# (29.76 um), and its height is rounded up to whole rows
+margin, channel = 30.72, 29.76
+die_width = 4 * width + 2 * margin + 3 * channel
+die_height = math.ceil(die_width / 2 / row - 1e-6) * row
+strip = die_height - 2 * margin - channel - height
 print(f"Lane outline {width:.2f} x {height:.2f} um ({width * height:.0f} um2), "
-      f"die {4 * width + 150:.2f} x {height + 510:.2f} um")
+      f"die {die_width:.2f} x {die_height:.2f} um with a {strip:.2f} um strip")

@@ -37,8 +37,8 @@ LANE_EARLY_DB     = $(LANE_CI_DIR)/3_3_place_gp.odb
 TOP_EARLY_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
 
 .PHONY: lane-synth lane-floorplan lane-place lane-abstract lane-picture
-.PHONY: top-synth top-floorplan top-place top-picture
-.PHONY: ci-lane-gpl lane-gpl check-floorplan check-floorplan-top check-floorplan-fault
+.PHONY: lane-cts lane-grt lane-final lane-views
+.PHONY: ci-lane-gpl lane-gpl check-floorplan check-floorplan-fault
 
 # ------------------------------------------------------------------
 # Lane
@@ -60,44 +60,40 @@ lane-place: lane-floorplan
 	$(MAKE) --no-print-directory lane-picture
 
 ## lane-picture        PNG of the placed lane in runs/
+LANE_PICTURE_STAGE ?= 3_place
+LANE_PICTURE       ?= runs/fulnek_lane_place.png
 lane-picture:
-	PICTURE_DB=$(LANE_RESULTS)/3_place.odb PICTURE_DEF=$(LANE_RESULTS)/3_place_picture.def \
+	PICTURE_DB=$(LANE_RESULTS)/$(LANE_PICTURE_STAGE).odb PICTURE_DEF=$(LANE_RESULTS)/$(LANE_PICTURE_STAGE)_picture.def \
 	    $(OPENROAD_TCL) flow/picture.tcl
-	$(KLAYOUT_PICTURE) -rd def_file=$(LANE_RESULTS)/3_place_picture.def \
-	    -rd lefs="$(PICTURE_LEFS)" -rd png=runs/fulnek_lane_place.png
+	$(KLAYOUT_PICTURE) -rd def_file=$(LANE_RESULTS)/$(LANE_PICTURE_STAGE)_picture.def \
+	    -rd lefs="$(PICTURE_LEFS)" -rd png=$(LANE_PICTURE)
 
 ## lane-abstract       lane LEF and one timing view per corner from the placed lane
 lane-abstract:
-	$(LANE_ORFS) FULNEK_VIEW_SOURCE=3_place CORNERS=slow RUN_SCRIPT=$(ROOT)/flow/lane/write_views.tcl \
-	    RUN_LOG_NAME_STEM=views_slow run
-	$(LANE_ORFS) FULNEK_VIEW_SOURCE=3_place CORNERS=fast RUN_SCRIPT=$(ROOT)/flow/lane/write_views.tcl \
-	    RUN_LOG_NAME_STEM=views_fast run
+	$(MAKE) --no-print-directory lane-views LANE_VIEW_SOURCE=3_place
 
-# ------------------------------------------------------------------
-# Top
-# ------------------------------------------------------------------
+## lane-cts            lane clock tree and its repair
+lane-cts: lane-place
+	$(LANE_ORFS) cts
 
-## top-synth           top synthesis with the lane as a black box
-top-synth:
-	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
-	$(PYTHON) flow/synth_size.py --level top --liberty $(SLOW_LIBERTY) \
-	    --stat $(TOP_WORK)/reports/$(PLATFORM_ID)/fulnek/$(TOP_RUN)/synth_stat.txt
+## lane-grt            lane global route with its repair
+lane-grt: lane-cts
+	$(LANE_ORFS) grt
 
-## top-floorplan       die, lane row, top strip, pins, scan flops and power grid
-top-floorplan: top-synth
-	$(TOP_ORFS) floorplan
+## lane-final          lane detailed route, fill, GDS, views and picture
+lane-final: lane-grt
+	$(LANE_ORFS) finish
+	$(MAKE) --no-print-directory lane-views LANE_VIEW_SOURCE=6_final
+	$(MAKE) --no-print-directory lane-picture LANE_PICTURE_STAGE=6_final LANE_PICTURE=runs/fulnek_lane.png
 
-## top-place           top placement, timing report and layout picture
-top-place: top-floorplan
-	$(TOP_ORFS) place
-	$(MAKE) --no-print-directory top-picture
-
-## top-picture         PNG of the placed top in runs/
-top-picture:
-	PICTURE_DB=$(TOP_RESULTS)/3_place.odb PICTURE_DEF=$(TOP_RESULTS)/3_place_picture.def \
-	    $(OPENROAD_TCL) flow/picture.tcl
-	$(KLAYOUT_PICTURE) -rd def_file=$(TOP_RESULTS)/3_place_picture.def \
-	    -rd lefs="$(PICTURE_LEFS) $(LANE_RESULTS)/fulnek_lane.lef" -rd png=runs/fulnek_place.png
+# One session a corner: with several corners loaded, the fast view
+# gets the slow clock-to-output
+LANE_VIEW_SOURCE ?= 6_final
+lane-views:
+	for corner in fast typ slow; do \
+	    $(LANE_ORFS) FULNEK_VIEW_SOURCE=$(LANE_VIEW_SOURCE) CORNERS=$$corner \
+	        RUN_SCRIPT=$(ROOT)/flow/lane/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	done
 
 # ------------------------------------------------------------------
 # Checks
@@ -116,13 +112,9 @@ lane-gpl: lane-synth
 check-floorplan: ci-lane-gpl
 	$(OPENROAD_PY) flow/checks/check_floorplan.py --level lane --stage gpl --odb $(LANE_EARLY_DB)
 
-## check-floorplan-top placed top against the floorplan and scan targets
-check-floorplan-top:
-	$(OPENROAD_PY) flow/checks/check_floorplan.py --level top --odb $(TOP_RESULTS)/3_place.odb
-
-## check-floorplan-fault the floorplan check must miss a parent store turned to MX
+## check-floorplan-fault the floorplan check must miss a parent store turned to R0
 check-floorplan-fault: ci-lane-gpl
 	status=0; $(OPENROAD_PY) flow/checks/check_floorplan.py --level lane --stage gpl --odb $(LANE_EARLY_DB) \
 	    --fault parent_orientation > $(LANE_WORK)/check_floorplan_fault.log 2>&1 || status=$$?; \
 	cat $(LANE_WORK)/check_floorplan_fault.log; \
-	test $$status -eq 2 && grep -q "FLOORPLAN FAIL parent store .* is MX, expected R0" $(LANE_WORK)/check_floorplan_fault.log
+	test $$status -eq 2 && grep -q "FLOORPLAN FAIL parent store .* is R0, expected MX" $(LANE_WORK)/check_floorplan_fault.log

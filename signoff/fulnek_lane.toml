@@ -6,10 +6,14 @@
 include = "signoff/fulnek_lane.limits.toml"
 design  = "designs/fulnek_lane.json"
 
+# Flow variant, main unless given with -D run=NAME
+[vars]
+run = "main"
+
 [files]
-synth = "build/flow/lane/results/ihp-sg13g2/fulnek_lane/main/1_2_yosys.v"
-odb   = "build/flow/lane/results/ihp-sg13g2/fulnek_lane/main/6_final.odb"
-gds   = "build/flow/lane/results/ihp-sg13g2/fulnek_lane/main/6_final.gds"
+synth = "build/flow/lane/results/ihp-sg13g2/fulnek_lane/$run/1_2_yosys.v"
+odb   = "build/flow/lane/results/ihp-sg13g2/fulnek_lane/$run/6_final.odb"
+gds   = "build/flow/lane/results/ihp-sg13g2/fulnek_lane/$run/6_final.gds"
 
 # Modes
 [[mode]]
@@ -19,6 +23,12 @@ sdc  = ["constraints/fulnek_lane.func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/fulnek_lane.shift.sdc"]
+
+# Inputs that the lane does not read
+[[allow]]
+what   = "unread_input"
+names  = ["slc_width[0]", "test_mode"]
+reason = "luma widths are multiples of 32 (specification, section 2.2), so bit 0 carries nothing; the lane has no reset synchronizer or clock source for test mode to bypass, and the port keeps its scan controls equal to the top's"
 
 # Memories
 [[macro]]

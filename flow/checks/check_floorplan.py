@@ -100,8 +100,8 @@ def of_master(prefix):
 if arguments.fault == "parent_orientation":
     parent = of_master("RM_IHPSG13_1P_512x64")[0]
     parent.setPlacementStatus("PLACED")
-    parent.setOrient("MX")
-    print(f"Fault: {parent.getName()} turned to MX")
+    parent.setOrient("R0")
+    print(f"Fault: {parent.getName()} turned to R0")
 
 # ------------------------------------------------------------------
 # Outline and utilization
@@ -162,22 +162,24 @@ if arguments.level == "lane":
         expect(close(box.yMin(), core.yMin(), 0), f"{inst.getName()} on the south edge",
                f"{inst.getName()} at y {um(box.yMin()):.2f}, not on the south edge")
     if len(rows) == 2:
-        expect(close(rows[0].getBBox().xMin(), core.xMin(), 0) and
-               rows[0].getBBox().xMax() <= rows[1].getBBox().xMin(),
-               "row stores side by side from the west edge", "row stores not side by side from the west edge")
+        west_row, east_row = sorted(rows, key=lambda inst: inst.getBBox().xMin())
+        site = unit * 0.48
+        expect(close(west_row.getBBox().xMin(), core.xMin(), 0) and
+               core.xMax() - site < east_row.getBBox().xMax() <= core.xMax(),
+               "row stores in the south corners", "row stores not in the south corners")
     for parent in parents:
         box = parent.getBBox()
-        expect(parent.getOrient() == "R0", f"{parent.getName()} R0, pins south",
-               f"parent store {parent.getName()} is {parent.getOrient()}, expected R0")
-        expect(close(box.xMin(), core.xMin(), 0), "parent store flush with the west edge",
-               f"parent store at x {um(box.xMin()):.2f}, not flush west")
+        expect(parent.getOrient() == "MX", f"{parent.getName()} MX, pins north",
+               f"parent store {parent.getName()} is {parent.getOrient()}, expected MX")
+        west = um(box.xMin() - core.xMin())
         if rows:
             channel = um(box.yMin() - max(row.getBBox().yMax() for row in rows))
             expect(70.0 <= channel <= 90.0, f"memory channel {channel:.2f} um",
                    f"memory channel {channel:.2f} um, expected about 80")
         east = um(core.xMax() - box.xMax())
-        expect(east >= 130.0, f"east gap {east:.2f} um beside the parent store",
-               f"east gap {east:.2f} um, expected at least 130")
+        expect(min(west, east) >= 80.0 and abs(west - east) <= 1.0,
+               f"gaps of {west:.2f} and {east:.2f} um beside the parent store",
+               f"gaps of {west:.2f} and {east:.2f} um beside the parent store, expected equal and at least 80")
 else:
     lanes = sorted((inst for inst in macros if inst.getMaster().getName() == "fulnek_lane"),
                    key=lambda inst: inst.getBBox().xMin())

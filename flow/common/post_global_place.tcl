@@ -1,11 +1,22 @@
 # ==================================================================
 # post_global_place.tcl
-# Scan chains by location, then new cells' supplies
+# Scan chains by location, fixed cells freed, supplies
 # ==================================================================
 
 set hook_dir [file dirname [info script]]
 
 source [file join $hook_dir .. dft scan_stitch.tcl]
 fulnek_scan_stitch
+
+# Cells fixed before global placement, such as the lane's SRAM interface
+# cells, are freed here for legalization and repair
+set freed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [$inst getPlacementStatus] == "FIRM" && [string match CORE* [[$inst getMaster] getType]] } {
+    $inst setPlacementStatus PLACED
+    incr freed
+  }
+}
+puts "Freed $freed cells fixed before global placement"
 
 source [file join $hook_dir supply_connect.tcl]

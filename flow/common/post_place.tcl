@@ -1,8 +1,21 @@
 # ==================================================================
 # post_place.tcl
-# Placed timing report and margin record
+# Placed timing repair, report and margin record
 # ==================================================================
 
 source $::env(FULNEK_FLOW_DIR)/common/supply_connect.tcl
 source $::env(FULNEK_FLOW_DIR)/common/record_stage.tcl
+
+# The stock placement repairs slew and load only. Setup is repaired here
+# against the stage's own margin, with ideal clocks, so hold is left to
+# the tree.
+source $::env(FULNEK_TECHSETUP)/rc_layers.tcl
+source $::env(FULNEK_TECHSETUP)/margins.tcl
+estimate_parasitics -placement
+repair_timing_helper -setup \
+  -setup_margin [expr { [lindex [dict get $::stage_margins place] 0] + $::stage_repair_allowance }]
+detailed_placement
+check_placement -verbose
+global_connect
+
 record_stage place

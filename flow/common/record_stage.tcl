@@ -5,11 +5,11 @@
 
 source $::env(FULNEK_TECHSETUP)/record_margins.tcl
 
-proc record_stage { stage } {
+proc record_stage { stage { parasitics -placement } } {
   # The detailed placer's script loads the platform's RC again, so the
   # technology set-up's values are restored before the estimate
   source $::env(FULNEK_TECHSETUP)/rc_layers.tcl
-  estimate_parasitics -placement
+  estimate_parasitics $parasitics
 
   # Worst paths at the slow corner, then hold at the fast corner
   set report $::env(REPORTS_DIR)/fulnek_$stage.rpt

@@ -19,22 +19,23 @@ LANE_DIR := $(FLOW_DIR)/lane
 
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT)/rtl/common/*.sv)) \
                         $(sort $(wildcard $(PROJECT)/rtl/lane/*.sv))
-export SDC_FILE      ?= $(PROJECT)/constraints/fulnek_lane.func.sdc
+export SDC_FILE      ?= $(LANE_DIR)/flow.sdc
 
 # ------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------
 
-# Outline from the first synthesis (flow/synth_size.py, run L1):
-# macros and the grown scan netlist fill 53% of the core
-LANE_WIDTH  ?= 963.84
-LANE_HEIGHT ?= 1493.10
+# Outline from synthesis and the cell growth measured in run L4
+# (flow/synth_size.py): macros and routed cells fill 53% of the core
+LANE_WIDTH  ?= 994.08
+LANE_HEIGHT ?= 1553.58
 export DIE_AREA  = 0 0 $(LANE_WIDTH) $(LANE_HEIGHT)
 export CORE_AREA = 0 0 $(LANE_WIDTH) $(LANE_HEIGHT)
 
 export MACRO_PLACEMENT_TCL = $(LANE_DIR)/macros.tcl
 export MACRO_PLACE_HALO    = 10 10
 export IO_CONSTRAINTS      = $(LANE_DIR)/pins.tcl
+export PRE_IO_PLACEMENT_TCL = $(LANE_DIR)/pin_keepout.tcl
 export PDN_TCL             = $(LANE_DIR)/pdn.tcl
 
 export IO_PLACER_V     = Metal4
@@ -46,6 +47,7 @@ export FULNEK_PIN_LAYER = $(IO_PLACER_V)
 # ------------------------------------------------------------------
 
 export PLACE_DENSITY ?= 0.60
+export PRE_GLOBAL_PLACE_TCL = $(LANE_DIR)/sram_interface.tcl
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

@@ -38,17 +38,23 @@ if { [llength $row_stores] != 2 || [llength $parents] != 1 } {
     found [llength $row_stores] and [llength $parents]"
 }
 
-# Row stores on the south edge, mirrored so that their pins face north
-set x $core_x
-foreach inst $row_stores {
-  place_sram $inst $x $core_y MX
-  set x [expr { $x + [ord::dbu_to_microns [[$inst getMaster] getWidth]] }]
-}
+# Row stores in the south corners, mirrored so that their pins face north,
+# each below the gap on its side of the parent store
+set site       0.48
+set core_width [ord::dbu_to_microns [$core dx]]
+set row_width  [ord::dbu_to_microns [[[lindex $row_stores 0] getMaster] getWidth]]
+set east_x     [expr { $core_x + floor(($core_width - $row_width) / $site) * $site }]
+place_sram [lindex $row_stores 0] $core_x $core_y MX
+place_sram [lindex $row_stores 1] $east_x $core_y MX
 
-# Parent store flush west across an 80 um channel, pins facing south.
-# Its edge is rounded up to a whole row so that the channel's rows are full.
+# Parent store centred over an 80 um channel, mirrored so that its pins
+# face north into the logic that reads and writes it. Its y is rounded up
+# to a whole row so that the channel's rows are full. The row stores'
+# links leave the channel through the gaps at both ends of the parent store.
 set parent        [lindex $parents 0]
 set channel       80.0
+set parent_width  [ord::dbu_to_microns [[$parent getMaster] getWidth]]
 set row_store_top [expr { $core_y + [ord::dbu_to_microns [[[lindex $row_stores 0] getMaster] getHeight]] }]
+set parent_x      [expr { $core_x + round(($core_width - $parent_width) / 2.0 / $site) * $site }]
 set parent_y      [expr { $core_y + ceil(($row_store_top + $channel - $core_y) / $row_height) * $row_height }]
-place_sram $parent $core_x $parent_y R0
+place_sram $parent $parent_x $parent_y MX

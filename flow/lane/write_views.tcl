@@ -8,7 +8,16 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set source $::env(FULNEK_VIEW_SOURCE)
 load_design $source.odb $source.sdc
-estimate_parasitics -placement
+
+# Routed views read the final extraction, earlier ones the placement estimate
+if { [file exists $::env(RESULTS_DIR)/$source.spef] } {
+  read_spef $::env(RESULTS_DIR)/$source.spef
+} elseif { $source == "6_final" } {
+  utl::error FLW 941 "No extraction $source.spef for the routed views"
+} else {
+  source $::env(FULNEK_TECHSETUP)/rc_layers.tcl
+  estimate_parasitics -placement
+}
 
 set corner $::env(CORNERS)
 if { [llength $corner] != 1 } {

@@ -13,3 +13,8 @@ set ::stage_margins {
     grt                   {0.17    0.00}
     final                 {0.00    0.00}
 }
+
+# Timing repair in a stage aims this far above the stage's setup margin,
+# because the legalization and antenna diodes that follow it cost up to
+# 12 ps (lane runs L7 and L8)
+set ::stage_repair_allowance 0.05
