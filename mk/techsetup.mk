@@ -6,8 +6,8 @@
 TECHSETUP       := flow/techsetup
 TECHSETUP_CHECK := $(BUILD)/techsetup/check
 
-# A table of measured ratios (name,r_ratio,c_ratio) from a fit to extraction
-RC_FIT ?=
+# The layer and via RC fitted to extraction (make rc-fit), once there is one
+RC_FIT ?= $(wildcard $(TECHSETUP)/rc_fit.csv)
 
 DONT_USE_INPUTS = $(TECHSETUP)/dont_use.py $(TECHSETUP)/liberty.py \
 	$(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_*.lib) \
@@ -18,7 +18,7 @@ RC_INPUTS = $(TECHSETUP)/rc_layers.py $(RC_FIT) \
 	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 	$(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/*.rules)
 
-.PHONY: techsetup techsetup-check
+.PHONY: techsetup techsetup-check rc-fit rc-agreement rc-agreement-fault
 
 ## techsetup           regenerate the don't-use list and the layer RC from the kit
 techsetup: $(TECHSETUP)/dont_use.tcl $(TECHSETUP)/rc_layers.tcl
@@ -37,3 +37,38 @@ techsetup-check:
 	diff $(TECHSETUP)/dont_use.tcl $(TECHSETUP_CHECK)/dont_use.tcl
 	diff $(TECHSETUP)/dont_use.mk $(TECHSETUP_CHECK)/dont_use.mk
 	diff $(TECHSETUP)/rc_layers.tcl $(TECHSETUP_CHECK)/rc_layers.tcl
+
+# ------------------------------------------------------------------
+# RC fit and agreement on the routed lane
+# ------------------------------------------------------------------
+
+RC_WORK    := $(BUILD)/rcfit
+RC_THREADS ?= 4
+RC_RUN     ?= lane flow run $(LANE_RUN)
+RC_ROUTED   = $(LANE_RESULTS)/6_final.odb
+RC_GLOBAL   = $(LANE_RESULTS)/5_1_grt.odb
+RC_SDC     := constraints/fulnek_lane.func.sdc
+
+RC_AGREEMENT = $(PYTHON) $(TECHSETUP)/rc_agreement.py --routed $(RC_ROUTED) --global-route $(RC_GLOBAL) \
+	--liberty $(SLOW_LIBERTY) --sdc $(RC_SDC) --rc $(TECHSETUP)/rc_layers.tcl --threads $(RC_THREADS)
+
+## rc-fit              fit layer and via RC to the routed lane's extraction, then regenerate rc_layers.tcl
+rc-fit:
+	mkdir -p $(RC_WORK)
+	set -o pipefail; $(PYTHON) $(TECHSETUP)/rc_fit.py --routed $(RC_ROUTED) --global-route $(RC_GLOBAL) \
+	    --liberty $(SLOW_LIBERTY) --run "$(RC_RUN)" --work $(RC_WORK)/fit --out $(TECHSETUP)/rc_fit.csv \
+	    --threads $(RC_THREADS) | tee $(RC_WORK)/fit.log
+	$(PYTHON) $(TECHSETUP)/rc_layers.py --out $(TECHSETUP)/rc_layers.tcl --fit $(TECHSETUP)/rc_fit.csv
+
+## rc-agreement        global-route estimate against extraction of the routed lane: WNS and long-net delays
+rc-agreement:
+	mkdir -p $(RC_WORK)
+	set -o pipefail; $(RC_AGREEMENT) --work $(RC_WORK)/agreement | tee $(RC_WORK)/agreement.log
+
+## rc-agreement-fault  the agreement check must miss with every layer's RC doubled
+rc-agreement-fault:
+	mkdir -p $(RC_WORK)
+	status=0; $(RC_AGREEMENT) --work $(RC_WORK)/agreement_fault --fault scaled_rc \
+	    > $(RC_WORK)/agreement_fault.log 2>&1 || status=$$?; \
+	cat $(RC_WORK)/agreement_fault.log; \
+	test $$status -eq 2 && grep -q "^RC AGREEMENT FAIL net delay" $(RC_WORK)/agreement_fault.log

@@ -6,46 +6,60 @@
 #   $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 #   $PDK_ROOT/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 #   $PDK_ROOT/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.{min,nom,max}.magic.rules
-# Fitted ratios: none, kit values
+#   flow/techsetup/rc_fit.csv, written by flow/techsetup/rc_fit.py (make rc-fit)
+#   from lane flow run main, extraction of 6_final.odb against the
+#   global-route estimate of 5_1_grt.odb
 # Do not edit.
 
-# Wire resistance (kohm/um) and capacitance (pF/um) at nominal RC, from the
-# rules that sign-off extracts with. A wire is taken at minimum width, with
-# neighbours two tracks away on both sides and wires on the layers just
-# below and above it. Pattern table and neighbour spacing (um) by layer:
-#   Metal1       UNDER 2            0.68
-#   Metal2       OVER 1 UNDER 3     0.76
-#   Metal3       OVER 2 UNDER 4     0.64
-#   Metal4       OVER 3 UNDER 5     0.76
-#   Metal5       OVER 4 UNDER 6     0.64
-#   TopMetal1    OVER 5 UNDER 7     2.92
-#   TopMetal2    OVER 6             6.00
+# Wire resistance (kohm/um) and capacitance (pF/um) at nominal RC. A kit
+# value comes from the rules that sign-off extracts with, for a wire of
+# minimum width with neighbours two tracks away on both sides and wires on
+# the layers just below and above it. It is the fallback that a fitted
+# value replaces. A fitted value makes the global-route estimate of each
+# net's total R and C match the extraction of a routed run, in the least
+# squares sense. It is an effective value, which also takes up the
+# difference between global-route and routed geometry. Source, pattern
+# table and neighbour spacing (um) by layer:
+#   Metal1       kit   UNDER 2            0.68
+#   Metal2       fit   OVER 1 UNDER 3     0.76
+#   Metal3       fit   OVER 2 UNDER 4     0.64
+#   Metal4       fit   OVER 3 UNDER 5     0.76
+#   Metal5       fit   OVER 4 UNDER 6     0.64
+#   TopMetal1    kit   OVER 5 UNDER 7     2.92
+#   TopMetal2    kit   OVER 6             6.00
 #                  resistance    capacitance
 set rc_layers {
     Metal1       6.8750e-04    1.3265e-04
-    Metal2       4.4000e-04    1.6263e-04
-    Metal3       4.4000e-04    1.7112e-04
-    Metal4       4.4000e-04    1.6389e-04
-    Metal5       4.4000e-04    1.5192e-04
+    Metal2       6.8610e-04    9.9067e-05
+    Metal3       4.2483e-04    1.6952e-04
+    Metal4       4.8114e-04    1.3070e-04
+    Metal5       4.3027e-04    1.9488e-04
     TopMetal1    1.0976e-05    2.1885e-04
     TopMetal2    5.5000e-06    1.1444e-04
 }
 
-# Via resistance (kohm per cut), from the technology LEF as sign-off takes it
+# Via resistance (kohm per cut). A kit value is the technology LEF's, as
+# sign-off takes it. Source by cut layer:
+#   Via1         fit
+#   Via2         fit
+#   Via3         fit
+#   Via4         kit
+#   TopVia1      kit
+#   TopVia2      kit
 set rc_vias {
-    Via1         2.0000e-02
-    Via2         2.0000e-02
-    Via3         2.0000e-02
+    Via1         1.6984e-02
+    Via2         1.3255e-02
+    Via3         1.2939e-02
     Via4         2.0000e-02
     TopVia1      4.0000e-03
     TopVia2      2.2000e-03
 }
 
 # Capacitance scale by corner: the mean spread of the kit's min and max rule
-# sets against nominal. A session with one corner is taken as the slow one,
-# since setup is closed there.
-set rc_scale_min 0.884
-set rc_scale_max 1.117
+# sets against nominal, to two places as sign-off applies it. A session
+# with one corner is taken as the slow one, since setup is closed there.
+set rc_scale_min 0.88
+set rc_scale_max 1.12
 
 foreach rc_corner [sta::scenes] {
     set rc_scale $rc_scale_max
