@@ -250,9 +250,12 @@ No port accepts a transfer while the logic behind it is in reset. While the
 core is in reset, ``m_axi_arvalid``, ``m_axi_awvalid``, ``m_axi_wvalid``,
 ``m_axi_rready``, ``m_axi_bready`` and ``pic_done_valid`` are 0, and
 CORE_READY is 0 so that pushes are refused. While pclk logic is in reset,
-``apb_pready``, ``apb_pslverr`` and ``irq`` are 0. The AXI interconnect and
-the synthesis block are reset with ``rst_n`` and discard their outstanding
-transfers with it.
+``apb_pready``, ``apb_pslverr`` and ``irq`` are 0. ``apb_prdata`` is 0 then as
+well. The logic behind each reset leaves it on the second rising edge of its
+own clock after the reset port rises, and ``apb_pready``, ``m_axi_rready`` and
+``m_axi_bready`` rise on the third, so these ports can first take a transfer
+on the fourth edge. The AXI interconnect and the synthesis block are reset
+with ``rst_n`` and discard their outstanding transfers with it.
 
 5.3 rst_n alone
 ---------------

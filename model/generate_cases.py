@@ -433,12 +433,12 @@ def case_workload(rng):
 
 
 def case_mixed(rng):
-    first = Picture(256, 64, 0x3C)
-    first.slices.append(coded_slice(rng, 256, 32, 6, 9, DENSE))
+    first = Picture(256, 48, 0x3C)
     first.slices.append(coded_slice(rng, 256, 32, 6, 9, uniform(ZERO)))
-    second = Picture(256, 64, 0x3D)
-    second.slices.append(coded_slice(rng, 256, 32, 2, 3, edge_profile(1, 2, 0.0)))
-    second.slices.append(coded_slice(rng, 256, 32, 2, 3, edge_profile(2, 1, 0.3), unskip=0.5))
+    first.slices.append(coded_slice(rng, 256, 16, 6, 9, DENSE))
+    second = Picture(256, 48, 0x3D)
+    second.slices.append(coded_slice(rng, 256, 32, 2, 3, edge_profile(1, 2, 0.5), unskip=0.5))
+    second.slices.append(coded_slice(rng, 256, 16, 2, 3, edge_profile(2, 1, 0.0)))
     return [first, second], Layout(reserved=True, offset_bits=True, below_header=1)
 
 
@@ -514,9 +514,22 @@ def case_hd(rng):
 
 
 def case_small(rng):
-    picture = Picture(256, 32, 0x5E)
-    picture.slices.append(coded_slice(rng, 256, 32, 3, 4, MODERATE))
-    return [picture], Layout()
+    # Picture 0 is a single 16-row slice, cheap enough for the register and
+    # reset runs. Picture 1 has a slice for each of the eight streams, so
+    # that one push keeps every lane busy.
+    single = Picture(256, 16, 0x5E)
+    single.slices.append(coded_slice(rng, 256, 16, 3, 4, MODERATE))
+    spread = Picture(256, 240, 0x5F)
+    light = by_level({
+        0: Content(density=0.9, bits=7, low_bits=2),
+        4: Content(density=0.6, scale=2.0, zero_blocks=0.1),
+        3: Content(density=0.5, scale=1.5, zero_blocks=0.3),
+        2: Content(density=0.3, scale=1.0, zero_blocks=0.8),
+        1: Content(density=0.3, scale=1.0, zero_blocks=0.95),
+    })
+    for k in range(model.slice_count(240)):
+        spread.slices.append(coded_slice(rng, 256, model.slice_rows(240, k), 3, 4, light))
+    return [single, spread], Layout()
 
 
 def case_tall(rng):

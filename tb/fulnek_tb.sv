@@ -26,6 +26,9 @@ module fulnek_tb;
 
     localparam logic [31:0] ID_VALUE = 32'h464E_4B31;
 
+    // Sustained throughput target, 80% of four bins per cycle
+    localparam int TARGET_BINS_PER_KCYCLE = 3200;
+
     // A completion handshaken this long before rst_n falls may still be
     // crossing to pclk, so it is either counted or reported as lost
     localparam realtime CROSSING_NS = 300.0;
@@ -210,6 +213,7 @@ module fulnek_tb;
         .active  (active),
         .psel    (apb_psel),
         .penable (apb_penable),
+        .prdata  (apb_prdata),
         .pready  (apb_pready),
         .pslverr (apb_pslverr),
         .irq     (irq)
@@ -291,7 +295,10 @@ module fulnek_tb;
     // Test case data
     // ==================================================================
 
-    logic [63:0] expected     [0:WORDS-1];
+    // The case memories start at zero from their declarations, because
+    // $readmemh fills only the words that a case lists. load_case does not
+    // clear them, so it is called once per run.
+    logic [63:0] expected     [0:WORDS-1] = '{default: '0};
     logic [31:0] picture_file [0:8*MAX_PICTURES];
 
     int          picture_count;
@@ -308,6 +315,8 @@ module fulnek_tb;
     int          slice_word       [MAX_PICTURES][MAX_SLICES];
     int          slice_length     [MAX_PICTURES][MAX_SLICES];
     int          slice_bytes      [MAX_PICTURES][MAX_SLICES];
+    int unsigned pic_span_low     [MAX_PICTURES];
+    int unsigned pic_span_high    [MAX_PICTURES];
     int          output_end_word;
 
     function automatic bit file_exists(string path);
@@ -336,6 +345,34 @@ module fulnek_tb;
         return pic_width[pic] * rows_of_slice(pic, k) / 2;
     endfunction
 
+    // Bytes from the output base to the end of the last slice's area
+    function automatic int unsigned output_area(int pic);
+        if (pic_header_error[pic]) begin
+            return 0;
+        end
+        return 32'(pic_slices[pic]) * 32'd128 * 32'(pic_width[pic]);
+    endfunction
+
+    // Header, table and slice bytes of a picture in the case's memory
+    function automatic void find_span(int p);
+        int unsigned low;
+        int unsigned high;
+        low  = pic_header[p];
+        high = pic_header[p] + 32'd8 * 32'(pic_slices[p] + 1);
+        for (int k = 0; k < pic_slices[p]; k++) begin
+            if (slice_length[p][k] != 0) begin
+                if (32'(slice_word[p][k]) * 8 < low) begin
+                    low = 32'(slice_word[p][k]) * 8;
+                end
+                if (32'(slice_word[p][k] + slice_length[p][k]) * 8 > high) begin
+                    high = 32'(slice_word[p][k] + slice_length[p][k]) * 8;
+                end
+            end
+        end
+        pic_span_low[p]  = low;
+        pic_span_high[p] = high;
+    endfunction
+
     task automatic load_case(string name);
         string       folder;
         logic [63:0] word;
@@ -350,14 +387,10 @@ module fulnek_tb;
             fail($sformatf("case %s: input.hex, expect.hex or pictures.hex is missing", name));
             finish_run();
         end
-        for (int i = 0; i < WORDS; i++) begin
-            u_memory.mem[i]         = 64'd0;
-            u_memory.write_count[i] = 8'd0;
-            expected[i]             = 64'd0;
-        end
         $readmemh({folder, "input.hex"}, u_memory.mem);
         $readmemh({folder, "expect.hex"}, expected);
         $readmemh({folder, "pictures.hex"}, picture_file);
+        u_memory.windows.delete();
 
         picture_count = int'(picture_file[0]);
         if (picture_count < 1 || picture_count > MAX_PICTURES) begin
@@ -413,6 +446,7 @@ module fulnek_tb;
                 slice_bytes[p][k]  = int'(word[55:32]);
                 slice_length[p][k] = (slice_bytes[p][k] + 7) / 8;
             end
+            find_span(p);
             if (!pic_header_error[p]) begin
                 if (pic_words[p] != width * height / 2) begin
                     fail($sformatf("case %s picture %0d: %0d output words in pictures.hex, %0d by the layout",
@@ -430,10 +464,14 @@ module fulnek_tb;
     // Pictures in flight and completions
     // ==================================================================
 
+    // Bus addresses are the descriptor registers' values at the push, and
+    // the output lands in the memory model's words from output_mem
     typedef struct {
         int          pic;
         int          tag;
-        int unsigned output_base;
+        logic [31:0] header_bus;
+        logic [31:0] output_bus;
+        int unsigned output_mem;
         int          injected;
         realtime     push_time;
         bit          optional;
@@ -475,6 +513,8 @@ module fulnek_tb;
     bit          lost_expected     = 1'b0;
     bit          lost_free         = 1'b0;
     bit          refused_expected  = 1'b0;
+    logic [31:0] header_shadow     = 32'd0;
+    logic [31:0] output_shadow     = 32'd0;
 
     // Ready of the picture-done handshake: 0 always, 1 random, 2 by the test
     int ready_mode    = 0;
@@ -488,11 +528,17 @@ module fulnek_tb;
         end
     end
 
-    function automatic bit record_reads_word(record_t r, int word);
-        int p;
-        int header;
-        p      = r.pic;
-        header = int'(pic_header[p] >> 3);
+    // The bus address is moved back to the case's memory by the distance
+    // between the pushed header and the case's own
+    function automatic bit record_reads_address(record_t r, logic [31:0] address);
+        logic [31:0] local_address;
+        int          p;
+        int          header;
+        int          word;
+        p             = r.pic;
+        header        = int'(pic_header[p] >> 3);
+        local_address = address - (r.header_bus - pic_header[p]);
+        word          = int'(local_address >> 3);
         if (word == header) begin
             return 1'b1;
         end
@@ -510,30 +556,22 @@ module fulnek_tb;
         return 1'b0;
     endfunction
 
-    function automatic bit record_writes_burst(record_t r, int word);
-        int p;
-        int base;
-        int k;
-        p = r.pic;
-        if (pic_header_error[p]) begin
+    function automatic bit record_writes_burst(record_t r, logic [31:0] address);
+        logic [31:0] offset;
+        int          p;
+        int          k;
+        p      = r.pic;
+        offset = address - r.output_bus;
+        if (offset >= output_area(p)) begin
             return 1'b0;
         end
-        base = int'(r.output_base >> 3);
-        if (word < base) begin
-            return 1'b0;
-        end
-        k = (word - base) / (16 * pic_width[p]);
-        if (k >= pic_slices[p]) begin
-            return 1'b0;
-        end
-        return word + 16 <= output_slice_word(r.output_base, p, k) + output_slice_length(p, k);
+        k = int'(offset / (32'd128 * 32'(pic_width[p])));
+        return offset + 32'd128 <= 32'(k) * 32'd128 * 32'(pic_width[p]) + 32'd8 * 32'(output_slice_length(p, k));
     endfunction
 
     function automatic void observe_read(logic [31:0] address, logic [7:0] length);
-        int word;
         int owner;
         int earlier;
-        word  = int'(address >> 3);
         owner = -1;
         read_bursts++;
 
@@ -541,7 +579,7 @@ module fulnek_tb;
         // header; unstarted optional pushes ahead of it were dropped
         foreach (outstanding[i]) begin
             if (owner < 0 && !outstanding[i].started) begin
-                if (word == int'(pic_header[outstanding[i].pic] >> 3)) begin
+                if (address == outstanding[i].header_bus) begin
                     owner = i;
                 end else if (!outstanding[i].optional) begin
                     break;
@@ -557,7 +595,7 @@ module fulnek_tb;
             end
         end
         foreach (outstanding[i]) begin
-            if (owner < 0 && record_reads_word(outstanding[i], word)) begin
+            if (owner < 0 && record_reads_address(outstanding[i], address)) begin
                 owner = i;
             end
         end
@@ -567,7 +605,7 @@ module fulnek_tb;
             return;
         end
         for (int beat = 1; beat <= int'(length); beat++) begin
-            if (!record_reads_word(outstanding[owner], word + beat)) begin
+            if (!record_reads_address(outstanding[owner], address + 32'(8 * beat))) begin
                 fail($sformatf("read burst 0x%08x (%0d beats) runs past picture tag %0d's header, table or slice at beat %0d",
                                address, length + 1, outstanding[owner].tag, beat));
                 break;
@@ -577,7 +615,7 @@ module fulnek_tb;
             fail($sformatf("read for picture tag %0d, pushed while CTRL.ENABLE was 0 and not enabled since",
                            outstanding[owner].tag));
         end
-        if (word == int'(pic_header[outstanding[owner].pic] >> 3) && !outstanding[owner].started) begin
+        if (address == outstanding[owner].header_bus && !outstanding[owner].started) begin
             outstanding[owner].started    = 1'b1;
             outstanding[owner].start_time = $realtime;
             earlier = 0;
@@ -597,11 +635,9 @@ module fulnek_tb;
     endfunction
 
     function automatic void observe_write(logic [31:0] address);
-        int word;
-        word = int'(address >> 3);
         write_bursts++;
         foreach (outstanding[i]) begin
-            if (record_writes_burst(outstanding[i], word)) begin
+            if (record_writes_burst(outstanding[i], address)) begin
                 outstanding[i].last_write = $realtime;
                 return;
             end
@@ -623,7 +659,7 @@ module fulnek_tb;
             return;
         end
         for (int k = 0; k < pic_slices[p]; k++) begin
-            base      = output_slice_word(r.output_base, p, k);
+            base      = output_slice_word(r.output_mem, p, k);
             reference = output_slice_word(pic_output[p], p, k);
             for (int i = 0; i < output_slice_length(p, k); i++) begin
                 if (u_memory.write_count[base + i] != 8'd1 || u_memory.mem[base + i] != expected[reference + i]) begin
@@ -651,7 +687,7 @@ module fulnek_tb;
             return;
         end
         for (int k = 0; k < pic_slices[r.pic]; k++) begin
-            base = output_slice_word(r.output_base, r.pic, k);
+            base = output_slice_word(r.output_mem, r.pic, k);
             for (int i = 0; i < output_slice_length(r.pic, k); i++) begin
                 u_memory.write_count[base + i] = 8'd0;
             end
@@ -754,6 +790,8 @@ module fulnek_tb;
         refused_expected  = 1'b0;
         enable_shadow     = 1'b0;
         irq_enable_shadow = 4'd0;
+        header_shadow     = 32'd0;
+        output_shadow     = 32'd0;
     end
 
     // irq stays low while IRQ_ENABLE is 0
@@ -794,6 +832,12 @@ module fulnek_tb;
             end
             REG_IRQ_ENABLE: begin
                 irq_enable_shadow = data[3:0];
+            end
+            REG_DESC_HEADER: begin
+                header_shadow = {data[31:3], 3'b000};
+            end
+            REG_DESC_OUTPUT: begin
+                output_shadow = {data[31:7], 7'b0000000};
             end
             REG_IRQ_STATUS: begin
                 if (data[2]) begin
@@ -845,15 +889,91 @@ module fulnek_tb;
         end
     endtask
 
-    // Push a picture; a record is made on the edge that completes the push
-    task automatic push(input int pic, input int tag, input int unsigned output_base,
-                        input int injected, output bit accepted, output bit aborted);
-        write_ok(REG_DESC_HEADER, pic_header[pic]);
-        write_ok(REG_DESC_OUTPUT, output_base);
-        push_only(pic, tag, output_base, injected, accepted, aborted);
+    // ------------------------------------------------------------------
+    // Bus placement: with relocate set, each push puts its picture's input
+    // and output at random bus addresses, and the memory model serves them
+    // from the case's words. Bit 31 of both alternates from push to push.
+    // ------------------------------------------------------------------
+
+    bit          relocate      = 1'b0;
+    int          placements    = 0;
+    int unsigned address_state = 32'h2545_F491;
+
+    function automatic logic [31:0] random_address();
+        address_state = address_state ^ (address_state << 13);
+        address_state = address_state ^ (address_state >> 17);
+        address_state = address_state ^ (address_state << 5);
+        return address_state;
+    endfunction
+
+    // Ranges taken modulo 2^32
+    function automatic bit ranges_overlap(logic [31:0] a, logic [31:0] a_size, logic [31:0] b, logic [31:0] b_size);
+        return a_size != 0 && b_size != 0 && ((b - a < a_size) || (a - b < b_size));
+    endfunction
+
+    function automatic bit bus_free(logic [31:0] bus, logic [31:0] size);
+        foreach (u_memory.windows[i]) begin
+            if (ranges_overlap(bus, size, u_memory.windows[i].bus, u_memory.windows[i].size)) begin
+                return 1'b0;
+            end
+        end
+        return 1'b1;
+    endfunction
+
+    // The input keeps its offset within a 4 KB page, so that slice bursts
+    // meet page boundaries where the case placed them. Neither range runs
+    // past the top of the address space, since only the slice offset is
+    // specified to wrap.
+    function automatic void place_picture(input int pic, input int unsigned output_mem,
+                                          output logic [31:0] header_bus, output logic [31:0] output_bus);
+        logic [31:0] low_bus;
+        logic [31:0] span;
+        logic [31:0] area;
+        logic [31:0] draw;
+        header_bus = pic_header[pic];
+        output_bus = output_mem;
+        if (!relocate) begin
+            return;
+        end
+        span = pic_span_high[pic] - pic_span_low[pic];
+        area = output_area(pic);
+        for (int attempt = 0; attempt < 100; attempt++) begin
+            draw       = random_address();
+            low_bus    = {!placements[0], draw[30:12], pic_span_low[pic][11:0]};
+            draw       = random_address();
+            output_bus = {placements[0], draw[30:7], 7'b0000000};
+            if (33'(low_bus) + 33'(span) <= 33'h1_0000_0000 && 33'(output_bus) + 33'(area) <= 33'h1_0000_0000
+                && bus_free(low_bus, span) && bus_free(output_bus, area)
+                && !ranges_overlap(low_bus, span, output_bus, area)) begin
+                header_bus = low_bus + (pic_header[pic] - pic_span_low[pic]);
+                u_memory.map_window(low_bus, span, int'(pic_span_low[pic] >> 3));
+                if (area != 0) begin
+                    u_memory.map_window(output_bus, area, int'(output_mem >> 3));
+                end
+                placements++;
+                return;
+            end
+        end
+        fail($sformatf("no free bus addresses for picture %0d", pic));
+    endfunction
+
+    task automatic write_descriptor(input int pic, input int unsigned output_mem);
+        logic [31:0] header_bus;
+        logic [31:0] output_bus;
+        place_picture(pic, output_mem, header_bus, output_bus);
+        write_ok(REG_DESC_HEADER, header_bus);
+        write_ok(REG_DESC_OUTPUT, output_bus);
     endtask
 
-    task automatic push_only(input int pic, input int tag, input int unsigned output_base,
+    // Push a picture; a record is made on the edge that completes the push
+    task automatic push(input int pic, input int tag, input int unsigned output_mem,
+                        input int injected, output bit accepted, output bit aborted);
+        write_descriptor(pic, output_mem);
+        push_only(pic, tag, output_mem, injected, accepted, aborted);
+    endtask
+
+    // The record takes the descriptor registers as last written
+    task automatic push_only(input int pic, input int tag, input int unsigned output_mem,
                              input int injected, output bit accepted, output bit aborted);
         bit      error;
         record_t r;
@@ -865,7 +985,9 @@ module fulnek_tb;
         if (accepted) begin
             r.pic         = pic;
             r.tag         = tag;
-            r.output_base = output_base;
+            r.header_bus  = header_shadow;
+            r.output_bus  = output_shadow;
+            r.output_mem  = output_mem;
             r.injected    = injected;
             r.push_time   = $realtime;
             // presetn right after the completing edge: the push was in flight
@@ -876,13 +998,17 @@ module fulnek_tb;
             r.start_time  = 0.0;
             r.last_write  = 0.0;
             outstanding.push_back(r);
+            if (relocate) begin
+                $display("picture tag %0d pushed with header 0x%08x and output base 0x%08x", tag, r.header_bus,
+                         r.output_bus);
+            end
         end
     endtask
 
-    task automatic push_must(input int pic, input int tag, input int unsigned output_base, input int injected);
+    task automatic push_must(input int pic, input int tag, input int unsigned output_mem, input int injected);
         bit accepted;
         bit aborted;
-        push(pic, tag, output_base, injected, accepted, aborted);
+        push(pic, tag, output_mem, injected, accepted, aborted);
         if (!accepted) begin
             fail($sformatf("push of picture %0d tag %0d refused", pic, tag));
         end
@@ -908,16 +1034,15 @@ module fulnek_tb;
     endtask
 
     // Wait for room in the queue, then push
-    task automatic push_when_room(input int pic, input int tag, input int unsigned output_base, input int injected);
+    task automatic push_when_room(input int pic, input int tag, input int unsigned output_mem, input int injected);
         logic [31:0] status;
         bit          accepted;
         bit          aborted;
-        write_ok(REG_DESC_HEADER, pic_header[pic]);
-        write_ok(REG_DESC_OUTPUT, output_base);
+        write_descriptor(pic, output_mem);
         for (int i = 0; i < 1_000_000; i++) begin
             read_status(status);
             if (status[0] && status[2:1] < 2'd2) begin
-                push_only(pic, tag, output_base, injected, accepted, aborted);
+                push_only(pic, tag, output_mem, injected, accepted, aborted);
                 if (!accepted) begin
                     fail($sformatf("push of tag %0d refused with STATUS 0x%08x just read", tag, status));
                 end
@@ -1195,6 +1320,8 @@ module fulnek_tb;
         pic_height[p]       = height;
         pic_slices[p]       = 0;
         pic_header_error[p] = 1'b1;
+        pic_span_low[p]     = header;
+        pic_span_high[p]    = header + 32'd8;
         u_memory.mem[pic_header[p] >> 3] = {32'd0, 16'(height), 16'(width)};
         return p;
     endfunction
@@ -1219,6 +1346,7 @@ module fulnek_tb;
         longint start_cycle;
         longint cycles;
         longint bin_total;
+        longint figure;
         int     tags [$];
         bit     accepted;
         bit     aborted;
@@ -1231,8 +1359,7 @@ module fulnek_tb;
         ready_mode = 0;
         start_resets();
         write_ok(REG_CTRL, 32'd1);
-        write_ok(REG_DESC_HEADER, pic_header[0]);
-        write_ok(REG_DESC_OUTPUT, pic_output[0]);
+        write_descriptor(0, pic_output[0]);
         push_only(0, pic_tag[0], pic_output[0], 0, accepted, aborted);
         start_cycle = clk_cycles;
         if (!accepted) begin
@@ -1254,8 +1381,13 @@ module fulnek_tb;
             fail("workload did not complete, no figure");
         end else begin
             $display("workload: %0d bins in %0d clk cycles from the first push to the last picture done", bin_total, cycles);
-            $display("FIGURE bins_per_kcycle %0d", bin_total * 1000 / cycles);
+            figure = bin_total * 1000 / cycles;
+            $display("FIGURE bins_per_kcycle %0d", figure);
             $display("FIGURE cycles %0d", cycles);
+            if (figure < TARGET_BINS_PER_KCYCLE) begin
+                fail($sformatf("workload: %0d bins per 1000 cycles, below the target of %0d", figure,
+                               TARGET_BINS_PER_KCYCLE));
+            end
         end
         wait_pclk(20);
         check_pclk_state("workload end");
@@ -1297,6 +1429,8 @@ module fulnek_tb;
         int          cut;
         int          status;
         int          injected [MAX_PICTURES];
+        int          order [4];
+        int          p;
         int          tags [$];
         watchdog_ns = 8_000_000.0;
         load_case("errors");
@@ -1331,8 +1465,8 @@ module fulnek_tb;
                 u_memory.read_error_low = slice_word[0][k];
             end
         end
-        foreach (injected[p]) begin
-            injected[p] = 0;
+        foreach (injected[i]) begin
+            injected[i] = 0;
         end
         injected[0] = 6;
 
@@ -1343,21 +1477,26 @@ module fulnek_tb;
         start_resets();
         write_ok(REG_IRQ_ENABLE, 32'h3);
         write_ok(REG_CTRL, 32'd1);
-        for (int p = 0; p < picture_count; p++) begin
-            tags.push_back(pic_tag[p]);
+
+        // Picture 1 goes first, so that both its slices, which end in zero
+        // data and so in 14 data bins for every coefficient, decode in lane 0
+        order = '{1, 0, 2, 3};
+        foreach (order[i]) begin
+            tags.push_back(pic_tag[order[i]]);
         end
-        push_must(0, pic_tag[0], pic_output[0], injected[0]);
-        push_must(1, pic_tag[1], pic_output[1], injected[1]);
+        push_must(order[0], pic_tag[order[0]], pic_output[order[0]], injected[order[0]]);
+        push_must(order[1], pic_tag[order[1]], pic_output[order[1]], injected[order[1]]);
 
         // One completion at a time, each checked on the pclk side before
         // the next may come; later pictures are pushed as room frees
-        for (int p = 0; p < picture_count; p++) begin
-            ready_stop = p + 1;
-            if (p >= 1 && p + 1 < picture_count) begin
-                push_when_room(p + 1, pic_tag[p + 1], pic_output[p + 1], injected[p + 1]);
+        for (int i = 0; i < picture_count; i++) begin
+            p = order[i];
+            ready_stop = i + 1;
+            if (i >= 1 && i + 1 < picture_count) begin
+                push_when_room(order[i + 1], pic_tag[order[i + 1]], pic_output[order[i + 1]], injected[order[i + 1]]);
             end
-            wait_handshakes(p + 1, watchdog_ns);
-            wait_done_count(p + 1, 200);
+            wait_handshakes(i + 1, watchdog_ns);
+            wait_done_count(i + 1, 200);
             status = pic_status[p] | injected[p];
             expect_read(REG_DONE_LAST, 32'h7FF, {21'd0, 3'(status), 8'(pic_tag[p])},
                         $sformatf("errors picture %0d DONE_LAST", p));
@@ -1671,24 +1810,18 @@ module fulnek_tb;
     // core_reset: rst_n alone in mid-traffic
     // ------------------------------------------------------------------
 
-    task automatic run_core_reset();
+    // rst_n falls after the given number of write bursts and rises after a
+    // random time, between two clk edges with a count of the given parity.
+    // Picture pic is pushed in the first pclk cycle after the release, and
+    // again once the core is ready if that push was refused, and it must
+    // complete alone.
+    task automatic core_reset_round(input int pic, input int bursts, input int parity);
         bit          accepted;
         bit          aborted;
         logic [31:0] status;
         int          tags [$];
-        int          first_tag;
-        int          bursts;
+        int          tag;
         realtime     release_time;
-        watchdog_ns = 40_000_000.0;
-        load_case("small");
-        set_axi(32, 32, 20, 2, 6);
-        ready_mode = 0;
-        start_resets();
-        write_ok(REG_IRQ_ENABLE, 32'h4);
-        write_ok(REG_CTRL, 32'h1);
-        push_must(0, next_tag(), pic_output[0], 0);
-        push_must(0, next_tag(), spare_output(0, 0), 0);
-        bursts = pick(4, pic_words[0] / 32);
         wait_write_bursts(bursts, watchdog_ns);
         #(real'(pick(0, 8000)) / 1000.0 + OFF_GRID_NS);
         $display("core_reset: rst_n falls after %0d write bursts, at %0.2f ns", write_bursts, $realtime);
@@ -1700,19 +1833,27 @@ module fulnek_tb;
         if (status[0] || status[2:1] != 2'd0) begin
             fail($sformatf("STATUS 0x%01x with the core in reset, expected no CORE_READY and an empty queue", status[3:0]));
         end
-        push(0, next_tag(), pic_output[0], 0, accepted, aborted);
+        push(pic, next_tag(), pic_output[pic], 0, accepted, aborted);
         if (accepted) begin
             fail("push accepted with the core in reset");
         end
-        write_ok(REG_DESC_HEADER, pic_header[0]);
-        write_ok(REG_DESC_OUTPUT, pic_output[0]);
-        #(150.0 + real'(pick(0, 20000)) / 1000.0 + OFF_GRID_NS);
+        write_descriptor(pic, pic_output[pic]);
+        #(150.0 + real'(pick(0, 20000)) / 1000.0);
+
+        // Release parity
+        @(posedge clk);
+        #(real'(pick(100, 8000)) / 1000.0 + OFF_GRID_NS);
+        if (int'(clk_cycles % 2) != parity) begin
+            #(clk_period);
+        end
 
         // Push in the first pclk cycle after the release
         rst_n = 1'b1;
         release_time = $realtime;
-        first_tag = next_tag();
-        push_only(0, first_tag, pic_output[0], 0, accepted, aborted);
+        done_tags.delete();
+        $display("core_reset: rst_n rises after clk edge %0d", clk_cycles);
+        tag = next_tag();
+        push_only(pic, tag, pic_output[pic], 0, accepted, aborted);
         $display("core_reset: push %0.2f ns after the release %s", u_apb.completed_at - release_time,
                  accepted ? "accepted" : "refused");
         read_status(status);
@@ -1720,19 +1861,41 @@ module fulnek_tb;
             fail($sformatf("QUEUE_COUNT %0d after the core reset, expected %0d", status[2:1], accepted ? 1 : 0));
         end
         wait_core_ready(400);
-        if (accepted) begin
-            tags.push_back(first_tag);
-        end else begin
-            first_tag = next_tag();
-            push_must(0, first_tag, pic_output[0], 0);
-            tags.push_back(first_tag);
+        if (!accepted) begin
+            tag = next_tag();
+            push_must(pic, tag, pic_output[pic], 0);
         end
-        first_tag = next_tag();
-        push_must(0, first_tag, spare_output(0, 0), 0);
-        tags.push_back(first_tag);
-        done_tags.delete();
+        tags.push_back(tag);
         wait_all_done(watchdog_ns);
         check_done_order(tags, "core_reset");
+    endtask
+
+    task automatic run_core_reset();
+        int spread;
+        int parity;
+        watchdog_ns = 40_000_000.0;
+        load_case("small");
+        spread = 1;
+        if (picture_count < 2 || pic_slices[spread] != 8) begin
+            fail("case small has no picture of eight slices");
+            finish_run();
+        end
+        set_axi(32, 32, 20, 2, 6);
+        ready_mode = 0;
+        start_resets();
+        write_ok(REG_IRQ_ENABLE, 32'h4);
+        write_ok(REG_CTRL, 32'h1);
+
+        // Two releases on opposite clk parities, each followed by a picture
+        // over every stream. The streams of a lane take turns on every
+        // cycle, so a turn register that the reset misses shows on one of
+        // them.
+        parity = pick(0, 1);
+        push_must(spread, next_tag(), pic_output[spread], 0);
+        push_must(0, next_tag(), pic_output[0], 0);
+        core_reset_round(spread, pick(8, 64), parity);
+        push_must(0, next_tag(), pic_output[0], 0);
+        core_reset_round(spread, write_bursts + pick(4, 32), 1 - parity);
         wait_pclk(20);
         check_pclk_state("core_reset end");
     endtask
@@ -1762,6 +1925,10 @@ module fulnek_tb;
         end
         bursts = pick(4, pic_words[0] / 32);
         wait_write_bursts(bursts, watchdog_ns);
+
+        // The last access before the reset is a read, so that apb_prdata
+        // holds a value for the reset to clear
+        expect_read(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID before presetn");
         #(real'(pick(0, 20000)) / 1000.0 + OFF_GRID_NS);
         $display("apb_reset: presetn falls after %0d write bursts, at %0.2f ns", write_bursts, $realtime);
         presetn = 1'b0;
@@ -1885,8 +2052,7 @@ module fulnek_tb;
 
         if (phase == 0) begin
             ready_mode = 1;
-            write_ok(REG_DESC_HEADER, pic_header[target]);
-            write_ok(REG_DESC_OUTPUT, 32'h0);
+            write_descriptor(target, 32'h0);
             #(real'(pick(0, 19000)) / 1000.0);
             // Reset timed from the edge before the push's setup phase
             @(posedge pclk);
@@ -1977,6 +2143,7 @@ module fulnek_tb;
 
     initial begin : main
         int seed;
+        seed = 0;
         if (!$value$plusargs("test=%s", test_name)) begin
             test_name = "";
         end
@@ -1990,6 +2157,18 @@ module fulnek_tb;
         if (u_memory.random_state == 0) begin
             u_memory.random_state = 1;
         end
+
+        // Bus addresses differ from run to run. The reset sweep keeps the
+        // case's addresses, because its pushes may be taken with the
+        // descriptor registers' reset values.
+        for (int i = 0; i < test_name.len(); i++) begin
+            address_state = address_state * 32'd31 + 32'(test_name[i]);
+        end
+        address_state = address_state ^ (32'(seed) * 32'h0001_0003);
+        if (address_state == 0) begin
+            address_state = 1;
+        end
+        relocate = test_name != "reset_sweep";
         $display("run %s, clk period %0.3f ns, pclk period %0.1f ns", test_name, clk_period, pclk_period);
 
         // The design runs from its start state until both reset

@@ -67,7 +67,8 @@ module fulnek_tb_axi_check (
     endfunction
 
     // ------------------------------------------------------------------
-    // Ports in reset, including the two edges of the reset synchronizer
+    // Ports in reset, through the third clk edge after the release, and
+    // both response readies up on the fourth
     // ------------------------------------------------------------------
 
     always @(negedge rst_n) begin
@@ -91,8 +92,13 @@ module fulnek_tb_axi_check (
                 check_idle("rst_n low");
             end
             reset_edges = 0;
-        end else if (reset_edges < 2) begin
+        end else if (reset_edges < 3) begin
             check_idle($sformatf("clk edge %0d after rst_n rose", reset_edges + 1));
+            reset_edges++;
+        end else if (reset_edges == 3) begin
+            if (!rready || !bready) begin
+                report($sformatf("clk edge 4 after rst_n rose: rready %0b bready %0b, expected both 1", rready, bready));
+            end
             reset_edges++;
         end
     end

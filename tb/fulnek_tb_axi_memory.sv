@@ -34,8 +34,19 @@ module fulnek_tb_axi_memory (
     localparam int WORDS = 1 << 22;
 
     // 32 MB of 64-bit words, indexed by byte address >> 3
-    logic [63:0] mem         [0:WORDS-1];
-    logic [7:0]  write_count [0:WORDS-1];
+    logic [63:0] mem         [0:WORDS-1] = '{default: '0};
+    logic [7:0]  write_count [0:WORDS-1] = '{default: '0};
+
+    // Bus windows, each serving [bus, bus + size) from the words at word
+    // and up, so that a picture can sit anywhere in the 32-bit space. An
+    // address outside every window decodes its low 25 bits.
+    typedef struct {
+        logic [31:0] bus;
+        logic [31:0] size;
+        int          word;
+    } window_t;
+
+    window_t windows [$];
 
     // Settings, written by the test before the core leaves reset
     int read_latency_min     = 32;
@@ -117,6 +128,26 @@ module fulnek_tb_axi_memory (
         $display("BENCH FAIL: %s (at %0.2f ns)", message, $realtime);
     endfunction
 
+    function automatic void map_window(logic [31:0] bus, logic [31:0] size, int word);
+        window_t window;
+        window.bus  = bus;
+        window.size = size;
+        window.word = word;
+        windows.push_back(window);
+    endfunction
+
+    // Windows never overlap, so the first match is the only one
+    function automatic int locate(logic [31:0] address);
+        logic [31:0] offset;
+        foreach (windows[i]) begin
+            offset = address - windows[i].bus;
+            if (offset < windows[i].size) begin
+                return windows[i].word + int'(offset >> 3);
+            end
+        end
+        return int'(address[24:3]);
+    endfunction
+
     function automatic logic [63:0] read_word(int word);
         if (word < 0 || word >= WORDS) begin
             report($sformatf("AXI read beyond the memory model, byte address 0x%08x", word * 8));
@@ -127,7 +158,7 @@ module fulnek_tb_axi_memory (
 
     function automatic void accept_read(logic [31:0] address, logic [7:0] length);
         read_burst_t burst;
-        burst.word  = int'(address >> 3);
+        burst.word  = locate(address);
         burst.beats = int'(length) + 1;
         burst.due   = cycle + longint'(pick(read_latency_min, read_latency_max));
         if (read_queue.size() != 0 && burst.due < last_read_due) begin
@@ -147,7 +178,7 @@ module fulnek_tb_axi_memory (
 
     function automatic void accept_write(logic [31:0] address, logic [7:0] length);
         write_burst_t burst;
-        burst.word  = int'(address >> 3);
+        burst.word  = locate(address);
         burst.beats = int'(length) + 1;
         burst.error = 1'b0;
         if (write_error_index >= 0 && burst.word >= write_error_low && burst.word < write_error_high) begin

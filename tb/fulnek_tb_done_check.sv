@@ -46,7 +46,7 @@ module fulnek_tb_done_check (
             if (valid && $realtime != reset_fell) begin
                 report("pic_done_valid high while rst_n is low");
             end
-        end else if (reset_edges < 2) begin
+        end else if (reset_edges < 3) begin
             reset_edges++;
             if (valid) begin
                 report($sformatf("pic_done_valid high on clk edge %0d after rst_n rose", reset_edges));
