@@ -15,11 +15,16 @@ LANE_RESULTS  = $(LANE_WORK)/results/$(PLATFORM_ID)/fulnek_lane/$(LANE_RUN)
 TOP_RESULTS   = $(TOP_WORK)/results/$(PLATFORM_ID)/fulnek/$(TOP_RUN)
 LANE_CI_DIR   = $(LANE_WORK)/results/$(PLATFORM_ID)/fulnek_lane/$(CI_RUN)
 
+# The lane's final database is the ECO's variant of its run
+LANE_FINAL_RUN     = $(LANE_RUN)-eco
+LANE_FINAL_RESULTS = $(LANE_WORK)/results/$(PLATFORM_ID)/fulnek_lane/$(LANE_FINAL_RUN)
+LANE_ECO_SPEF      = $(BUILD)/eco/lane-$(LANE_RUN)/parasitics
+
 # ORFS stages are not safe under a parallel make
 ORFS = $(MAKE) --no-print-directory -j 1 --file=$(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_THREADS)
 LANE_ORFS = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/lane/config.mk WORK_HOME=$(LANE_WORK) FLOW_VARIANT=$(LANE_RUN)
 TOP_ORFS  = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/top/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_RUN) \
-            LANE_RESULTS=$(LANE_RESULTS)
+            LANE_RESULTS=$(LANE_FINAL_RESULTS)
 
 SLOW_LIBERTY = $(FLOW_HOME)/platforms/$(PLATFORM_ID)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                $(foreach m,512x32 512x64 256x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(m)_c2_bm_bist_slow_1p08V_125C.lib)
@@ -37,7 +42,7 @@ LANE_EARLY_DB     = $(LANE_CI_DIR)/3_3_place_gp.odb
 TOP_EARLY_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
 
 .PHONY: lane-synth lane-floorplan lane-place lane-abstract lane-picture
-.PHONY: lane-cts lane-grt lane-final lane-views
+.PHONY: lane-cts lane-grt lane-route lane-eco lane-final lane-views
 .PHONY: ci-lane-gpl lane-gpl check-floorplan check-floorplan-fault
 
 # ------------------------------------------------------------------
@@ -80,11 +85,27 @@ lane-cts: lane-place
 lane-grt: lane-cts
 	$(LANE_ORFS) grt
 
-## lane-final          lane detailed route, fill, GDS, views and picture
-lane-final: lane-grt
+## lane-route         lane detailed route, fill and GDS
+lane-route: lane-grt
 	$(LANE_ORFS) finish
-	$(MAKE) --no-print-directory lane-views LANE_VIEW_SOURCE=6_final
-	$(MAKE) --no-print-directory lane-picture LANE_PICTURE_STAGE=6_final LANE_PICTURE=runs/fulnek_lane.png
+
+## lane-eco            timing and design-rule ECO of the routed lane on sign-off's extraction
+lane-eco: lane-route
+	signoff run signoff/fulnek_lane.toml -D run=$(LANE_RUN) --only parasitics -j $(FLOW_THREADS) \
+	    --out $(BUILD)/eco/lane-$(LANE_RUN)
+	mkdir -p $(LANE_FINAL_RESULTS)
+	cp $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.sdc $(LANE_FINAL_RESULTS)/
+	$(LANE_ORFS) ECO_RESULTS=$(LANE_FINAL_RESULTS) RUN_SCRIPT=$(ROOT)/flow/eco/routed_eco.tcl \
+	    ECO_SPEF="slow $(LANE_ECO_SPEF)/slow_1p08V_125C.spef fast $(LANE_ECO_SPEF)/fast_1p32V_m40C.spef" \
+	    RUN_LOG_NAME_STEM=eco run
+	$(LANE_ORFS) FLOW_VARIANT=$(LANE_FINAL_RUN) do-6_report do-gds
+	cp $(LANE_FINAL_RESULTS)/6_1_fill.sdc $(LANE_FINAL_RESULTS)/6_final.sdc
+
+## lane-final          lane to GDS through the ECO, with its views and picture
+lane-final: lane-eco
+	$(MAKE) --no-print-directory lane-views LANE_RUN=$(LANE_FINAL_RUN) LANE_VIEW_SOURCE=6_final
+	$(MAKE) --no-print-directory lane-picture LANE_RUN=$(LANE_FINAL_RUN) LANE_PICTURE_STAGE=6_final \
+	    LANE_PICTURE=runs/fulnek_lane.png
 
 # One session a corner: with several corners loaded, the fast view
 # gets the slow clock-to-output

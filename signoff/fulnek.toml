@@ -7,13 +7,15 @@ include  = "signoff/fulnek.limits.toml"
 design   = "design.json"
 patience = 4
 
+# Flow variants of the final databases, -D top=NAME and -D lane=PATH
 [vars]
-lane = "build/flow/lane/results/ihp-sg13g2/fulnek_lane/main"
+top  = "main"
+lane = "build/flow/lane/results/ihp-sg13g2/fulnek_lane/main-eco"
 
 [files]
-synth = "build/flow/top/results/ihp-sg13g2/fulnek/main/1_2_yosys.v"
-odb   = "build/flow/top/results/ihp-sg13g2/fulnek/main/6_final.odb"
-gds   = "build/flow/top/results/ihp-sg13g2/fulnek/main/6_final.gds"
+synth = "build/flow/top/results/ihp-sg13g2/fulnek/$top/1_2_yosys.v"
+odb   = "build/flow/top/results/ihp-sg13g2/fulnek/$top/6_final.odb"
+gds   = "build/flow/top/results/ihp-sg13g2/fulnek/$top/6_final.gds"
 
 # Modes
 [[mode]]

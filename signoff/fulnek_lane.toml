@@ -6,9 +6,10 @@
 include = "signoff/fulnek_lane.limits.toml"
 design  = "designs/fulnek_lane.json"
 
-# Flow variant, main unless given with -D run=NAME
+# Flow variant of the final database, the ECO of run main unless given
+# with -D run=NAME
 [vars]
-run = "main"
+run = "main-eco"
 
 [files]
 synth = "build/flow/lane/results/ihp-sg13g2/fulnek_lane/$run/1_2_yosys.v"
