@@ -59,10 +59,10 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# A clock net whose driver stands far from its loads, across a macro,
-# gets a copy of its driver beside the loads (run L8: a branch buffer north
-# of the parent store drove leaf buffers in the channel, and the register
-# clock pins there read 185 ps of slew at the typical corner, against 150)
+# Clock loads far from their driver, across a macro, get a copy of the
+# driver beside them (run L8: branch and leaf buffers north of the parent
+# store drove buffers and registers in the channel, whose clock pins read
+# up to 185 ps of slew at the typical corner, against 150)
 set clock_reach [ord::microns_to_dbu 250]
 set clock_count 0
 foreach net [$block getNets] {
@@ -70,39 +70,35 @@ foreach net [$block getNets] {
     continue
   }
   set driver "NULL"
-  set loads  {}
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
       set driver $iterm
-    } else {
-      lappend loads $iterm
     }
   }
-  if { $driver == "NULL" || [llength $loads] == 0
-       || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+  if { $driver == "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
     continue
   }
+  lassign [$driver getAvgXY] ok driver_x driver_y
+  set far   {}
   set sum_x 0
   set sum_y 0
-  foreach iterm $loads {
+  foreach iterm [$net getITerms] {
     lassign [$iterm getAvgXY] ok x y
-    incr sum_x $x
-    incr sum_y $y
+    if { $iterm != $driver && abs($x - $driver_x) + abs($y - $driver_y) > $clock_reach } {
+      lappend far [get_pins -of_objects [get_cells [[$iterm getInst] getName]] \
+        -filter "name == [[$iterm getMTerm] getName]"]
+      incr sum_x $x
+      incr sum_y $y
+    }
   }
-  set centre_x [expr { $sum_x / [llength $loads] }]
-  set centre_y [expr { $sum_y / [llength $loads] }]
-  lassign [$driver getAvgXY] ok driver_x driver_y
-  if { abs($driver_x - $centre_x) + abs($driver_y - $centre_y) < $clock_reach } {
+  if { [llength $far] == 0 } {
     continue
   }
-  set pins {}
-  foreach iterm $loads {
-    lappend pins [get_pins -of_objects [get_cells [[$iterm getInst] getName]] \
-      -filter "name == [[$iterm getMTerm] getName]"]
-  }
-  puts "ECO clock buffer beside the [llength $loads] loads of [$net getName]"
+  set centre [list [ord::dbu_to_microns [expr { $sum_x / [llength $far] }]] \
+    [ord::dbu_to_microns [expr { $sum_y / [llength $far] }]]]
+  puts "ECO clock buffer beside [llength $far] far loads of [$net getName]"
   insert_buffer -buffer_cell [[[$driver getInst] getMaster] getName] -net [get_nets [$net getName]] \
-    -load_pins $pins -location [list [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]] \
+    -load_pins $far -location $centre \
     -buffer_name eco_clock_$clock_count -net_name eco_clock_net_$clock_count
   incr clock_count
 }
@@ -112,6 +108,45 @@ foreach net [$block getNets] {
 # percent of their slew and capacitance limits, so both repairs keep
 # a margin
 repair_design -slew_margin 10 -cap_margin 10
+
+# repair_design left a few pins over their limits on the extraction (run
+# L8: a flop output at 312 fF, an SRAM address pin at 0.631 ns), so the
+# driver of each pin still over gets the next drive strength
+proc stronger_cell { master } {
+  if { ![regexp {^(.*_)([0-9]+)$} $master match stem size] } {
+    return ""
+  }
+  foreach candidate {2 4 8 16} {
+    if { $candidate > $size && [get_lib_cells -quiet */$stem$candidate] != "" } {
+      return $stem$candidate
+    }
+  }
+  return ""
+}
+
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set violators [sta::redirect_string_end]
+set upsized [dict create]
+foreach line [split $violators "\n"] {
+  if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line match pin_name] } {
+    continue
+  }
+  set pin [get_pins $pin_name]
+  if { [get_property $pin direction] == "input" } {
+    set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  }
+  set cell   [get_cells -of_objects $pin]
+  set name   [get_full_name $cell]
+  set master [get_full_name [get_lib_cells -of_objects $cell]]
+  set master [lindex [split $master /] end]
+  set target [stronger_cell $master]
+  if { $target != "" && ![dict exists $upsized $name] } {
+    puts "ECO $name $master to $target for $pin_name"
+    replace_cell $cell $target
+    dict set upsized $name $target
+  }
+}
 repair_timing -setup -setup_margin 0.3 -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 worst_slacks repaired
