@@ -12,7 +12,8 @@ DFT_THREADS := 3
 
 # Stitched databases of the flow; any stage after global placement
 SCAN_STAGE       ?= 3_place
-SCAN_LANE_DB     ?= $(LANE_RESULTS)/$(SCAN_STAGE).odb
+# The lane's final database is its ECO variant
+SCAN_LANE_DB     ?= $(if $(filter 6_final,$(SCAN_STAGE)),$(LANE_FINAL_RESULTS),$(LANE_RESULTS))/$(SCAN_STAGE).odb
 SCAN_LANE_CHAINS ?= $(LANE_RESULTS)/scan_chains.txt
 SCAN_TOP_DB      ?= $(TOP_RESULTS)/$(SCAN_STAGE).odb
 SCAN_TOP_CHAINS  ?= $(TOP_RESULTS)/scan_chains.txt
