@@ -94,7 +94,7 @@ lane-eco: lane-route
 	signoff run signoff/fulnek_lane.toml -D run=$(LANE_RUN) --only parasitics -j $(FLOW_THREADS) \
 	    --out $(BUILD)/eco/lane-$(LANE_RUN)
 	mkdir -p $(LANE_FINAL_RESULTS)
-	cp $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.sdc $(LANE_FINAL_RESULTS)/
+	cp $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.sdc $(LANE_RESULTS)/scan_chains.txt $(LANE_FINAL_RESULTS)/
 	$(LANE_ORFS) ECO_RESULTS=$(LANE_FINAL_RESULTS) RUN_SCRIPT=$(ROOT)/flow/eco/routed_eco.tcl \
 	    ECO_SPEF="slow $(LANE_ECO_SPEF)/slow_1p08V_125C.spef fast $(LANE_ECO_SPEF)/fast_1p32V_m40C.spef" \
 	    RUN_LOG_NAME_STEM=eco run

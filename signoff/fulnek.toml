@@ -81,6 +81,11 @@ names  = ["m_axi_awlen", "m_axi_arlen[7]", "m_axi_arlen[6]", "m_axi_arlen[5]", "
 reason = "every write burst has 16 beats and no read burst more than 16"
 
 [[allow]]
+what   = "constant_output"
+names  = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]", "m_axi_awaddr[5]", "m_axi_awaddr[6]"]
+reason = "every read starts on a 64-bit word and every write burst on a 128-byte block of 16 such words"
+
+[[allow]]
 what   = "unread_input"
 names  = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are word aligned, so the byte offset within a word is ignored"

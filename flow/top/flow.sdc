@@ -1,0 +1,17 @@
+# ==================================================================
+# flow.sdc
+# Top functional constraints with scan shift left free
+# ==================================================================
+
+source $::env(FULNEK_PROJECT)/constraints/fulnek.func.sdc
+
+# The flow times functional mode with the scan enable and scan data free,
+# so that the scan enable gets a buffer tree and the short shift paths
+# from each flop to the next get hold repair. Chain 16 shifts on pclk.
+# Sign-off times both modes from their own files.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_in*]
+set_input_delay -max 3.45 {*}$at_clk  [get_ports {scan_en scan_in[15:0]}]
+set_input_delay -min 0.00 {*}$at_clk  [get_ports {scan_en scan_in[15:0]}]
+set_input_delay -max 3.45 {*}$at_pclk [get_ports {scan_en scan_in[16]}] -add_delay
+set_input_delay -min 0.00 {*}$at_pclk [get_ports {scan_en scan_in[16]}] -add_delay
