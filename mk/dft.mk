@@ -64,8 +64,8 @@ XCHECK_MODELS      := \
 	$(XCHECK_SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
 	tb/models/sg13g2_slgcp_1.v
 
-# A run of 4,000 cycles sees every AXI channel; XCHECK_COMPLETE=1 with
-# about 70,000 cycles runs the picture to its completion (8 minutes)
+# A run of 4,000 cycles sees every AXI channel; XCHECK_COMPLETE=1 runs
+# the first picture to its completion
 XCHECK_CASE     ?= tests/cases/small
 XCHECK_TRAFFIC  ?= 4000
 XCHECK_COMPLETE ?= 0

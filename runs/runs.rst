@@ -11,13 +11,17 @@ Fulnek-ED flow runs
 ======
 
 Each run is an ORFS flow variant under ``build/flow/<level>``, named in the
-first column, and was taken through placement. Timing is at placement with
-ideal clocks, scan flops, clock gates, 5% derates and 0.26 ns setup
-uncertainty, on the technology set-up's layer RC. The top reads the lane
-through its abstract and the per-corner timing views of the lane run
-named in the second column, so its figures are estimates. No run was
-routed, so there is no DRC count and the overflow is the placer's RUDY
-estimate.
+first column. Runs up to L5 and T5 were taken through placement only. Timing
+is at the slow corner with 5% derates and 0.26 ns setup uncertainty, on the
+technology set-up's layer RC, with ideal clocks at placement and the built
+tree after it. Routed rows give sign-off's extraction (``signoff run``) for
+the lane and the ORFS final report for the top. Before L6 the overflow is the
+placer's RUDY estimate, and from L6 on the global router's overflowing edges.
+The DRC column counts sign-off's DRC items on a routed lane and the
+router's violations on the top. The top reads the lane through its abstract
+and the per-corner timing views of the lane run named in the second column,
+so its figures are estimates. L6's routed WNS is the shift mode's, with
+``scan_en`` unbuffered; its functional setup and hold passed.
 
 The table gives the figures of every run.
 
@@ -38,6 +42,22 @@ T5     L4      placed     +1.098    0.000     +3.231    -2.190     n/a       n/a
 L5     own     placed     -0.338    -6.528    +4.006    -0.462     n/a       n/a    26,134  441,848    52.2%
 L5     own     cts        +0.01     0.000     n/a       n/a        n/a       n/a    28,348  515,620    57.3%
 L5     own     grt fail   n/a       n/a       n/a       n/a        2,783     n/a    28,348  515,620    57.3%
+L6     own     placed     +0.775    0.000     +3.657    -0.497     n/a       n/a    25,740  425,303    47.6%
+L6     own     cts        +0.517    0.000     +3.567    +0.030     n/a       n/a    27,210  486,199    51.5%
+L6     own     grt        +0.046    0.000     +3.496    +0.037     0         n/a    27,837  495,801    52.1%
+L6     own     routed     -58.1     n/a       n/a       n/a        0         3      27,840  495,820    52.1%
+L7     own     placed     +0.927    0.000     +3.656    -0.496     n/a       n/a    25,740  425,303    47.6%
+L7     own     cts        +0.473    0.000     +3.571    +0.026     n/a       n/a    27,216  486,312    51.5%
+L7     own     grt        +0.159    0.000     +3.506    +0.031     0         n/a    27,837  495,914    52.2%
+L8     own     placed     +1.041    0.000     +3.564    -0.523     n/a       n/a    26,224  428,986    47.8%
+L8     own     cts        +0.649    0.000     +3.339    +0.082     n/a       n/a    27,707  489,467    51.7%
+L8     own     grt        +0.201    0.000     +3.173    +0.081     0         n/a    28,379  500,187    52.4%
+L8     own     routed     -0.670    -12.742   +3.252    +0.039     0         0      28,382  500,203    52.4%
+L8     own     eco 3      +0.020    0.000     +3.507    +0.031     0         0      28,430  501,816    52.5%
+T7g    L6      placed     +0.928    0.000     n/a       n/a        n/a       n/a    18,672  422,601    83.2%
+T7g    L6      cts        +0.699    0.000     +3.020    +0.058     n/a       n/a    20,509  495,159    84.1%
+T7g    L6      grt        +0.375    0.000     +2.926    +0.080     0         n/a    22,322  517,665    84.3%
+T7g    L6      routed     +0.75     n/a       n/a       n/a        0         0      22,337  517,746    84.3%
 =====  ======  =========  ========  ========  ========  =========  ========  =====  ======  =========  =====
 
 Cells and area are the standard cells of the level itself. Utilization
@@ -58,7 +78,12 @@ The runs that decided something have a record of their own:
 - L3.rst: placement blockages over the halos, tried and taken out;
 - T4.rst: the top synthesized with the lane as a black box;
 - L4.rst: clock tree and the first global route, failed over the parent store;
-- L5.rst: SRAM interface fences in the channel and the east gap.
+- L5.rst: SRAM interface fences in the channel and the east gap;
+- L6.rst: north-facing parent store, the first routed lane and its first
+  sign-off run;
+- L7.rst: repairs aimed at the stage margins;
+- L8.rst: the final lane, its routed ECO and its sign-off runs;
+- T7.rst: the top's clock trunk and H-tree, routed on L6's views.
 
 The lane run ``main`` and the top run T4 were made with the scripts as
 they stand and match L2 and T3.
