@@ -141,11 +141,19 @@ foreach line [split $violators "\n"] {
   set master [get_full_name [get_lib_cells -of_objects $cell]]
   set master [lindex [split $master /] end]
   set target [stronger_cell $master]
-  if { $target != "" && ![dict exists $upsized $name] } {
+  if { [dict exists $upsized $name] } {
+    continue
+  }
+  if { $target != "" } {
     puts "ECO $name $master to $target for $pin_name"
     replace_cell $cell $target
-    dict set upsized $name $target
+  } else {
+    # A cell with no stronger size gets a buffer in front of its loads
+    puts "ECO buffer after $name ($master) for $pin_name"
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] \
+      -buffer_name eco_drive_[dict size $upsized] -net_name eco_drive_net_[dict size $upsized]
   }
+  dict set upsized $name $target
 }
 repair_timing -setup -setup_margin 0.3 -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
