@@ -89,3 +89,46 @@ reason = "every read starts on a 64-bit word and every write burst on a 128-byte
 what   = "unread_input"
 names  = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are word aligned, so the byte offset within a word is ignored"
+
+# Crossings between clk and pclk (interface specification, section 5.5)
+[[crossing]]
+modes  = ["shift"]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+reason = "in test mode the reset synchronizers are bypassed, so that each reset is controlled from its port during scan test (specification, section 6.4)"
+
+[[crossing]]
+modes  = ["func"]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.stage1", "u_core_reset.stage2"]
+reason = "the core reset is asserted asynchronously and released through the two-stage synchronizer of clk"
+
+[[crossing]]
+modes  = ["func"]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
+reason = "the APB reset is asserted asynchronously and released through the two-stage synchronizer of pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_reset.stage2", "u_core_reset.stage2"]
+reason = "each domain's synchronized reset is seen in the other domain through a two-stage synchronizer, which clears the local half of every crossing wrapper"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.enable", "u_completion_cdc.dst_ack", "u_completion_cdc.src_request", "u_push_cdc.dst_ack", "u_push_cdc.src_request"]
+reason = "the enable bit and the request and acknowledge of both handshakes cross through two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_push_cdc.dst_data"]
+to     = ["u_picture.g_slot[*].descriptor"]
+reason = "a pushed descriptor is held until the acknowledge returns and is taken into a slot on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_completion_cdc.dst_data"]
+to     = ["u_apb.done_status", "u_apb.done_tag", "u_apb.irq_status"]
+reason = "a completion is held until the acknowledge returns and is taken into the status registers on the synchronized request"

@@ -61,6 +61,7 @@ export PDN_TCL             = $(TOP_DIR)/pdn.tcl
 # The AXI pins follow the SRAMs' positions, so the pin script runs after
 # macro placement; the pin placer finds its constraints in the database
 export POST_MACRO_PLACE_TCL = $(TOP_DIR)/pins.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/common/pin_keepout.tcl
 
 export IO_PLACER_V      = Metal4
 export IO_PLACER_H      = Metal3
