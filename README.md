@@ -8,56 +8,79 @@ write master. Its four lanes are one hardened partition, `fulnek_lane`, placed
 four times. Each lane holds two decode streams that share one two-stage binary
 arithmetic decoder. Software queues pictures over APB3 on its own clock.
 
-![Placed top level, run T5](runs/fulnek_place.png)
+![Routed top level, run T7g](runs/fulnek_final.png)
 
-The design is **not signed off**. It is at the placed trial netlist: both
-levels are synthesized at full size with all 16 SRAMs and placed on the
-designed floorplan. Clock trees, routing, GDS and a whole sign-off run are
-still open (section "Status").
+The design is **not signed off**. Both levels are routed to GDS and have a
+whole `signoff run` each. The lane's final database (flow run L8, through its
+routed ECO) fails only the sign-off command's register-by-register
+comparison with the RTL. The top's database (run T7g) was routed on the
+views of the earlier lane run L6 and before the top's flow constraints
+buffered the scan enable, so its sign-off run fails on scan timing,
+design-rule limits and port shorts that the committed scripts address but
+no top run has yet confirmed. Every miss stands in signoff/pending with its
+figure. The RTL is frozen (specification, section 9).
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measurement and the run that gave it. Placement figures are at the slow
-corner with ideal clocks, scan flops, clock gates, 5% derates and 0.26 ns
-setup uncertainty. The top's figures rest on the lane's placed abstract, so
-they are estimates.
+measurement and the run that gave it (runs/runs.rst). Stage figures are ORFS
+estimates at the slow corner with 5% derates and 0.26 ns setup uncertainty.
+Routed figures come from the sign-off command's extraction. The top's figures
+rest on the lane's abstract and timing views.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock | 8.62 ns (116 MHz) | 8.62 ns in every run | all |
-| Setup slack after placement, lane | at least 0.86 ns | +0.505 ns (miss) | flow L4 |
-| Setup slack after placement, top | at least 0.86 ns | +1.098 ns | flow T5 |
-| Setup slack after clock tree, lane | at least 0.43 ns | +0.19 ns (miss) | flow L4 |
-| Setup slack after global route | at least 0.17 ns | global route fails (2,025 overflow over the parent store) | flow L4 |
-| Hold from clock tree synthesis on | met | not run | |
+| Setup slack after placement | at least 0.86 ns | lane +1.041 ns, top +0.928 ns | L8, T7g |
+| Setup slack after clock tree | at least 0.43 ns | lane +0.649 ns, top +0.699 ns | L8, T7g |
+| Setup slack after global route | at least 0.17 ns | lane +0.201 ns, top +0.375 ns | L8, T7g |
+| Hold from clock tree synthesis on | met | lane +0.082 ns, top +0.058 ns after the tree (fast) | L8, T7g |
+| Lane setup and hold, routed, every corner | met | +0.175 ns and +0.038 ns | L8 ECO, `signoff run` |
+| Flat setup and hold, functional mode | met | +0.435 ns (slow), +0.022 ns (fast) | T7g on L6, `make flat-timing` |
+| Flat timing, shift mode | met | missed: `scan_en` unbuffered in T7g | T7g on L6 |
+| Clock insertion delay | at most 5.1 ns | 4.124 ns (clk), 1.133 ns (pclk) | T7g on L6, `make flat-clock` |
+| Clock skew across the hierarchy | at most 0.7 ns | 0.588 ns (clk), 0.173 ns (pclk) | T7g on L6, `make flat-clock` |
+| Static IR drop | 3% per rail, shared | lane 1.990% (VSS) plus top 0.103% = 2.093% | T7g on L6, `make ir-hierarchy` |
+| Lane utilization | 53% at the routed database | 52.5% | L8 ECO |
+| Channels between partitions | at most 30 um | 29.76 um between lanes, 11.34 um to the strip | T7g, `make floorplan-routed` |
+| Outline | 2:1, fixed at RTL freeze | 4127.04 x 2063.88 um (lane 994.08 x 1553.58 um) | frozen |
+| RC agreement, setup WNS | within 0.26 ns | 0.871 ns apart (miss) | L8, `make rc-agreement` |
+| RC agreement, long nets | 90% within 10% | 71.6% (miss) | L8, `make rc-agreement` |
 | Throughput | at least 3200 bins per 1000 cycles | 3906 | bench `+test=workload` |
 | Lane throughput, both streams busy | one bin per cycle | 995 bins per 1000 cycles | lane bench `+case=lane_basic` |
-| Lane cells at first synthesis | 16,000 planned | 19,326 (+20.8%) | flow L1 |
-| Top cells at first synthesis | 14,000 planned | 15,022 (+7.3%) | flow T4 |
-| Lane utilization | 53% at the routed database | 51.0% placed, 56.0% after the clock tree | flow L4 |
-| Outline | 2:1 | 4006.08 x 2003.40 um (lane 963.84 x 1493.10 um) | flow T5 |
-| Channels between partitions | at most 30 um | 29.76 um | flow T5 |
-| Clock insertion / skew | at most 5.1 / 0.7 ns | not run | |
-| Static IR drop | 2.0% lane, 1.0% top | not run | |
-| RC agreement after global route | WNS within 0.26 ns, 90% of long nets within 10% | not run | |
+| Lane cells | 16,000 planned | 20,157 synthesized (+26.0%), 28,431 routed | L8 |
+| Top cells | 14,000 planned | 15,022 synthesized (+7.3%) | T4 |
+| Scan shift through every chain | passes | 4 lane chains and 17 top chains | `make scan-sim` on L6 and T7g |
+| No control output unknown after reset | passes | passes | `make xcheck` |
+| Coverage, mutants | 90% lines and branches; 26 and 14 | lane 98.8% / 98.1%, 26 and 16; top 99.3% / 98.5%, 28 and 16 | `signoff run` |
 
 ## Status
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the reference
-model and its cases, the RTL of both levels, both testbenches, the
-constraints per mode and level, the technology set-up, scan swap and
-stitching, and both levels through placement. Open, with their figures in
+model and its cases, the RTL of both levels (frozen), both testbenches, the
+constraints per mode and level, the technology set-up with the fitted layer
+RC, scan swap and stitching, the lane floorplan after its review
+(doc/design_review.rst, section 3), both levels through routing to GDS, the
+lane's routed ECO, the top's clock trunk and H-tree, and the project's own
+sign-off scripts (`make signoff-own`). Open, with their figures in
 signoff/pending:
 
-- the lane misses the 0.86 ns placement margin by 0.36 ns and the 0.43 ns
-  clock-tree margin by 0.24 ns, and its global route overflows over the
-  parent store (runs/L4.rst);
-- the top testbench's runs take about 42 s together, over the 40 s budget;
-- clock trunk and H-tree, routing, antenna repair, GDS, abstracts from routed
-  data and the whole `signoff run` of both levels;
-- the RC fit to extraction and its two agreement checks;
-- flat timing across the hierarchy, clock insertion and skew, and IR drop.
+- the lane's register-by-register comparison with the RTL fails on 150
+  registers around the decoder and debinarizer, although equivalence of the
+  synthesized and final netlists and the bench on the final netlist pass;
+- the top has not been rebuilt on the final lane (L8) with the committed
+  top scripts; its sign-off run on T7g lists the scan enable's slew and
+  shift timing, SRAM output loads and five port shorts;
+- the global-route estimate does not agree with extraction (both RC checks);
+- the top bench's runs were not timed on a quiet machine against 40 s;
+- CI takes about 39 minutes against the 20-minute aim.
+
+## RTL freeze
+
+The RTL under rtl/ is frozen as it stands at commit `ff88527`, with the die
+outline of 4127.04 x 2063.88 um and the lane outline of 994.08 x 1553.58 um
+(specification, section 9). A later RTL change needs a reason from a report,
+a review finding or a failing test, and its commit names that reason.
 
 ## Layout of the repository
 
@@ -87,9 +110,23 @@ The test command, which CI runs:
     make ci
 
 It checks the locked limits, runs the model tests, the sign-off command's
-design, bench and mutant checks at both levels, the lane's flow through global
-placement with its constraint, macro and supply checks, the floorplan and scan
-check with its bad-input test, and `signoff run --early` at both levels.
+design, bench, coverage and mutant checks at both levels, the lane's flow
+through global placement with its constraint, macro and supply checks, the
+floorplan and scan check with its bad-input test, and `signoff run --early` at
+both levels.
+
+    make signoff
+
+rebuilds both levels from synthesis to GDS (the lane through its routed ECO,
+`make lane-final`, then `make top-final`), runs `signoff run` on each level,
+then the project's own checks: flat timing across the hierarchy, clock
+insertion delay and skew, the routed floorplan figures, IR drop across the
+hierarchy, the scan shift simulation, the four-state simulation and the long
+1920x1088 run, each with its fault run. It takes hours and fails unless every
+step passes. The sign-off command cannot describe the scan chains that the
+flow stitches into the lanes' `scan_in` pins, so its equivalence check at the
+top reads them as changed macro inputs; the scan shift simulation through
+all 17 chains stands in (signoff/pending).
 
 Other targets are listed by `make help`. The flow writes to build/, which may
 be a link to a cache folder.
