@@ -91,6 +91,10 @@ lane-route: lane-grt
 
 ## lane-eco            timing and design-rule ECO of the routed lane on sign-off's extraction
 lane-eco: lane-route
+	$(MAKE) --no-print-directory $(LANE_FINAL_RESULTS)/6_final.gds
+
+# Redone when the routed database or the ECO script is newer
+$(LANE_FINAL_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.odb flow/eco/routed_eco.tcl
 	signoff run signoff/fulnek_lane.toml -D run=$(LANE_RUN) --only parasitics -j $(FLOW_THREADS) \
 	    --out $(BUILD)/eco/lane-$(LANE_RUN)
 	mkdir -p $(LANE_FINAL_RESULTS)
@@ -115,6 +119,8 @@ lane-views:
 	    $(LANE_ORFS) FULNEK_VIEW_SOURCE=$(LANE_VIEW_SOURCE) CORNERS=$$corner \
 	        RUN_SCRIPT=$(ROOT)/flow/lane/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
 	done
+	$(PYTHON) flow/lane/lane_abstract.py --lef $(LANE_RESULTS)/fulnek_lane_closed.lef \
+	    --out $(LANE_RESULTS)/fulnek_lane.lef
 
 # ------------------------------------------------------------------
 # Checks

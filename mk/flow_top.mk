@@ -3,7 +3,7 @@
 # Physical flow of the top on ORFS
 # ==================================================================
 
-.PHONY: top-synth top-lane-abstract top-floorplan top-place top-cts top-route top-final top-drc
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-drc
 .PHONY: top-picture top-picture-final check-floorplan-top
 
 # Until the lane is routed it has no GDS, and the top's GDS then holds
@@ -19,17 +19,8 @@ top-synth:
 	$(PYTHON) flow/synth_size.py --level top --liberty $(SLOW_LIBERTY) \
 	    --stat $(TOP_WORK)/reports/$(PLATFORM_ID)/fulnek/$(TOP_RUN)/synth_stat.txt
 
-TOP_LANE_LEF = $(TOP_WORK)/objects/$(PLATFORM_ID)/fulnek/$(TOP_RUN)/fulnek_lane.lef
-
-## top-lane-abstract   lane abstract opened at its pins for the top's router
-top-lane-abstract: $(TOP_LANE_LEF)
-
-$(TOP_LANE_LEF): $(LANE_FINAL_RESULTS)/fulnek_lane.lef flow/top/lane_abstract.py
-	mkdir -p $(@D)
-	$(PYTHON) flow/top/lane_abstract.py --lef $< --out $@
-
 ## top-floorplan       die, lane row, top strip, pins, scan flops and power grid
-top-floorplan: top-synth top-lane-abstract
+top-floorplan: top-synth
 	$(TOP_ORFS) floorplan
 
 ## top-place           top placement, timing report and layout picture

@@ -233,17 +233,21 @@ ir-hierarchy-fault: $(IR_VIEWS)
 # Only SIGNOFF PASS is signed off, so OPEN, which exits 0, fails here
 define SIGNOFF_COMMAND
 @mkdir -p $(SIGNOFF_WORK)
-@set -o pipefail; signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) 2>&1 | tee $(SIGNOFF_WORK)/$(1).log
+@set -o pipefail; signoff run signoff/$(1).toml $(2) -j $(SIGNOFF_THREADS) 2>&1 | tee $(SIGNOFF_WORK)/$(1).log
 @tail -n 1 $(SIGNOFF_WORK)/$(1).log | grep -q '^SIGNOFF PASS'
 endef
 
+# The configurations' variables follow the flow variants of this make
+SIGNOFF_LANE_VARS = -D run=$(LANE_FINAL_RUN)
+SIGNOFF_TOP_VARS  = -D top=$(TOP_RUN) -D lane=$(patsubst $(ROOT)/%,%,$(LANE_FINAL_RESULTS))
+
 ## signoff-lane        the sign-off command on the lane, every check
 signoff-lane:
-	$(call SIGNOFF_COMMAND,fulnek_lane)
+	$(call SIGNOFF_COMMAND,fulnek_lane,$(SIGNOFF_LANE_VARS))
 
 ## signoff-top         the sign-off command on the top, every check
 signoff-top:
-	$(call SIGNOFF_COMMAND,fulnek)
+	$(call SIGNOFF_COMMAND,fulnek,$(SIGNOFF_TOP_VARS))
 
 # ------------------------------------------------------------------
 # Whole run and summary

@@ -36,4 +36,6 @@ set_propagated_clock [all_clocks]
 
 write_timing_model -scene $corner -library_name fulnek_lane_$corner \
   $::env(RESULTS_DIR)/fulnek_lane_$corner.lib
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/fulnek_lane.lef
+# The abstract blocks each used layer whole; the views step then opens it
+# at the signal pins (flow/lane/lane_abstract.py) into fulnek_lane.lef
+write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/fulnek_lane_closed.lef

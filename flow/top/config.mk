@@ -24,13 +24,13 @@ export SDC_FILE      ?= $(TOP_DIR)/flow.sdc
 
 # The lane is a hardened block. Synthesis keeps it a black box from its
 # RTL ports, so the top's netlist needs no lane run; the later stages
-# read its abstract and one timing view per corner. The abstract is a
-# copy opened at the lane's pins (flow/top/lane_abstract.py), since the
-# router finds no access point on the lane's own.
+# read its abstract and one timing view per corner. The lane's views
+# step writes the abstract open at its signal pins (flow/lane/lane_abstract.py),
+# since the router finds no access point on a fully blocked one.
 export SYNTH_BLACKBOXES       = fulnek_lane
 export SYNTH_CANONICALIZE_TCL = $(TOP_DIR)/synth_blackbox.tcl
 LANE_RESULTS ?= $(PROJECT)/build/flow/lane/results/ihp-sg13g2/fulnek_lane/main
-export ADDITIONAL_LEFS      += $(OBJECTS_DIR)/fulnek_lane.lef
+export ADDITIONAL_LEFS      += $(LANE_RESULTS)/fulnek_lane.lef
 export ADDITIONAL_SLOW_LIBS += $(LANE_RESULTS)/fulnek_lane_slow.lib
 export ADDITIONAL_FAST_LIBS += $(LANE_RESULTS)/fulnek_lane_fast.lib
 export ADDITIONAL_GDS       += $(wildcard $(LANE_RESULTS)/6_final.gds)

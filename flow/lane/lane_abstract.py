@@ -9,6 +9,8 @@
 # signal pin layer to the outline and opens it from each pin to the
 # edge that the pin touches. Supply pins and the other layers keep the
 # lane's own obstruction, since the lane's grid does reach past its edge.
+# The lane's views step (make lane-views) runs it after write_abstract_lef,
+# so fulnek_lane.lef, the view that the top and sign-off read, is this one.
 
 import argparse
 import re
