@@ -73,6 +73,14 @@ export FULNEK_PIN_LAYER = $(IO_PLACER_H)
 
 export PLACE_DENSITY ?= 0.60
 
+# Design repair keeps 30% below each capacitance and slew limit. On run
+# T7g the estimate passed SRAM outputs that extraction read up to 24% over
+# their 64 fF (A_DOUT driving the long nets to the AXI ports), and one
+# flop output at 311 fF of 300, since the fitted layer RC is low for
+# long Metal2 and Metal3 wires (runs/L8.rst, section 2).
+export CAP_MARGIN  = 30
+export SLEW_MARGIN = 30
+
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
