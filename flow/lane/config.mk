@@ -22,6 +22,16 @@ export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT)/rtl/common/*.sv)) \
 export SDC_FILE      ?= $(LANE_DIR)/flow.sdc
 
 # ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+
+# Registers keep their RTL names and places. -nordff leaves the
+# dequantizer's input_band register in front of its band table, where
+# the memory pass would otherwise move it behind the table as band_add.
+export SYNTH_ARGS             = -nordff
+export SYNTH_CANONICALIZE_TCL = $(LANE_DIR)/synth_keep.tcl
+
+# ------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------
 
