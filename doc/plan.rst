@@ -548,14 +548,16 @@ chains, listed below.
 ==========  ======  ==================================================  ==========
 Chains      Clock   Contents                                            Pins
 ==========  ======  ==================================================  ==========
-0 to 7      clk     chain k is a segment of top clk registers followed  west
-                    by chain k mod 4 of lane k div 4 (lanes 0 and 1)
+0 to 7      clk     chain k mod 4 of lane k div 4 (lanes 0 and 1),      west
+                    followed by a segment of top clk registers
 8 to 15     clk     the same for lanes 2 and 3                          east
 16          pclk    the pclk registers                                  west
 ==========  ======  ==================================================  ==========
 
 No chain mixes clocks, and no chain ends on the first stage of a
-synchronizer. Register banks with a common enable are clocked through
+synchronizer. Each lane's chain takes its ``scan_in`` straight from the top's
+port, as the RTL wires it, so the lanes' inputs in the final netlist are those
+of the RTL and only the lanes' ``scan_out`` pins feed inserted logic. Register banks with a common enable are clocked through
 ``fulnek_clock_gate``, whose test enable is tied to ``scan_en`` so that every
 gated flop shifts.
 

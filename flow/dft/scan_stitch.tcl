@@ -359,8 +359,14 @@ proc fulnek_scan_drive_port { block port_name flop } {
     utl::error FLW 945 "$port_name: no tie cell within 8 buffers"
   }
 
+  fulnek_scan_buffer_port $block $target $flop [regsub -all {[^0-9]} $port_name {}]
+}
+
+# A buffer from a chain's last flop onto the net of its scan output port,
+# placed on the flop and on its supplies
+proc fulnek_scan_buffer_port { block target flop index } {
   set master [[ord::get_db] findMaster sg13g2_buf_2]
-  set buffer [odb::dbInst_create $block $master "scan_out_buffer_[regsub -all {[^0-9]} $port_name {}]"]
+  set buffer [odb::dbInst_create $block $master "scan_out_buffer_$index"]
   [$buffer findITerm A] connect [fulnek_scan_q_net $flop]
   [$buffer findITerm X] connect $target
   foreach iterm [$flop getITerms] {
@@ -556,8 +562,8 @@ proc fulnek_scan_stitch { args } {
   # Chain plan per level
   # ----------------------------------------------------------------
 
-  # Each chain: clock, scan_in port, scan_out port or lane pins, and the
-  # lane chain that follows the top's own segment
+  # Each chain: clock, scan_in and scan_out ports, and the lane chain
+  # that comes ahead of the top's own segment
   set chains {}
   if { $level == "lane" } {
     set flop_count [llength [dict get $flops_of clk]]
@@ -629,18 +635,25 @@ proc fulnek_scan_stitch { args } {
       incr position
       set c [dict get $chain index]
 
-      # Head towards the scan input, tail towards where the chain goes on
+      # Head towards where the chain comes from, tail towards its output.
+      # A lane's chain comes first, from the scan input as in the RTL, so
+      # the lane's inputs keep their RTL nets and only the top's own
+      # segment follows the lane's scan output.
       set in_port [$block findBTerm [dict get $chain in]]
       if { $in_port == "NULL" } {
         utl::error FLW 954 "No port [dict get $chain in] in $design"
       }
-      if { [dict get $chain block] != "" } {
-        set lane_pin [[dict get $chain block] findITerm "scan_in\[[dict get $chain block_chain]\]"]
-        set target_xy [fulnek_scan_pin_xy $lane_pin]
-      } else {
-        set target_xy [fulnek_scan_pin_xy [$block findBTerm [dict get $chain out]]]
+      set out_port [$block findBTerm [dict get $chain out]]
+      if { $out_port == "NULL" } {
+        utl::error FLW 954 "No port [dict get $chain out] in $design"
       }
-      set in_xy [fulnek_scan_pin_xy $in_port]
+      set target_xy [fulnek_scan_pin_xy $out_port]
+      if { [dict get $chain block] != "" } {
+        set lane_pin [[dict get $chain block] findITerm "scan_out\[[dict get $chain block_chain]\]"]
+        set in_xy [fulnek_scan_pin_xy $lane_pin]
+      } else {
+        set in_xy [fulnek_scan_pin_xy $in_port]
+      }
       set head [lindex [dict get $members [lindex $piece 0]] 0]
       set tail [lindex [dict get $members [lindex $piece end]] end]
       set forward [expr { [fulnek_scan_distance $in_xy [fulnek_scan_center $head]] \
@@ -673,20 +686,38 @@ proc fulnek_scan_stitch { args } {
         lappend flops {*}[dict get $members $unit]
       }
 
-      # Source: the scan input, or the net that the RTL had on the lane pin
+      # Source: the scan input, or the lane's scan output, which the RTL
+      # wired to the scan output port and the flow has buffered since. The
+      # port's side then gets a net of its own, driven from the segment's
+      # last flop.
       if { [dict get $chain block] != "" } {
         set source [$lane_pin getNet]
-        if { $source == "NULL" } {
-          utl::error FLW 956 "[[dict get $chain block] getName]/scan_in\[[dict get $chain block_chain]\] is open"
+        set sink $out_port
+        set net [$out_port getNet]
+        for { set depth 0 } { $depth < 8 && $net != $source } { incr depth } {
+          set buffer "NULL"
+          foreach iterm [$net getITerms] {
+            if { [$iterm isOutputSignal] && [regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]] } {
+              set buffer [$iterm getInst]
+            }
+          }
+          if { $buffer == "NULL" } {
+            break
+          }
+          set sink [$buffer findITerm A]
+          set net [$sink getNet]
         }
-        $lane_pin disconnect
+        if { $source == "NULL" || $net != $source } {
+          utl::error FLW 956 "[[dict get $chain block] getName]/scan_out\[[dict get $chain block_chain]\]\
+            does not reach [dict get $chain out] through buffers"
+        }
+        $sink disconnect
+        set port_net [odb::dbNet_create $block "scan_out_net_$c"]
+        $sink connect $port_net
+        set last [fulnek_scan_link $flops $source]
+        fulnek_scan_buffer_port $block $port_net [lindex $flops end] $c
       } else {
-        set source [$in_port getNet]
-      }
-      set last [fulnek_scan_link $flops $source]
-      if { [dict get $chain block] != "" } {
-        $lane_pin connect $last
-      } else {
+        set last [fulnek_scan_link $flops [$in_port getNet]]
         fulnek_scan_drive_port $block [dict get $chain out] [lindex $flops end]
       }
 
@@ -714,8 +745,8 @@ proc fulnek_scan_stitch { args } {
     if { [dict get $chain block] != "" } {
       set lane_name [[dict get $chain block] getName]
       append line " block $lane_name [dict get $chain block_chain] [dict get $chain block_length]"
-      append text [format "  (%d own, then %s chain %d of %d)" $own $lane_name \
-                     [dict get $chain block_chain] [dict get $chain block_length]]
+      append text [format "  (%s chain %d of %d, then %d own)" $lane_name \
+                     [dict get $chain block_chain] [dict get $chain block_length] $own]
     }
     puts $stream $line
     puts $text
