@@ -12,6 +12,14 @@ source $::env(FULNEK_FLOW_DIR)/common/record_stage.tcl
 source $::env(FULNEK_TECHSETUP)/rc_layers.tcl
 source $::env(FULNEK_TECHSETUP)/margins.tcl
 estimate_parasitics -placement
+
+# Long nets at the top get repeaters. On run T8 a buffer drove an SRAM data
+# input over 730 um, which the estimate passed and extraction read at
+# 0.51 ns of slew (limit 0.476 ns at the typical corner).
+if { [info exists ::env(FULNEK_MAX_WIRE_UM)] } {
+  repair_design -max_wire_length $::env(FULNEK_MAX_WIRE_UM) \
+    -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+}
 repair_timing_helper -setup \
   -setup_margin [expr { [lindex [dict get $::stage_margins place] 0] + $::stage_repair_allowance }]
 detailed_placement

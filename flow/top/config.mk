@@ -80,6 +80,7 @@ export PLACE_DENSITY ?= 0.60
 # long Metal2 and Metal3 wires (runs/L8.rst, section 2).
 export CAP_MARGIN  = 30
 export SLEW_MARGIN = 30
+export FULNEK_MAX_WIRE_UM = 500
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
