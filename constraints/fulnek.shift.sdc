@@ -54,11 +54,6 @@ set_input_delay  -max 10.0 {*}$at_clk            [get_ports scan_en]
 set_input_delay  -min 0.00 {*}$at_clk            [get_ports scan_en]
 set_input_delay  -max 10.0 {*}$at_pclk -add_delay [get_ports scan_en]
 set_input_delay  -min 0.00 {*}$at_pclk -add_delay [get_ports scan_en]
-# Each budget holds for its own clock's registers. The shift clocks are
-# asynchronous, so scan_en from one clock's edge to the other's registers
-# is cut. Run T8 read -1.72 ns of hold from the pclk edge to clk registers.
-set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
-set_false_path -from [get_clocks clk]  -through [get_ports scan_en] -to [get_clocks pclk]
 
 # Scan chains: 0 to 15 on clk, 16 on pclk
 set_input_delay  -max 10.0 {*}$at_clk  [get_ports {scan_in[15:0]}]
@@ -123,3 +118,8 @@ set_max_delay 8.62 -ignore_clock_latency -from $pclk_registers -to [get_clocks c
 set_false_path -hold -from $clk_registers  -to [get_clocks pclk]
 # Hold from pclk to clk is cut for the same reason.
 set_false_path -hold -from $pclk_registers -to [get_clocks clk]
+# scan_en's pclk budget reaching clk registers has no hold meaning between
+# asynchronous clocks (run T8 read -1.72 ns from the pclk edge).
+set_false_path -hold -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
+# Its clk budget reaching pclk registers is cut for the same reason.
+set_false_path -hold -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]

@@ -29,7 +29,7 @@ export SDC_FILE      ?= $(LANE_DIR)/flow.sdc
 # dequantizer's input_band register in front of its band table, where
 # the memory pass would otherwise move it behind the table as band_add.
 export SYNTH_ARGS             = -nordff
-export SYNTH_CANONICALIZE_TCL = $(LANE_DIR)/synth_keep.tcl
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/common/synth_keep.tcl
 
 # ------------------------------------------------------------------
 # Floorplan

@@ -29,6 +29,7 @@ export SDC_FILE      ?= $(TOP_DIR)/flow.sdc
 # since the router finds no access point on a fully blocked one.
 export SYNTH_BLACKBOXES       = fulnek_lane
 export SYNTH_CANONICALIZE_TCL = $(TOP_DIR)/synth_blackbox.tcl
+export SYNTH_ARGS             = -nordff
 LANE_RESULTS ?= $(PROJECT)/build/flow/lane/results/ihp-sg13g2/fulnek_lane/main
 export ADDITIONAL_LEFS      += $(LANE_RESULTS)/fulnek_lane.lef
 export ADDITIONAL_SLOW_LIBS += $(LANE_RESULTS)/fulnek_lane_slow.lib
