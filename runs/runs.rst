@@ -58,6 +58,18 @@ T7g    L6      placed     +0.928    0.000     n/a       n/a        n/a       n/a
 T7g    L6      cts        +0.699    0.000     +3.020    +0.058     n/a       n/a    20,509  495,159    84.1%
 T7g    L6      grt        +0.375    0.000     +2.926    +0.080     0         n/a    22,322  517,665    84.3%
 T7g    L6      routed     +0.75     n/a       n/a       n/a        0         0      22,337  517,746    84.3%
+L9     own     placed     +0.986    0.000     +3.457    -0.522     n/a       n/a    26,272  431,301    48.0%
+L9     own     cts        +0.634    0.000     +3.340    +0.080     n/a       n/a    27,793  493,949    52.0%
+L9     own     grt        +0.132    0.000     +3.239    +0.078     0         n/a    28,460  504,882    52.7%
+L9     own     routed     -0.064    -0.064    +3.239    +0.051     0         0      28,460  504,882    52.7%
+L9     own     eco        +0.057    0.000     +3.655    +0.056     0         0      28,515  506,345    52.8%
+T8     L8      placed     +0.969    0.000     +3.355    -0.604     n/a       n/a    n/a     n/a        n/a
+T8     L8      cts        +0.627    0.000     +3.139    +0.069     n/a       n/a    n/a     n/a        n/a
+T8     L8      grt        +0.282    0.000     +3.063    +0.081     0         n/a    n/a     n/a        n/a
+T8     L8      routed     +0.144    n/a       n/a       -1.722     0         0      n/a     531,430    n/a
+T9     L9      placed     +1.089    0.000     +2.780    -0.598     n/a       n/a    n/a     n/a        n/a
+T9     L9      cts        +0.679    0.000     +2.946    +0.074     n/a       n/a    n/a     n/a        n/a
+T9     L9      grt        +0.239    0.000     +2.913    +0.080     0         n/a    n/a     n/a        n/a
 =====  ======  =========  ========  ========  ========  =========  ========  =====  ======  =========  =====
 
 Cells and area are the standard cells of the level itself. Utilization
@@ -82,8 +94,13 @@ The runs that decided something have a record of their own:
 - L6.rst: north-facing parent store, the first routed lane and its first
   sign-off run;
 - L7.rst: repairs aimed at the stage margins;
-- L8.rst: the final lane, its routed ECO and its sign-off runs;
-- T7.rst: the top's clock trunk and H-tree, routed on L6's views.
+- L8.rst: the lane's routed ECO and its sign-off runs;
+- T7.rst: the top's clock trunk and H-tree, routed on L6's views;
+- L9.rst: the final lane, synthesized with every register kept;
+- T8.rst: the top on L8's views and the sign-off findings taken into T9.
+
+T9 (variant ``main`` on L9) was routing when this table was last
+updated; its figures after global route are the latest at the top.
 
 The lane run ``main`` and the top run T4 were made with the scripts as
 they stand and match L2 and T3.

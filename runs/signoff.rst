@@ -7,8 +7,30 @@
 Whole sign-off runs
 =========================================
 
-1 Lane
-======
+1 Latest runs
+=============
+
+The lane's final database is flow run L9 (variant ``main-eco``,
+runs/L9.rst). ``signoff run signoff/fulnek_lane.toml -D run=main-eco
+--record`` (build/signoff/lane-L9) passed 27 checks, with every register
+of the RTL proved, and failed only on the pending row that L8's miss had
+left:
+
+.. code-block:: text
+
+   FAIL  rtl          6 of 7 items passed, 840 s
+         fail pending/*: nothing fails under the pending row fulnek_lane:rtl: remove the row
+   SIGNOFF FAIL fulnek_lane (not signed off): 27 passed; failed: rtl
+
+Its figures are setup +0.057 ns (slow), hold +0.056 ns (fast), utilization
+52.83%, clock skew 0.382 ns, static IR drop 0.170% and no DRC violation. The
+row was removed and the whole run started again (build/signoff/lane-L9b).
+
+The top's latest whole run is on run T8, routed on lane run L8's views. Its
+findings and their fixes are in runs/T8.rst. Run T9 on L9 was not judged.
+
+2 Lane, run L8
+==============
 
 ``signoff run signoff/fulnek_lane.toml -D run=v4-eco --record`` ran on the
 lane's final database, flow run L8 after its fourth ECO round
@@ -51,8 +73,8 @@ netlist. The RTL registers without a partner (``u_decoder.stage2_sum[0]`` to
 removed, which this check should accept; the cause was not found in this
 session.
 
-2 Top
-=====
+3 Top, run T7g
+==============
 
 ``signoff run signoff/fulnek.toml -D top=T7g -D lane=build/flow/top/lane_views/routed``
 ran on top run T7g (runs/T7.rst), with lane run L6's views and GDS, before

@@ -8,17 +8,19 @@ write master. Its four lanes are one hardened partition, `fulnek_lane`, placed
 four times. Each lane holds two decode streams that share one two-stage binary
 arithmetic decoder. Software queues pictures over APB3 on its own clock.
 
-![Routed top level, run T7g](runs/fulnek_final.png)
+![Routed top level, run T8](runs/fulnek_final.png)
 
 The design is **not signed off**. Both levels are routed to GDS and have a
-whole `signoff run` each. The lane's final database (flow run L8, through its
-routed ECO) fails only the sign-off command's register-by-register
-comparison with the RTL. The top's database (run T7g) was routed on the
-views of the earlier lane run L6 and before the top's flow constraints
-buffered the scan enable, so its sign-off run fails on scan timing,
-design-rule limits and port shorts that the committed scripts address but
-no top run has yet confirmed. Every miss stands in signoff/pending with its
-figure. The RTL is frozen (specification, section 9).
+whole `signoff run` each. The lane's final database (flow run L9, through its
+routed ECO) passed every check of its whole run; that run failed only on a
+pending row for a miss that L9 no longer has, and the row is removed (the
+rerun is in runs/signoff.rst). The top's latest whole run is on run T8,
+routed on the views of the previous lane run L8. Its findings (scan order at
+the lanes, a merged register, two SRAM input slews, a scan-enable hold
+artefact of the shift constraints) are taken into the committed scripts,
+and run T9 on L9 had reached global route with every stage margin met when
+this was written. Every miss stands in signoff/pending with its figure. The
+RTL is frozen (specification, section 9).
 
 ## Targets and results
 
@@ -31,24 +33,24 @@ rest on the lane's abstract and timing views.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock | 8.62 ns (116 MHz) | 8.62 ns in every run | all |
-| Setup slack after placement | at least 0.86 ns | lane +1.041 ns, top +0.928 ns | L8, T7g |
-| Setup slack after clock tree | at least 0.43 ns | lane +0.649 ns, top +0.699 ns | L8, T7g |
-| Setup slack after global route | at least 0.17 ns | lane +0.201 ns, top +0.375 ns | L8, T7g |
-| Hold from clock tree synthesis on | met | lane +0.082 ns, top +0.058 ns after the tree (fast) | L8, T7g |
-| Lane setup and hold, routed, every corner | met | +0.175 ns and +0.038 ns | L8 ECO, `signoff run` |
+| Setup slack after placement | at least 0.86 ns | lane +0.986 ns, top +1.089 ns | L9, T9 |
+| Setup slack after clock tree | at least 0.43 ns | lane +0.634 ns, top +0.679 ns | L9, T9 |
+| Setup slack after global route | at least 0.17 ns | lane +0.132 ns (miss), top +0.239 ns | L9, T9 |
+| Hold from clock tree synthesis on | met | lane +0.080 ns, top +0.074 ns after the tree (fast) | L9, T9 |
+| Lane setup and hold, routed, every corner | met | +0.057 ns and +0.056 ns | L9 ECO, `signoff run` |
 | Flat setup and hold, functional mode | met | +0.435 ns (slow), +0.022 ns (fast) | T7g on L6, `make flat-timing` |
 | Flat timing, shift mode | met | missed: `scan_en` unbuffered in T7g | T7g on L6 |
 | Clock insertion delay | at most 5.1 ns | 4.124 ns (clk), 1.133 ns (pclk) | T7g on L6, `make flat-clock` |
 | Clock skew across the hierarchy | at most 0.7 ns | 0.588 ns (clk), 0.173 ns (pclk) | T7g on L6, `make flat-clock` |
 | Static IR drop | 3% per rail, shared | lane 1.990% (VSS) plus top 0.103% = 2.093% | T7g on L6, `make ir-hierarchy` |
-| Lane utilization | 53% at the routed database | 52.5% | L8 ECO |
+| Lane utilization | 53% at the routed database | 52.83% | L9 ECO, `signoff run` |
 | Channels between partitions | at most 30 um | 29.76 um between lanes, 11.34 um to the strip | T7g, `make floorplan-routed` |
 | Outline | 2:1, fixed at RTL freeze | 4127.04 x 2063.88 um (lane 994.08 x 1553.58 um) | frozen |
 | RC agreement, setup WNS | within 0.26 ns | 0.871 ns apart (miss) | L8, `make rc-agreement` |
 | RC agreement, long nets | 90% within 10% | 71.6% (miss) | L8, `make rc-agreement` |
 | Throughput | at least 3200 bins per 1000 cycles | 3906 | bench `+test=workload` |
 | Lane throughput, both streams busy | one bin per cycle | 995 bins per 1000 cycles | lane bench `+case=lane_basic` |
-| Lane cells | 16,000 planned | 20,157 synthesized (+26.0%), 28,431 routed | L8 |
+| Lane cells | 16,000 planned | 20,185 logic cells (+26.2%), 28,515 routed | L9 |
 | Top cells | 14,000 planned | 15,022 synthesized (+7.3%) | T4 |
 | Scan shift through every chain | passes | 4 lane chains and 17 top chains | `make scan-sim` on L6 and T7g |
 | No control output unknown after reset | passes | passes | `make xcheck` |
@@ -65,15 +67,15 @@ lane's routed ECO, the top's clock trunk and H-tree, and the project's own
 sign-off scripts (`make signoff-own`). Open, with their figures in
 signoff/pending:
 
-- the lane's register-by-register comparison with the RTL fails on 150
-  registers around the decoder and debinarizer, although equivalence of the
-  synthesized and final netlists and the bench on the final netlist pass;
-- the top has not been rebuilt on the final lane (L8) with the committed
-  top scripts; its sign-off run on T7g lists the scan enable's slew and
-  shift timing, SRAM output loads and five port shorts;
+- the top has not been routed and judged on the final lane (L9); its
+  sign-off run on T8 (lane L8) lists the lanes' scan inputs, one merged
+  register, two SRAM input slews, two clock pins at 155 ps of slew, the
+  lane GDS without a passing run of its own, and a DRC killed for memory;
+- the own flat timing, clock and IR figures in this table are still those of
+  T7g on L6;
 - the global-route estimate does not agree with extraction (both RC checks);
 - the top bench's runs were not timed on a quiet machine against 40 s;
-- CI takes about 39 minutes against the 20-minute aim.
+- CI takes about 30 to 39 minutes against the 20-minute aim.
 
 ## RTL freeze
 
@@ -123,10 +125,9 @@ then the project's own checks: flat timing across the hierarchy, clock
 insertion delay and skew, the routed floorplan figures, IR drop across the
 hierarchy, the scan shift simulation, the four-state simulation and the long
 1920x1088 run, each with its fault run. It takes hours and fails unless every
-step passes. The sign-off command cannot describe the scan chains that the
-flow stitches into the lanes' `scan_in` pins, so its equivalence check at the
-top reads them as changed macro inputs; the scan shift simulation through
-all 17 chains stands in (signoff/pending).
+step passes. Each top scan chain runs from its `scan_in` port through the
+lane's chain first, as the RTL wires it, and then through the top's own
+segment, so the lanes' inputs keep their RTL nets for the equivalence check.
 
 Other targets are listed by `make help`. The flow writes to build/, which may
 be a link to a cache folder.
