@@ -70,6 +70,7 @@ T8     L8      routed     +0.144    n/a       n/a       -1.722     0         0  
 T9     L9      placed     +1.089    0.000     +2.780    -0.598     n/a       n/a    n/a     n/a        n/a
 T9     L9      cts        +0.679    0.000     +2.946    +0.074     n/a       n/a    n/a     n/a        n/a
 T9     L9      grt        +0.239    0.000     +2.913    +0.080     0         n/a    n/a     n/a        n/a
+T9     L9      routed     +0.717    n/a       n/a       +0.064     0         0      n/a     n/a        n/a
 =====  ======  =========  ========  ========  ========  =========  ========  =====  ======  =========  =====
 
 Cells and area are the standard cells of the level itself. Utilization
@@ -99,8 +100,8 @@ The runs that decided something have a record of their own:
 - L9.rst: the final lane, synthesized with every register kept;
 - T8.rst: the top on L8's views and the sign-off findings taken into T9.
 
-T9 (variant ``main`` on L9) was routing when this table was last
-updated; its figures after global route are the latest at the top.
+T9 (variant ``main`` on L9) reached GDS at the end of this record. Its
+routed row is the ORFS final report's estimate; it has no sign-off run.
 
 The lane run ``main`` and the top run T4 were made with the scripts as
 they stand and match L2 and T3.

@@ -8,7 +8,7 @@ write master. Its four lanes are one hardened partition, `fulnek_lane`, placed
 four times. Each lane holds two decode streams that share one two-stage binary
 arithmetic decoder. Software queues pictures over APB3 on its own clock.
 
-![Routed top level, run T8](runs/fulnek_final.png)
+![Routed top level, run T9](runs/fulnek_final.png)
 
 The design is **not signed off**. Both levels are routed to GDS and have a
 whole `signoff run` each. The lane's final database (flow run L9, through its
@@ -18,8 +18,8 @@ rerun is in runs/signoff.rst). The top's latest whole run is on run T8,
 routed on the views of the previous lane run L8. Its findings (scan order at
 the lanes, a merged register, two SRAM input slews, a scan-enable hold
 artefact of the shift constraints) are taken into the committed scripts,
-and run T9 on L9 had reached global route with every stage margin met when
-this was written. Every miss stands in signoff/pending with its figure. The
+and run T9 on L9 reached GDS with every stage margin met (ORFS final
+setup +0.717 ns, hold +0.064 ns) but has no sign-off run yet. Every miss stands in signoff/pending with its figure. The
 RTL is frozen (specification, section 9).
 
 ## Targets and results
