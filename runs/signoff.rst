@@ -24,7 +24,12 @@ left:
 
 Its figures are setup +0.057 ns (slow), hold +0.056 ns (fast), utilization
 52.83%, clock skew 0.382 ns, static IR drop 0.170% and no DRC violation. The
-row was removed and the whole run started again (build/signoff/lane-L9b).
+row was removed and the whole run started again (build/signoff/lane-L9b,
+``-j 3 --record``), which ended in:
+
+.. code-block:: text
+
+   SIGNOFF PASS fulnek_lane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
 
 The top's latest whole run is on run T8, routed on lane run L8's views. Its
 findings and their fixes are in runs/T8.rst. Run T9 on L9 was not judged.

@@ -10,11 +10,10 @@ arithmetic decoder. Software queues pictures over APB3 on its own clock.
 
 ![Routed top level, run T9](runs/fulnek_final.png)
 
-The design is **not signed off**. Both levels are routed to GDS and have a
+The design is **not signed off** at the top. Both levels are routed to GDS and have a
 whole `signoff run` each. The lane's final database (flow run L9, through its
-routed ECO) passed every check of its whole run; that run failed only on a
-pending row for a miss that L9 no longer has, and the row is removed (the
-rerun is in runs/signoff.rst). The top's latest whole run is on run T8,
+routed ECO) is signed off: its whole run ends in SIGNOFF PASS
+(runs/signoff.rst). The top's latest whole run is on run T8,
 routed on the views of the previous lane run L8. Its findings (scan order at
 the lanes, a merged register, two SRAM input slews, a scan-enable hold
 artefact of the shift constraints) are taken into the committed scripts,
