@@ -114,12 +114,9 @@ set pclk_registers [all_registers -clock pclk]
 set_max_delay 8.62 -ignore_clock_latency -from $clk_registers  -to [get_clocks pclk]
 # The same bound from pclk to clk, for the same reason.
 set_max_delay 8.62 -ignore_clock_latency -from $pclk_registers -to [get_clocks clk]
-# Hold between asynchronous clocks has no meaning, so it is cut both ways.
-set_false_path -hold -from $clk_registers  -to [get_clocks pclk]
-# Hold from pclk to clk is cut for the same reason.
-set_false_path -hold -from $pclk_registers -to [get_clocks clk]
-# scan_en's pclk budget reaching clk registers has no hold meaning between
-# asynchronous clocks (run T8 read -1.72 ns from the pclk edge).
-set_false_path -hold -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
-# Its clk budget reaching pclk registers is cut for the same reason.
-set_false_path -hold -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+# Hold between asynchronous clocks has no meaning, so it is cut both ways,
+# for the register crossings and for scan_en's budget on the other clock.
+set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
+# Hold from pclk to clk is cut for the same reason (run T8 read -1.72 ns
+# from scan_en's pclk budget to clk registers).
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
