@@ -14,8 +14,9 @@ Each run is an ORFS flow variant under ``build/flow/<level>``, named in the
 first column. Runs up to L5 and T5 were taken through placement only. Timing
 is at the slow corner with 5% derates and 0.26 ns setup uncertainty, on the
 technology set-up's layer RC, with ideal clocks at placement and the built
-tree after it. Routed rows give sign-off's extraction (``signoff run``) for
-the lane and the ORFS final report for the top. Before L6 the overflow is the
+tree after it. Routed rows give sign-off's extraction
+(``signoff run``) for the lane, and for the top the ORFS final report up
+to T7g and sign-off's extraction from T8 on. Before L6 the overflow is the
 placer's RUDY estimate, and from L6 on the global router's overflowing edges.
 The DRC column counts sign-off's DRC items on a routed lane and the
 router's violations on the top. The top reads the lane through its abstract
@@ -70,7 +71,7 @@ T8     L8      routed     +0.144    n/a       n/a       -1.722     0         0  
 T9     L9      placed     +1.089    0.000     +2.780    -0.598     n/a       n/a    n/a     n/a        n/a
 T9     L9      cts        +0.679    0.000     +2.946    +0.074     n/a       n/a    n/a     n/a        n/a
 T9     L9      grt        +0.239    0.000     +2.913    +0.080     0         n/a    n/a     n/a        n/a
-T9     L9      routed     +0.717    n/a       n/a       +0.064     0         0      n/a     n/a        n/a
+T9     L9      routed     +0.374    0.000     +2.940    +0.067     0         0      24,346  549,498    84.7%
 =====  ======  =========  ========  ========  ========  =========  ========  =====  ======  =========  =====
 
 Cells and area are the standard cells of the level itself. Utilization
@@ -98,10 +99,12 @@ The runs that decided something have a record of their own:
 - L8.rst: the lane's routed ECO and its sign-off runs;
 - T7.rst: the top's clock trunk and H-tree, routed on L6's views;
 - L9.rst: the final lane, synthesized with every register kept;
-- T8.rst: the top on L8's views and the sign-off findings taken into T9.
+- T8.rst: the top on L8's views and the sign-off findings taken into T9;
+- T9.rst: the top on the final lane L9, its whole sign-off runs and the
+  project's own checks across the hierarchy.
 
-T9 (variant ``main`` on L9) reached GDS at the end of this record. Its
-routed row is the ORFS final report's estimate; it has no sign-off run.
+T9's routed row gives sign-off's extraction (build/signoff/top-T9); the
+ORFS final report had estimated +0.717 ns setup and +0.064 ns hold.
 
 The lane run ``main`` and the top run T4 were made with the scripts as
 they stand and match L2 and T3.

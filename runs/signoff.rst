@@ -31,8 +31,24 @@ row was removed and the whole run started again (build/signoff/lane-L9b,
 
    SIGNOFF PASS fulnek_lane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
 
-The top's latest whole run is on run T8, routed on lane run L8's views. Its
-findings and their fixes are in runs/T8.rst. Run T9 on L9 was not judged.
+The top's final database is flow run T9 on L9's views (runs/T9.rst).
+``signoff run signoff/fulnek.toml -D top=main -D lane=...main-eco --record``
+(build/signoff/top-T9, commit ``5bec231``) passed 22 checks, and the other
+nine failed only on pending rows left from run T8, under which nothing
+failed any more. The rows were removed (commit ``615434e``) and the whole
+run started again (build/signoff/top-T9b, ``-j 4 --record``), which ended
+in:
+
+.. code-block:: text
+
+   SIGNOFF PASS fulnek: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Its figures are setup +0.374 ns (functional, slow) and +1.846 ns (shift,
+slow), hold +0.067 ns (fast), clock skew 0.551 ns, clock-pin slew 136.9 ps
+at the typical corner, static IR drop 0.088% on the top's grid, no DRC
+item, and LVS over 103,973 instances with the lanes checked against their
+own GDS. The lanes are timed there by their Liberty views; flat timing
+across the hierarchy is in runs/T9.rst, section 3.
 
 2 Lane, run L8
 ==============

@@ -10,16 +10,16 @@ arithmetic decoder. Software queues pictures over APB3 on its own clock.
 
 ![Routed top level, run T9](runs/fulnek_final.png)
 
-The design is **not signed off** at the top. Both levels are routed to GDS and have a
-whole `signoff run` each. The lane's final database (flow run L9, through its
-routed ECO) is signed off: its whole run ends in SIGNOFF PASS
-(runs/signoff.rst). The top's latest whole run is on run T8,
-routed on the views of the previous lane run L8. Its findings (scan order at
-the lanes, a merged register, two SRAM input slews, a scan-enable hold
-artefact of the shift constraints) are taken into the committed scripts,
-and run T9 on L9 reached GDS with every stage margin met (ORFS final
-setup +0.717 ns, hold +0.064 ns) but has no sign-off run yet. Every miss stands in signoff/pending with its figure. The
-RTL is frozen (specification, section 9).
+Both levels are signed off on their final databases. The lane (flow run
+L9, through its routed ECO) and the top (flow run T9, on L9's views and
+GDS) each end their whole `signoff run` in SIGNOFF PASS, in both modes and
+every corner (runs/signoff.rst). Flat timing, clock insertion and skew, IR
+drop, the routed floorplan, the scan shift and the four-state simulation
+pass across the hierarchy (runs/T9.rst). Three items are still missed and
+stand in signoff/pending with their figures: the lane's setup margin after
+global routing, the net-delay agreement of the global-route estimate with
+extraction, and the top bench's run time on a quiet machine. The RTL is
+frozen (specification, section 9).
 
 ## Targets and results
 
@@ -27,7 +27,8 @@ The table gives each target of the specification against the latest
 measurement and the run that gave it (runs/runs.rst). Stage figures are ORFS
 estimates at the slow corner with 5% derates and 0.26 ns setup uncertainty.
 Routed figures come from the sign-off command's extraction. The top's figures
-rest on the lane's abstract and timing views.
+rest on the lane's abstract and timing views. Figures of L9 and T9 were
+made with the scripts of commit `5bec231` (runs/T9.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -37,21 +38,22 @@ rest on the lane's abstract and timing views.
 | Setup slack after global route | at least 0.17 ns | lane +0.132 ns (miss), top +0.239 ns | L9, T9 |
 | Hold from clock tree synthesis on | met | lane +0.080 ns, top +0.074 ns after the tree (fast) | L9, T9 |
 | Lane setup and hold, routed, every corner | met | +0.057 ns and +0.056 ns | L9 ECO, `signoff run` |
-| Flat setup and hold, functional mode | met | +0.435 ns (slow), +0.022 ns (fast) | T7g on L6, `make flat-timing` |
-| Flat timing, shift mode | met | missed: `scan_en` unbuffered in T7g | T7g on L6 |
-| Clock insertion delay | at most 5.1 ns | 4.124 ns (clk), 1.133 ns (pclk) | T7g on L6, `make flat-clock` |
-| Clock skew across the hierarchy | at most 0.7 ns | 0.588 ns (clk), 0.173 ns (pclk) | T7g on L6, `make flat-clock` |
-| Static IR drop | 3% per rail, shared | lane 1.990% (VSS) plus top 0.103% = 2.093% | T7g on L6, `make ir-hierarchy` |
+| Top setup and hold, routed, every corner (lane views) | met | +0.374 ns and +0.067 ns | T9, `signoff run` |
+| Flat setup and hold, functional mode | met | +0.057 ns (slow), +0.056 ns (fast) | T9 on L9, `make flat-timing` |
+| Flat setup and hold, shift mode | met | +1.846 ns (slow), +0.056 ns (fast) | T9 on L9, `make flat-timing` |
+| Clock insertion delay | at most 5.1 ns | 4.221 ns (clk), 1.147 ns (pclk) | T9 on L9, `make flat-clock` |
+| Clock skew across the hierarchy | at most 0.7 ns | 0.682 ns (clk), 0.164 ns (pclk) | T9 on L9, `make flat-clock` |
+| Static IR drop | 3% per rail, shared | lane 1.133% (VSS) plus top 0.087% = 1.221% | T9 on L9, `make ir-hierarchy` |
 | Lane utilization | 53% at the routed database | 52.83% | L9 ECO, `signoff run` |
-| Channels between partitions | at most 30 um | 29.76 um between lanes, 11.34 um to the strip | T7g, `make floorplan-routed` |
+| Channels between partitions | at most 30 um | 29.76 um between lanes, 11.34 um to the strip | T9, `make floorplan-routed` |
 | Outline | 2:1, fixed at RTL freeze | 4127.04 x 2063.88 um (lane 994.08 x 1553.58 um) | frozen |
-| RC agreement, setup WNS | within 0.26 ns | 0.871 ns apart (miss) | L8, `make rc-agreement` |
-| RC agreement, long nets | 90% within 10% | 71.6% (miss) | L8, `make rc-agreement` |
+| RC agreement, setup WNS | within 0.26 ns | 0.196 ns apart | L9, `make rc-agreement` |
+| RC agreement, long nets | 90% within 10% | 70.8% (miss) | L9, `make rc-agreement` |
 | Throughput | at least 3200 bins per 1000 cycles | 3906 | bench `+test=workload` |
 | Lane throughput, both streams busy | one bin per cycle | 995 bins per 1000 cycles | lane bench `+case=lane_basic` |
 | Lane cells | 16,000 planned | 20,185 logic cells (+26.2%), 28,515 routed | L9 |
-| Top cells | 14,000 planned | 15,022 synthesized (+7.3%) | T4 |
-| Scan shift through every chain | passes | 4 lane chains and 17 top chains | `make scan-sim` on L6 and T7g |
+| Top cells | 14,000 planned | 14,951 logic cells (+6.8%), 24,346 placed | T9, `signoff run` |
+| Scan shift through every chain | passes | 4 lane chains and 17 top chains | `make scan-sim` on L9 and T9 |
 | No control output unknown after reset | passes | passes | `make xcheck` |
 | Coverage, mutants | 90% lines and branches; 26 and 14 | lane 98.8% / 98.1%, 26 and 16; top 99.3% / 98.5%, 28 and 16 | `signoff run` |
 
@@ -62,17 +64,14 @@ model and its cases, the RTL of both levels (frozen), both testbenches, the
 constraints per mode and level, the technology set-up with the fitted layer
 RC, scan swap and stitching, the lane floorplan after its review
 (doc/design_review.rst, section 3), both levels through routing to GDS, the
-lane's routed ECO, the top's clock trunk and H-tree, and the project's own
-sign-off scripts (`make signoff-own`). Open, with their figures in
-signoff/pending:
+lane's routed ECO, the top's clock trunk and H-tree, the project's own
+sign-off scripts (`make signoff-own`), and a whole `signoff run` ending in
+SIGNOFF PASS at each level. Open, with their figures in signoff/pending:
 
-- the top has not been routed and judged on the final lane (L9); its
-  sign-off run on T8 (lane L8) lists the lanes' scan inputs, one merged
-  register, two SRAM input slews, two clock pins at 155 ps of slew, the
-  lane GDS without a passing run of its own, and a DRC killed for memory;
-- the own flat timing, clock and IR figures in this table are still those of
-  T7g on L6;
-- the global-route estimate does not agree with extraction (both RC checks);
+- the lane's setup slack after global routing, +0.132 ns against the
+  0.17 ns stage margin (L9); the routed lane passes after its ECO;
+- the global-route estimate's net delays against extraction: 70.8% of long
+  nets within 10%, against 90% (L9); its setup WNS agrees;
 - the top bench's runs were not timed on a quiet machine against 40 s;
 - CI takes about 30 to 39 minutes against the 20-minute aim.
 
