@@ -77,8 +77,9 @@ proc arrival_spread { pins } {
 proc clock_branches { } {
   set branches {}
   foreach kind {lane tap_register tap_gate tap_memory} {
-    foreach inst [lsort -dictionary [get_cells -quiet clk_${kind}_*]] {
-      lappend branches $kind [get_full_name $inst]
+    set names [lmap inst [get_cells -quiet clk_${kind}_*] { get_full_name $inst }]
+    foreach name [lsort -dictionary $names] {
+      lappend branches $kind $name
     }
   }
   return $branches
