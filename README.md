@@ -10,16 +10,17 @@ arithmetic decoder. Software queues pictures over APB3 on its own clock.
 
 ![Routed top level, run T9](runs/fulnek_final.png)
 
-Both levels are signed off on their final databases. The lane (flow run
-L9, through its routed ECO) and the top (flow run T9, on L9's views and
-GDS) each end their whole `signoff run` in SIGNOFF PASS, in both modes and
-every corner (runs/signoff.rst). Flat timing, clock insertion and skew, IR
-drop, the routed floorplan, the scan shift and the four-state simulation
-pass across the hierarchy (runs/T9.rst). Three items are still missed and
-stand in signoff/pending with their figures: the lane's setup margin after
-global routing, the net-delay agreement of the global-route estimate with
-extraction, and the top bench's run time on a quiet machine. The RTL is
-frozen (specification, section 9).
+The design is **not signed off** yet, because three targets that the
+project's own scripts measure are missed. They stand in signoff/pending
+with their figures: the lane's setup margin after global routing, the
+net-delay agreement of the global-route estimate with extraction, and the
+top bench's run time (54 s against 40 s). Both levels pass the sign-off
+command. The lane (flow run L9, through its routed ECO) and the top (flow
+run T9, on L9's views and GDS) each end their whole `signoff run` in
+SIGNOFF PASS, in both modes and every corner (runs/signoff.rst). Flat
+timing, clock insertion and skew, IR drop, the routed floorplan, the scan
+shift and the four-state simulation pass across the hierarchy
+(runs/T9.rst). The RTL is frozen (specification, section 9).
 
 ## Targets and results
 
@@ -72,7 +73,7 @@ SIGNOFF PASS at each level. Open, with their figures in signoff/pending:
   0.17 ns stage margin (L9); the routed lane passes after its ECO;
 - the global-route estimate's net delays against extraction: 70.8% of long
   nets within 10%, against 90% (L9); its setup WNS agrees;
-- the top bench's runs were not timed on a quiet machine against 40 s;
+- the top bench's runs take 54 s together on a quiet machine, against 40 s;
 - CI takes about 30 to 39 minutes against the 20-minute aim.
 
 ## RTL freeze
