@@ -72,6 +72,14 @@ T9     L9      placed     +1.089    0.000     +2.780    -0.598     n/a       n/a
 T9     L9      cts        +0.679    0.000     +2.946    +0.074     n/a       n/a    n/a     n/a        n/a
 T9     L9      grt        +0.239    0.000     +2.913    +0.080     0         n/a    n/a     n/a        n/a
 T9     L9      routed     +0.374    0.000     +2.940    +0.067     0         0      24,346  549,498    84.7%
+T10    L9      placed     +1.089    0.000     +2.780    -0.598     n/a       n/a    n/a     n/a        n/a
+T10    L9      cts        +0.657    0.000     +2.941    +0.074     n/a       n/a    n/a     n/a        n/a
+T10    L9      grt        +0.257    0.000     +2.910    +0.081     0         n/a    n/a     n/a        n/a
+T10    L9      routed     +0.562    0.000     n/a       +0.046     0         0      24,336  n/a        n/a
+T11    L9      placed     +1.089    0.000     +2.780    -0.598     n/a       n/a    n/a     n/a        n/a
+T11    L9      cts        +0.679    0.000     +2.946    +0.074     n/a       n/a    n/a     n/a        n/a
+T11    L9      grt        +0.230    0.000     +2.915    +0.080     0         n/a    n/a     n/a        n/a
+T11    L9      routed     +0.441    0.000     +2.938    +0.056     0         0      24,345  549,506    84.7%
 =====  ======  =========  ========  ========  ========  =========  ========  =====  ======  =========  =====
 
 Cells and area are the standard cells of the level itself. Utilization
@@ -101,7 +109,9 @@ The runs that decided something have a record of their own:
 - L9.rst: the final lane, synthesized with every register kept;
 - T8.rst: the top on L8's views and the sign-off findings taken into T9;
 - T9.rst: the top on the final lane L9, its whole sign-off runs and the
-  project's own checks across the hierarchy.
+  project's own checks across the hierarchy;
+- T10.rst: ``make signoff`` from a clean checkout (T10), the clock balance
+  order that kept the top's tree from repeating, and the final top T11.
 
 T9's routed row gives sign-off's extraction (build/signoff/top-T9); the
 ORFS final report had estimated +0.717 ns setup and +0.064 ns hold.

@@ -1,19 +1,19 @@
 name,figure,value
 fulnek,bench_bins_per_kcycle,3906
 fulnek,bench_cycles,229463
-fulnek,cell_area_um2,549498
+fulnek,cell_area_um2,549506
 fulnek,core_area_um2,8.51772e+06
 fulnek,die_area_um2,8.51772e+06
 fulnek,excepted_endpoints,14640
 fulnek,exceptions,17
-fulnek,hold_slack_ns,0.066943
+fulnek,hold_slack_ns,0.055584
 fulnek,max_delays_ns,8.62
 fulnek,period_ns,8.62
-fulnek,power_mw,126.086
-fulnek,setup_slack_ns,0.374471
+fulnek,power_mw,126.097
+fulnek,setup_slack_ns,0.441279
 fulnek,synth_cells,16232
 fulnek,timed_endpoints,34827
-fulnek,wire_length_um,2.15196e+06
+fulnek,wire_length_um,2.1518e+06
 fulnek_lane,bench_cycles,139646
 fulnek_lane,bench_lane_bins_per_kcycle,995
 fulnek_lane,cell_area_um2,506345

@@ -31,7 +31,14 @@ row was removed and the whole run started again (build/signoff/lane-L9b,
 
    SIGNOFF PASS fulnek_lane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
 
-The top's final database is flow run T9 on L9's views (runs/T9.rst).
+The top's final database is flow run T11 (runs/T10.rst), whose whole run
+(build/signoff/top-T11, commit ``ff9a01a``, ``--record``) ended in
+SIGNOFF PASS with 30 checks passed, at setup +0.441 ns and hold +0.056 ns.
+``make signoff`` from a clean checkout (T10) passed the lane with the
+record check included, and failed the top only on ``record``, since its
+clock tree had come out differently from T9's (runs/T10.rst).
+
+Before it, flow run T9 on L9's views (runs/T9.rst) was judged whole.
 ``signoff run signoff/fulnek.toml -D top=main -D lane=...main-eco --record``
 (build/signoff/top-T9, commit ``5bec231``) passed 22 checks, and the other
 nine failed only on pending rows left from run T8, under which nothing

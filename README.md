@@ -8,7 +8,7 @@ write master. Its four lanes are one hardened partition, `fulnek_lane`, placed
 four times. Each lane holds two decode streams that share one two-stage binary
 arithmetic decoder. Software queues pictures over APB3 on its own clock.
 
-![Routed top level, run T9](runs/fulnek_final.png)
+![Routed top level, run T11](runs/fulnek_final.png)
 
 The design is **not signed off** yet, because three targets that the
 project's own scripts measure are missed. They stand in signoff/pending
@@ -16,11 +16,12 @@ with their figures: the lane's setup margin after global routing, the
 net-delay agreement of the global-route estimate with extraction, and the
 top bench's run time (54 s against 40 s). Both levels pass the sign-off
 command. The lane (flow run L9, through its routed ECO) and the top (flow
-run T9, on L9's views and GDS) each end their whole `signoff run` in
+run T11, on L9's views and GDS) each end their whole `signoff run` in
 SIGNOFF PASS, in both modes and every corner (runs/signoff.rst). Flat
 timing, clock insertion and skew, IR drop, the routed floorplan, the scan
-shift and the four-state simulation pass across the hierarchy
-(runs/T9.rst). The RTL is frozen (specification, section 9).
+shift and the four-state simulation pass across the hierarchy. `make
+signoff` from a clean checkout built both levels to GDS and is recorded
+with T11 in runs/T10.rst. The RTL is frozen (specification, section 9).
 
 ## Targets and results
 
@@ -28,33 +29,34 @@ The table gives each target of the specification against the latest
 measurement and the run that gave it (runs/runs.rst). Stage figures are ORFS
 estimates at the slow corner with 5% derates and 0.26 ns setup uncertainty.
 Routed figures come from the sign-off command's extraction. The top's figures
-rest on the lane's abstract and timing views. Figures of L9 and T9 were
-made with the scripts of commit `5bec231` (runs/T9.rst).
+rest on the lane's abstract and timing views. Figures of L9 were made with
+the scripts of commit `5bec231` (runs/L9.rst, runs/T10.rst) and those of
+T11 with commit `ff9a01a` (runs/T10.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock | 8.62 ns (116 MHz) | 8.62 ns in every run | all |
-| Setup slack after placement | at least 0.86 ns | lane +0.986 ns, top +1.089 ns | L9, T9 |
-| Setup slack after clock tree | at least 0.43 ns | lane +0.634 ns, top +0.679 ns | L9, T9 |
-| Setup slack after global route | at least 0.17 ns | lane +0.132 ns (miss), top +0.239 ns | L9, T9 |
-| Hold from clock tree synthesis on | met | lane +0.080 ns, top +0.074 ns after the tree (fast) | L9, T9 |
+| Setup slack after placement | at least 0.86 ns | lane +0.986 ns, top +1.089 ns | L9, T11 |
+| Setup slack after clock tree | at least 0.43 ns | lane +0.634 ns, top +0.679 ns | L9, T11 |
+| Setup slack after global route | at least 0.17 ns | lane +0.132 ns (miss), top +0.230 ns | L9, T11 |
+| Hold from clock tree synthesis on | met | lane +0.080 ns, top +0.074 ns after the tree (fast) | L9, T11 |
 | Lane setup and hold, routed, every corner | met | +0.057 ns and +0.056 ns | L9 ECO, `signoff run` |
-| Top setup and hold, routed, every corner (lane views) | met | +0.374 ns and +0.067 ns | T9, `signoff run` |
-| Flat setup and hold, functional mode | met | +0.057 ns (slow), +0.056 ns (fast) | T9 on L9, `make flat-timing` |
-| Flat setup and hold, shift mode | met | +1.846 ns (slow), +0.056 ns (fast) | T9 on L9, `make flat-timing` |
-| Clock insertion delay | at most 5.1 ns | 4.221 ns (clk), 1.147 ns (pclk) | T9 on L9, `make flat-clock` |
-| Clock skew across the hierarchy | at most 0.7 ns | 0.682 ns (clk), 0.164 ns (pclk) | T9 on L9, `make flat-clock` |
-| Static IR drop | 3% per rail, shared | lane 1.133% (VSS) plus top 0.087% = 1.221% | T9 on L9, `make ir-hierarchy` |
+| Top setup and hold, routed, every corner (lane views) | met | +0.441 ns and +0.056 ns | T11, `signoff run` |
+| Flat setup and hold, functional mode | met | +0.057 ns (slow), +0.056 ns (fast) | T11 on L9, `make flat-timing` |
+| Flat setup and hold, shift mode | met | +1.793 ns (slow), +0.056 ns (fast) | T11 on L9, `make flat-timing` |
+| Clock insertion delay | at most 5.1 ns | 4.212 ns (clk), 1.150 ns (pclk) | T11 on L9, `make flat-clock` |
+| Clock skew across the hierarchy | at most 0.7 ns | 0.672 ns (clk), 0.167 ns (pclk) | T11 on L9, `make flat-clock` |
+| Static IR drop | 3% per rail, shared | lane 1.133% (VSS) plus top 0.087% = 1.221% | T11 on L9, `make ir-hierarchy` |
 | Lane utilization | 53% at the routed database | 52.83% | L9 ECO, `signoff run` |
-| Channels between partitions | at most 30 um | 29.76 um between lanes, 11.34 um to the strip | T9, `make floorplan-routed` |
+| Channels between partitions | at most 30 um | 29.76 um between lanes, 11.34 um to the strip | T11, `make floorplan-routed` |
 | Outline | 2:1, fixed at RTL freeze | 4127.04 x 2063.88 um (lane 994.08 x 1553.58 um) | frozen |
 | RC agreement, setup WNS | within 0.26 ns | 0.196 ns apart | L9, `make rc-agreement` |
 | RC agreement, long nets | 90% within 10% | 70.8% (miss) | L9, `make rc-agreement` |
 | Throughput | at least 3200 bins per 1000 cycles | 3906 | bench `+test=workload` |
 | Lane throughput, both streams busy | one bin per cycle | 995 bins per 1000 cycles | lane bench `+case=lane_basic` |
 | Lane cells | 16,000 planned | 20,185 logic cells (+26.2%), 28,515 routed | L9 |
-| Top cells | 14,000 planned | 14,951 logic cells (+6.8%), 24,346 placed | T9, `signoff run` |
-| Scan shift through every chain | passes | 4 lane chains and 17 top chains | `make scan-sim` on L9 and T9 |
+| Top cells | 14,000 planned | 14,951 logic cells (+6.8%), 24,345 placed | T11, `signoff run` |
+| Scan shift through every chain | passes | 4 lane chains and 17 top chains | `make scan-sim` on L9 and T11 |
 | No control output unknown after reset | passes | passes | `make xcheck` |
 | Coverage, mutants | 90% lines and branches; 26 and 14 | lane 98.8% / 98.1%, 26 and 16; top 99.3% / 98.5%, 28 and 16 | `signoff run` |
 
