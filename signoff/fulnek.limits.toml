@@ -87,3 +87,9 @@ output_ns = [0.0, 10.0]
 [[goal]]
 figure = "bench_bins_per_kcycle"
 min    = 3200
+
+# Die outline fixed at RTL freeze: 4127.04 x 2063.88 um, 2:1
+[[goal]]
+figure = "die_area_um2"
+min    = 8517000
+max    = 8518500

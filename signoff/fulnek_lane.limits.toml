@@ -31,3 +31,8 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 0.26]
+
+# Lane outline fixed at RTL freeze: 994.08 x 1553.58 um
+[[goal]]
+figure = "die_area_um2"
+max    = 1544400
