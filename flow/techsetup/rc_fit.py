@@ -5,6 +5,7 @@
 # ==================================================================
 
 import argparse
+import itertools
 import os
 import re
 import subprocess
@@ -27,6 +28,17 @@ MIN_SHARE = 0.01
 
 # Nets this long are the ones the delay agreement is judged on
 LONG_UM = 200.0
+
+# Bounds on a fitted value, as a ratio to the kit's. Wire capacitance
+# gets one scale for all signal layers, since their lengths move together
+# from net to net and a free fit trades one layer against another. The
+# rules give about 0.6 to 1.8 times the two-track value, from an isolated
+# wire to one with neighbours at minimum spacing. Wire resistance follows
+# the drawn width, so it moves little. Via resistance may move more, since
+# the estimate counts about twice the routed number of Via1 cuts.
+CAPACITANCE_BOUNDS = (0.8, 1.2)
+RESISTANCE_BOUNDS = (0.9, 1.1)
+VIA_BOUNDS = (0.75, 1.25)
 
 
 # ------------------------------------------------------------------
@@ -104,22 +116,35 @@ def kit_values():
     return layers, {name: ohms / 1000 for name, ohms in cuts.items() if name != "Cont"}
 
 
-def solve(matrix, target, fixed):
-    """Ordinary least squares on each net's total. Returns values, standard errors and predictions.
+def solve(matrix, target, low, high):
+    """Least squares on each net's total with every value between its bounds.
 
-    Long nets carry the largest totals and so weigh most, which suits the
-    agreement checks. A fit on relative error is led by short nets, whose
-    global route runs between gcell centres and can be several times their
-    routed length.
+    The columns are few, so every choice of free, low and high values is
+    tried and the best feasible one is kept. Long nets carry the largest
+    totals and so weigh most, which suits the agreement checks. A fit on
+    relative error is led by short nets, whose global route runs between
+    gcell centres and can be several times their routed length.
     """
-    rest = target - fixed
-    values, _, rank, _ = numpy.linalg.lstsq(matrix, rest, rcond=None)
-    if rank < matrix.shape[1]:
-        sys.exit("rc_fit.py: the fit is singular, since two layers always appear together")
-    residual = matrix @ values - rest
-    freedom = max(len(target) - matrix.shape[1], 1)
-    covariance = numpy.linalg.inv(matrix.T @ matrix) * (residual @ residual) / freedom
-    return values, numpy.sqrt(numpy.diag(covariance)), matrix @ values + fixed
+    normal, moment, count = matrix.T @ matrix, matrix.T @ target, matrix.shape[1]
+    best, values = None, None
+    for state in itertools.product(("free", "low", "high"), repeat=count):
+        trial = numpy.where(numpy.array(state) == "low", low, high).astype(float)
+        free = [index for index, kind in enumerate(state) if kind == "free"]
+        held = [index for index, kind in enumerate(state) if kind != "free"]
+        if free:
+            right = moment[free] - normal[numpy.ix_(free, held)] @ trial[held]
+            try:
+                trial[free] = numpy.linalg.solve(normal[numpy.ix_(free, free)], right)
+            except numpy.linalg.LinAlgError:
+                continue
+            if (trial[free] < low[free]).any() or (trial[free] > high[free]).any():
+                continue
+        cost = trial @ normal @ trial - 2 * moment @ trial
+        if best is None or cost < best:
+            best, values = cost, trial
+    if values is None:
+        sys.exit("rc_fit.py: the bounded fit has no solution, since two layers always appear together")
+    return values, matrix @ values
 
 
 def spread(prediction, target):
@@ -176,19 +201,29 @@ def main():
     fit_c = share_layers >= MIN_SHARE
     fit_r = numpy.concatenate([fit_c, share_vias >= MIN_SHARE])
 
-    # Capacitance: C = sum over layers of c * length
-    values_c, errors_c, predicted_c = solve(length_c[:, fit_c], capacitance, length_c[:, ~fit_c] @ kit_c[~fit_c])
+    # Capacitance: C = scale * sum over layers of kit c * length, on the long nets
+    long = length_c.sum(axis=1) >= LONG_UM
+    if long.sum() < 50:
+        sys.exit(f"rc_fit.py: only {long.sum()} nets are at least {LONG_UM:g} um long in the global route")
+    unfitted_c = length_c[:, ~fit_c] @ kit_c[~fit_c]
+    kit_fitted_c = length_c[:, fit_c] @ kit_c[fit_c]
+    scale, _ = solve(kit_fitted_c[long, None], capacitance[long] - unfitted_c[long],
+                     numpy.array([CAPACITANCE_BOUNDS[0]]), numpy.array([CAPACITANCE_BOUNDS[1]]))
+    final_c = kit_c.copy()
+    final_c[fit_c] *= scale[0]
+    predicted_c = length_c @ final_c
+
     # Resistance: R = sum over layers of r * length + sum over cut layers of r * vias
     columns_r = numpy.hstack([length_r, vias])
-    values_r, errors_r, predicted_r = solve(columns_r[:, fit_r], resistance, columns_r[:, ~fit_r] @ kit_r[~fit_r])
-    if (values_c <= 0).any() or (values_r <= 0).any():
-        sys.exit("rc_fit.py: the fit gives a value of zero or less, so it is not used:\n"
-                 f"  C {values_c}\n  R {values_r}")
-
-    final_c, sigma_c = kit_c.copy(), numpy.zeros(len(layers))
-    final_c[fit_c], sigma_c[fit_c] = values_c, errors_c
-    final_r, sigma_r = kit_r.copy(), numpy.zeros(len(kit_r))
-    final_r[fit_r], sigma_r[fit_r] = values_r, errors_r
+    ratios = numpy.array([RESISTANCE_BOUNDS] * len(layers) + [VIA_BOUNDS] * len(cuts))[fit_r]
+    values_r, _ = solve(columns_r[:, fit_r], resistance - columns_r[:, ~fit_r] @ kit_r[~fit_r],
+                        kit_r[fit_r] * ratios[:, 0], kit_r[fit_r] * ratios[:, 1])
+    final_r = kit_r.copy()
+    final_r[fit_r] = values_r
+    predicted_r = columns_r @ final_r
+    bounded = numpy.zeros(len(kit_r), bool)
+    bounded[fit_r] = numpy.isclose(values_r, kit_r[fit_r] * ratios[:, 0]) | numpy.isclose(values_r, kit_r[fit_r] * ratios[:, 1])
+    scale_bounded = numpy.isclose(scale[0], CAPACITANCE_BOUNDS).any()
 
     # ------------------------------------------------------------------
     # Report
@@ -197,28 +232,30 @@ def main():
     print(f"  extraction: {options.routed}")
     print(f"  estimate:   {options.global_route}")
     print()
-    print(f"{'Layer':<10} {'R kit':>10} {'R fit':>10} {'ratio':>6} {'+-':>6}   "
-          f"{'C kit':>10} {'C fit':>10} {'ratio':>6} {'+-':>6}   {'length um':>11} {'share':>6}  source")
+    print(f"Capacitance scale on the kit's values of the fitted layers: {scale[0]:.3f} "
+          f"(bounds {CAPACITANCE_BOUNDS[0]:g} to {CAPACITANCE_BOUNDS[1]:g}{', at a bound' if scale_bounded else ''}), "
+          f"from {long.sum()} nets of at least {LONG_UM:g} um")
+    print()
+    print(f"{'Layer':<10} {'R kit':>10} {'R fit':>10} {'ratio':>6}   "
+          f"{'C kit':>10} {'C fit':>10} {'ratio':>6}   {'length um':>11} {'share':>6}  source")
     for index, layer in enumerate(layers):
-        source = "fit" if fit_c[index] else "kit"
-        print(f"{layer:<10} {kit_r[index] * 1e3:10.4f} {final_r[index] * 1e3:10.4f} {final_r[index] / kit_r[index]:6.3f} "
-              f"{sigma_r[index] / kit_r[index] * 100:5.1f}%   {kit_c[index] * 1e3:10.4f} {final_c[index] * 1e3:10.4f} "
-              f"{final_c[index] / kit_c[index]:6.3f} {sigma_c[index] / kit_c[index] * 100:5.1f}%   "
+        source = ("fit, at a bound" if bounded[index] else "fit") if fit_c[index] else "kit"
+        print(f"{layer:<10} {kit_r[index] * 1e3:10.4f} {final_r[index] * 1e3:10.4f} {final_r[index] / kit_r[index]:6.3f}   "
+              f"{kit_c[index] * 1e3:10.4f} {final_c[index] * 1e3:10.4f} {final_c[index] / kit_c[index]:6.3f}   "
               f"{length_c[:, index].sum():11.0f} {share_layers[index] * 100:5.1f}%  {source}")
     print(f"{'(ohm/um, fF/um)':<10}")
     print()
-    print(f"{'Cut':<10} {'R kit':>10} {'R fit':>10} {'ratio':>6} {'+-':>6}   {'vias':>9} {'share':>6}  source")
+    print(f"{'Cut':<10} {'R kit':>10} {'R fit':>10} {'ratio':>6}   {'vias':>9} {'share':>6}  source")
     for offset, cut in enumerate(cuts):
         index = len(layers) + offset
-        source = "fit" if fit_r[index] else "kit"
-        print(f"{cut:<10} {kit_r[index] * 1e3:10.3f} {final_r[index] * 1e3:10.3f} {final_r[index] / kit_r[index]:6.3f} "
-              f"{sigma_r[index] / kit_r[index] * 100:5.1f}%   {vias[:, offset].sum():9.0f} {share_vias[offset] * 100:5.1f}%  {source}")
+        source = ("fit, at a bound" if bounded[index] else "fit") if fit_r[index] else "kit"
+        print(f"{cut:<10} {kit_r[index] * 1e3:10.3f} {final_r[index] * 1e3:10.3f} {final_r[index] / kit_r[index]:6.3f}   "
+              f"{vias[:, offset].sum():9.0f} {share_vias[offset] * 100:5.1f}%  {source}")
     print(f"{'(ohm)':<10}")
     print()
 
     kit_predicted_c = length_c @ kit_c
     kit_predicted_r = columns_r @ kit_r
-    long = length_c.sum(axis=1) >= LONG_UM
     print(f"Residuals against extraction, per net (relative), on all {len(nets)} nets and on the "
           f"{long.sum()} nets of at least {LONG_UM:g} um:")
     print(f"{'':<16} {'median':>7} {'90th pct':>9} {'within 10%':>11} {'bias':>7}     "
@@ -244,6 +281,7 @@ def main():
              f"global-route estimate of {Path(options.global_route).name}",
              "# Nominal values in kohm/um and pF/um, vias in kohm per cut. Layers and",
              "# cut layers that are not listed keep the kit's value.",
+             f"# Capacitance is the kit's value times one scale of {scale[0]:.3f}.",
              "name,resistance,capacitance"]
     for index, layer in enumerate(layers):
         if fit_c[index]:

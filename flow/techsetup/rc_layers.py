@@ -166,12 +166,12 @@ def main():
              "# Wire resistance (kohm/um) and capacitance (pF/um) at nominal RC. A kit",
              "# value comes from the rules that sign-off extracts with, for a wire of",
              "# minimum width with neighbours two tracks away on both sides and wires on",
-             "# the layers just below and above it. It is the fallback that a fitted",
-             "# value replaces. A fitted value makes the global-route estimate of each",
-             "# net's total R and C match the extraction of a routed run, in the least",
-             "# squares sense. It is an effective value, which also takes up the",
-             "# difference between global-route and routed geometry. Source, pattern",
-             "# table and neighbour spacing (um) by layer:"]
+             "# the layers just below and above it. A fitted value replaces it, so",
+             "# that the global-route estimate of each net's total R and C matches the",
+             "# extraction of a routed run in the least squares sense. The fit keeps",
+             "# every value near the kit's, and scales the capacitance of all signal",
+             "# layers alike, because the rest of the mismatch is each net's own",
+             "# neighbours. Source, pattern table and neighbour spacing (um) by layer:"]
     lines += [f"#   {name:<12} {source:<5} {where:<18} {spacing:.2f}" for name, _, _, where, spacing, source in rows]
     lines += ["#                  resistance    capacitance", "set rc_layers {"]
     lines += [f"    {name:<12} {resistance:.4e}    {capacitance:.4e}" for name, resistance, capacitance, *_ in rows]

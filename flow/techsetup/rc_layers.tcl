@@ -7,19 +7,19 @@
 #   $PDK_ROOT/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 #   $PDK_ROOT/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.{min,nom,max}.magic.rules
 #   flow/techsetup/rc_fit.csv, written by flow/techsetup/rc_fit.py (make rc-fit)
-#   from lane flow run main, extraction of 6_final.odb against the
-#   global-route estimate of 5_1_grt.odb
+#   from lane run L9 (flow variant main), extraction of
+#   6_final.odb against the global-route estimate of 5_1_grt.odb
 # Do not edit.
 
 # Wire resistance (kohm/um) and capacitance (pF/um) at nominal RC. A kit
 # value comes from the rules that sign-off extracts with, for a wire of
 # minimum width with neighbours two tracks away on both sides and wires on
-# the layers just below and above it. It is the fallback that a fitted
-# value replaces. A fitted value makes the global-route estimate of each
-# net's total R and C match the extraction of a routed run, in the least
-# squares sense. It is an effective value, which also takes up the
-# difference between global-route and routed geometry. Source, pattern
-# table and neighbour spacing (um) by layer:
+# the layers just below and above it. A fitted value replaces it, so
+# that the global-route estimate of each net's total R and C matches the
+# extraction of a routed run in the least squares sense. The fit keeps
+# every value near the kit's, and scales the capacitance of all signal
+# layers alike, because the rest of the mismatch is each net's own
+# neighbours. Source, pattern table and neighbour spacing (um) by layer:
 #   Metal1       kit   UNDER 2            0.68
 #   Metal2       fit   OVER 1 UNDER 3     0.76
 #   Metal3       fit   OVER 2 UNDER 4     0.64
@@ -30,10 +30,10 @@
 #                  resistance    capacitance
 set rc_layers {
     Metal1       6.8750e-04    1.3265e-04
-    Metal2       6.8610e-04    9.9067e-05
-    Metal3       4.2483e-04    1.6952e-04
-    Metal4       4.8114e-04    1.3070e-04
-    Metal5       4.3027e-04    1.9488e-04
+    Metal2       4.8400e-04    1.4327e-04
+    Metal3       4.4609e-04    1.5076e-04
+    Metal4       4.7984e-04    1.4439e-04
+    Metal5       4.4869e-04    1.3384e-04
     TopMetal1    1.0976e-05    2.1885e-04
     TopMetal2    5.5000e-06    1.1444e-04
 }
@@ -47,9 +47,9 @@ set rc_layers {
 #   TopVia1      kit
 #   TopVia2      kit
 set rc_vias {
-    Via1         1.6984e-02
-    Via2         1.3255e-02
-    Via3         1.2939e-02
+    Via1         1.5128e-02
+    Via2         1.5000e-02
+    Via3         1.5739e-02
     Via4         2.0000e-02
     TopVia1      4.0000e-03
     TopVia2      2.2000e-03
