@@ -19,4 +19,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "Freed $freed cells fixed before global placement"
 
+# Soft blockages that steered global placement are taken out as well
+set removed 0
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if { [$blockage isSoft] } {
+    odb::dbBlockage_destroy $blockage
+    incr removed
+  }
+}
+puts "Removed $removed soft placement blockages"
+
 source [file join $hook_dir supply_connect.tcl]

@@ -20,9 +20,14 @@ if { [info exists ::env(FULNEK_MAX_WIRE_UM)] } {
   repair_design -max_wire_length $::env(FULNEK_MAX_WIRE_UM) \
     -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 }
-repair_timing_helper -setup \
-  -setup_margin [expr { [lindex [dict get $::stage_margins place] 0] + $::stage_repair_allowance }]
-detailed_placement
+# A second round after legalization wins back what the moves cost
+# (lane run E2: 0.853 ns after repair, 0.815 ns once legalized)
+set place_margin [expr { [lindex [dict get $::stage_margins place] 0] + $::stage_repair_allowance }]
+foreach round {1 2} {
+  repair_timing_helper -setup -setup_margin $place_margin
+  detailed_placement
+  estimate_parasitics -placement
+}
 check_placement -verbose
 global_connect
 

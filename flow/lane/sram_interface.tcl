@@ -109,3 +109,26 @@ foreach sram [list {*}$row_stores $parent] {
   puts [format "Placed %d interface cells of %s in %d rows from y %.2f" [expr { [llength $order] / 2 }] \
     [$sram getName] $rows [ord::dbu_to_microns $base_y]]
 }
+
+# ------------------------------------------------------------------
+# Channel kept for the interface cells
+# ------------------------------------------------------------------
+
+# The parent store blocks Metal1 to Metal4 and carries only east-west
+# Metal5, so a net from the channel to the logic north of it is routed
+# round one end of the parent store, up to 800 um longer than the
+# placer's estimate (run L9: two such nets drove 0.26 pF each at global
+# route). Soft blockages keep other logic out of the channel during global
+# placement. flow/common/post_global_place.tcl removes them, so that
+# legalization and repair buffers can still use the rows.
+set parent_box [$parent getBBox]
+set west_box   [[lindex $row_stores 0] getBBox]
+set east_box   [[lindex $row_stores 1] getBBox]
+set channel_regions [list \
+  [list [$parent_box xMin] [$west_box yMax] [$parent_box xMax] [$parent_box yMin]] \
+  [list [$west_box xMax] [$core yMin] [$east_box xMin] [$west_box yMax]]]
+foreach region $channel_regions {
+  set blockage [odb::dbBlockage_create $block {*}$region]
+  $blockage setSoft
+}
+puts [format "Soft placement blockages over the channel: %d" [llength $channel_regions]]
