@@ -82,14 +82,14 @@ proc fulnek_scan_driver { net } {
 # Storage cells and ports in the combinational fan-in of a net, up to
 # a depth of logic levels
 proc fulnek_scan_fanin { net depth } {
-  set sources {}
+  set sources [dict create]
   set visited [dict create [$net getName] 1]
   set front [list $net]
   for { set level 0 } { $level <= $depth && [llength $front] != 0 } { incr level } {
     set next {}
     foreach net $front {
       foreach bterm [$net getBTerms] {
-        lappend sources port:[$bterm getName]
+        dict set sources port:[$bterm getName] port:[$bterm getName]
       }
       set driver [fulnek_scan_driver $net]
       if { $driver == "NULL" } {
@@ -97,7 +97,7 @@ proc fulnek_scan_fanin { net depth } {
       }
       set inst [$driver getInst]
       if { [fulnek_scan_is_storage $inst] } {
-        lappend sources $inst
+        dict set sources [$inst getName] $inst
         continue
       }
       foreach iterm [$inst getITerms] {
@@ -110,13 +110,14 @@ proc fulnek_scan_fanin { net depth } {
     }
     set front $next
   }
-  return [lsort -unique $sources]
+  # Sorted by name, since handles sort by memory address
+  return [lmap name [lsort [dict keys $sources]] { dict get $sources $name }]
 }
 
 # The one flop that a flop's Q reaches through a few gates, or NULL when
 # Q goes anywhere else as well. Scan pins do not count.
 proc fulnek_scan_successor { inst } {
-  set sinks {}
+  set sinks [dict create]
   set net [[$inst findITerm Q] getNet]
   if { $net == "NULL" } {
     return "NULL"
@@ -135,7 +136,7 @@ proc fulnek_scan_successor { inst } {
         }
         set sink [$iterm getInst]
         if { [fulnek_scan_is_storage $sink] } {
-          lappend sinks $sink
+          dict set sinks [$sink getName] $sink
           continue
         }
         if { [incr seen] > 24 } {
@@ -153,11 +154,14 @@ proc fulnek_scan_successor { inst } {
   if { [llength $front] != 0 } {
     return "NULL"
   }
-  set sinks [lsort -unique $sinks]
-  if { [llength $sinks] != 1 || [[[lindex $sinks 0] getMaster] isBlock] } {
+  if { [dict size $sinks] != 1 } {
     return "NULL"
   }
-  return [lindex $sinks 0]
+  set sink [lindex [dict values $sinks] 0]
+  if { [[$sink getMaster] isBlock] } {
+    return "NULL"
+  }
+  return $sink
 }
 
 # A flop takes an asynchronous signal when its D fan-in holds a flop of
