@@ -295,11 +295,19 @@ module fulnek_tb;
     // Test case data
     // ==================================================================
 
-    // The case memories start at zero from their declarations, because
-    // $readmemh fills only the words that a case lists. load_case does not
-    // clear them, so it is called once per run.
-    logic [63:0] expected     [0:WORDS-1] = '{default: '0};
+    // The case memories are cleared at time 0, because $readmemh fills only
+    // the words that a case lists. A loop is used, not an initializer,
+    // because Verilator writes a 4M-entry initializer out as C++ and takes
+    // minutes to compile it. load_case does not clear them, so it is called
+    // once per run.
+    logic [63:0] expected     [0:WORDS-1];
     logic [31:0] picture_file [0:8*MAX_PICTURES];
+
+    initial begin
+        foreach (expected[i]) begin
+            expected[i] = '0;
+        end
+    end
 
     int          picture_count;
     int unsigned pic_header       [MAX_PICTURES];
@@ -1350,8 +1358,7 @@ module fulnek_tb;
         int     tags [$];
         bit     accepted;
         bit     aborted;
-        watchdog_ns = 40_000_000.0;
-        load_case("workload");
+        watchdog_ns = 8_000_000.0;
         if (picture_count < 3) begin
             fail($sformatf("case workload has %0d pictures, at least 3 needed", picture_count));
         end
@@ -1399,8 +1406,7 @@ module fulnek_tb;
 
     task automatic run_mixed();
         int tags [$];
-        watchdog_ns = 40_000_000.0;
-        load_case("mixed");
+        watchdog_ns = 3_000_000.0;
         set_axi(1, 96, 45, 1, 30);
         ready_mode    = 1;
         ready_percent = 35;
@@ -1433,7 +1439,6 @@ module fulnek_tb;
         int          p;
         int          tags [$];
         watchdog_ns = 8_000_000.0;
-        load_case("errors");
 
         // Picture 1 ends in an empty 16-row slice after a truncated slice,
         // whose last word holds bytes past the count that must read as 0
@@ -1532,7 +1537,6 @@ module fulnek_tb;
         int tags [$];
         watchdog_ns = 4_000_000.0;
         log_completions = 1'b1;
-        load_case("order");
         if (picture_count != 2) begin
             fail($sformatf("case order has %0d pictures, 2 expected", picture_count));
         end
@@ -1567,12 +1571,20 @@ module fulnek_tb;
     // wide, last_short, tall, hd: one large picture each
     // ------------------------------------------------------------------
 
-    task automatic run_single(input string name, input int width, input int height, input int slices,
-                              input int last_rows, input realtime timeout_ns);
+    task automatic run_single(input string name);
         int tags [$];
         int words;
-        watchdog_ns = timeout_ns;
-        load_case(name);
+        int width;
+        int height;
+        int slices;
+        int last_rows;
+        case (name)
+            "wide":       {width, height, slices, last_rows} = {32'd2048, 32'd16, 32'd1, 32'd16};
+            "last_short": {width, height, slices, last_rows} = {32'd1280, 32'd48, 32'd2, 32'd16};
+            "tall":       {width, height, slices, last_rows} = {32'd256, 32'd1088, 32'd34, 32'd32};
+            default:      {width, height, slices, last_rows} = {32'd1920, 32'd1088, 32'd34, 32'd32};
+        endcase
+        watchdog_ns = (name == "hd") ? 80_000_000.0 : 4_000_000.0;
 
         // The geometry that the run stands for
         if (picture_count != 1 || pic_width[0] != width || pic_height[0] != height || pic_slices[0] != slices
@@ -1593,7 +1605,7 @@ module fulnek_tb;
             push_when_room(p, pic_tag[p], pic_output[p], 0);
             tags.push_back(pic_tag[p]);
         end
-        wait_all_done(timeout_ns);
+        wait_all_done(watchdog_ns);
         check_done_order(tags, name);
         $display("%s: %0d read bursts, %0d write bursts, %0d clk cycles", name, read_bursts, write_bursts, clk_cycles);
 
@@ -1633,9 +1645,8 @@ module fulnek_tb;
         int          tag_a;
         int          tag_b;
         int          bad;
-        watchdog_ns = 20_000_000.0;
+        watchdog_ns = 2_000_000.0;
         unmapped = '{12'h028, 12'h02C, 12'h030, 12'h03C, 12'h100, 12'h400, 12'h800, 12'hFFC};
-        load_case("small");
         bad = add_header_error_picture(100, 32);
         set_axi(32, 32, 10, 2, 6);
         ready_mode = 0;
@@ -1873,8 +1884,7 @@ module fulnek_tb;
     task automatic run_core_reset();
         int spread;
         int parity;
-        watchdog_ns = 40_000_000.0;
-        load_case("small");
+        watchdog_ns = 3_000_000.0;
         spread = 1;
         if (picture_count < 2 || pic_slices[spread] != 8) begin
             fail("case small has no picture of eight slices");
@@ -1911,8 +1921,7 @@ module fulnek_tb;
         int          tags [$];
         int          tag;
         int          bursts;
-        watchdog_ns = 40_000_000.0;
-        load_case("small");
+        watchdog_ns = 3_000_000.0;
         set_axi(32, 32, 20, 2, 6);
         ready_mode = 0;
         start_resets();
@@ -2119,8 +2128,7 @@ module fulnek_tb;
     task automatic run_reset_sweep();
         int steps;
         real first;
-        watchdog_ns = 40_000_000.0;
-        load_case("small");
+        watchdog_ns = 3_000_000.0;
         header_error_pic[0] = add_header_error_picture(1936, 32);
         header_error_pic[1] = add_header_error_picture(256, 8);
         header_error_pic[2] = add_header_error_picture(2080, 32);
@@ -2178,15 +2186,23 @@ module fulnek_tb;
         rst_n   = 1'b0;
         presetn = 1'b0;
         active  = 1'b1;
+
+        // The register and reset runs use case small, every other run its own
+        if (test_name inside {"apb", "core_reset", "apb_reset", "reset_sweep"}) begin
+            load_case("small");
+        end else begin
+            load_case(test_name);
+        end
+
         case (test_name)
             "workload":    run_workload();
             "mixed":       run_mixed();
             "errors":      run_errors();
             "order":       run_order();
-            "wide":        run_single("wide", 2048, 16, 1, 16, 4_000_000.0);
-            "last_short":  run_single("last_short", 1280, 48, 2, 16, 4_000_000.0);
-            "tall":        run_single("tall", 256, 1088, 34, 32, 6_000_000.0);
-            "hd":          run_single("hd", 1920, 1088, 34, 32, 80_000_000.0);
+            "wide",
+            "last_short",
+            "tall",
+            "hd":          run_single(test_name);
             "apb":         run_apb();
             "core_reset":  run_core_reset();
             "apb_reset":   run_apb_reset();

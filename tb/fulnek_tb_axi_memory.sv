@@ -33,9 +33,17 @@ module fulnek_tb_axi_memory (
 
     localparam int WORDS = 1 << 22;
 
-    // 32 MB of 64-bit words, indexed by byte address >> 3
-    logic [63:0] mem         [0:WORDS-1] = '{default: '0};
-    logic [7:0]  write_count [0:WORDS-1] = '{default: '0};
+    // 32 MB of 64-bit words, indexed by byte address >> 3, cleared at
+    // time 0 by a loop to keep a 4M-entry initializer out of the C++
+    logic [63:0] mem         [0:WORDS-1];
+    logic [7:0]  write_count [0:WORDS-1];
+
+    initial begin
+        foreach (mem[i]) begin
+            mem[i]         = '0;
+            write_count[i] = '0;
+        end
+    end
 
     // Bus windows, each serving [bus, bus + size) from the words at word
     // and up, so that a picture can sit anywhere in the 32-bit space. An
