@@ -55,5 +55,5 @@ detailed_placement
 check_placement -verbose
 
 source $::env(FULNEK_FLOW_DIR)/common/supply_connect.tcl
-source $::env(FULNEK_FLOW_DIR)/common/record_stage.tcl
+source $::env(FULNEK_TECHSETUP)/record_stage.tcl
 record_stage cts

@@ -17,5 +17,5 @@ if { $open_supply != 0 } {
   utl::error FLW 920 "$open_supply supply pins are unconnected"
 }
 
-source $::env(FULNEK_FLOW_DIR)/common/record_stage.tcl
+source $::env(FULNEK_TECHSETUP)/record_stage.tcl
 record_stage floorplan

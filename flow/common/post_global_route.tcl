@@ -4,5 +4,5 @@
 # ==================================================================
 
 source $::env(FULNEK_FLOW_DIR)/common/supply_connect.tcl
-source $::env(FULNEK_FLOW_DIR)/common/record_stage.tcl
+source $::env(FULNEK_TECHSETUP)/record_stage.tcl
 record_stage grt -global_routing

@@ -4,7 +4,7 @@
 # ==================================================================
 
 source $::env(FULNEK_FLOW_DIR)/common/supply_connect.tcl
-source $::env(FULNEK_FLOW_DIR)/common/record_stage.tcl
+source $::env(FULNEK_TECHSETUP)/record_stage.tcl
 
 # The stock placement repairs slew and load only. Setup is repaired here
 # against the stage's own margin, with ideal clocks, so hold is left to

@@ -9,7 +9,9 @@ export DESIGN_NICKNAME = fulnek_lane
 SRAM_MASTERS = RM_IHPSG13_1P_512x32_c2_bm_bist \
                RM_IHPSG13_1P_512x64_c2_bm_bist
 
-include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+FLOW_DIR := $(dir $(lastword $(MAKEFILE_LIST)))..
+include $(FLOW_DIR)/techsetup/techsetup.mk
+include $(FLOW_DIR)/common.mk
 
 LANE_DIR := $(FLOW_DIR)/lane
 

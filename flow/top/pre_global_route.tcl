@@ -3,7 +3,7 @@
 # Routing grid and antenna diodes at the lane edges
 # ==================================================================
 
-source $::env(FULNEK_FLOW_DIR)/common/pre_global_route.tcl
+source $::env(FULNEK_TECHSETUP)/pre_global_route.tcl
 
 # ------------------------------------------------------------------
 # Routing grid
