@@ -867,8 +867,8 @@ order         completions in push order when the later picture finishes
 errors        read and write error responses, header errors, a truncated
               slice and a 16-row last slice of 0 bytes
 wide          a sparse 2048-wide picture
-last_short    a 1280x48 picture with a 16-row last slice and dense chroma
-              bands in it (parent read-ahead)
+last_short    a 1280x16 picture, whose one slice is a 16-row last slice with
+              dense chroma bands (parent read-ahead)
 tall          256x1088, the 34 slices of a 1080-row picture, rows per band
               and words written
 hd            1920x1080 coded as 1088 rows, rows per band and words written,

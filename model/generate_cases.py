@@ -443,11 +443,14 @@ def case_mixed(rng):
 
 
 def case_order(rng):
-    first = Picture(256, 64, 0xA0)
-    first.slices.append(coded_slice(rng, 256, 32, 5, 7, MODERATE))
-    first.slices.append(coded_slice(rng, 256, 32, 0, 1, DENSE))
-    second = Picture(256, 32, 0xB1)
-    second.slices.append(coded_slice(rng, 256, 32, 5, 7, uniform(ZERO)))
+    # A skipped coefficient costs a stream as long as a bin, so the dense
+    # 16-row slice outlasts the 16-row skipped picture only if it holds over
+    # four bins per coefficient
+    first = Picture(256, 48, 0xA0)
+    first.slices.append(coded_slice(rng, 256, 32, 5, 7, SPARSE))
+    first.slices.append(coded_slice(rng, 256, 16, 0, 1, DENSE))
+    second = Picture(256, 16, 0xB1)
+    second.slices.append(coded_slice(rng, 256, 16, 5, 7, uniform(ZERO)))
     return [first, second], Layout(reserved=True, below_header=1)
 
 
@@ -478,8 +481,9 @@ def case_wide(rng):
 
 
 def case_last_short(rng):
-    picture = Picture(1280, 48, 0x77)
-    count = model.slice_count(48)
+    # One 16-row slice, which is also the last. Cases mixed and errors hold
+    # a 16-row last slice after a 32-row one.
+    picture = Picture(1280, 16, 0x77)
     dense = Content(density=1.0, scale=4.0)
     level3 = Content(density=0.7, scale=2.0)
 
@@ -492,11 +496,8 @@ def case_last_short(rng):
             return level3
         return SPARSE(component, band)
 
-    for k in range(count):
-        rows = model.slice_rows(48, k)
-        profile = last if k == count - 1 else SPARSE
-        picture.slices.append(coded_slice(rng, 1280, rows, 3, 5, profile))
-    return [picture], Layout(offset_bits=True, below_header=2)
+    picture.slices.append(coded_slice(rng, 1280, 16, 3, 5, last))
+    return [picture], Layout(offset_bits=True, below_header=1)
 
 
 def case_hd(rng):

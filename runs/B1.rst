@@ -137,3 +137,82 @@ estimate from the top function job alone (983 s on four cores). The
 gate-level simulations (gatesim) were not run. The lane's bench and
 configuration were not changed and its function job was not rerun. The
 40 s aim for the top bench's runs is not met.
+
+6 Smaller cases
+===============
+
+Two top-level cases were made smaller where the run's purpose does not
+depend on the size. The clk cycles that a run takes are set by its longest
+stream, which spends two cycles on every bin and on every skipped
+coefficient.
+
+* ``order`` is now a 256x48 picture A, whose sparse 32-row slice is
+  followed by a dense 16-row last slice of 34 784 bins, and a 256x16 picture
+  B whose codeblocks are all skipped. The last slice of A still decodes for
+  over four times as long as B (8192 coefficients), and B is still written
+  out well before A completes.
+* ``last_short`` is now a 1280x16 picture, so that its one slice is the
+  16-row last slice with the dense chroma bands and the 40-wide chroma
+  LL4 band of the parent read-ahead case. The 32-row slice of 81 920
+  coefficients ahead of it took 164 000 cycles and tested nothing of its
+  own. A 16-row last slice after a 32-row one is still decoded in the runs
+  ``mixed`` and ``errors``.
+
+The testbench's geometry check of ``last_short`` and the reference model's
+tests of both cases follow the new sizes. No other case changed, and the
+lane cases are not affected.
+
+The run ``errors`` could not be made shorter. Its 16-row slice of 0 bytes
+costs 29 bins for each of its 8192 coefficients from reset contexts
+(237 709 bins, 475 000 cycles), and 256 is already the narrowest width that
+the format allows (specification, section 2.2). Any 0-byte slice at the
+top level therefore costs this much.
+
+The table below gives each run before and after the change. Both columns
+were timed with ``make sim-top`` on two cores of the machine while it
+carried a load of 6 to 8. The load moved the wall times by more than the
+change did, as the run ``errors`` shows with the same cycle count in both
+columns, so the clk cycles are the figure to compare.
+
+======================================  ==========  ==========  ==========  ==========
+Run                                     Cycles      Cycles      Time        Time
+                                        before      after       before      after
+======================================  ==========  ==========  ==========  ==========
+``+test=workload``                      229630      229630      7.37 s      7.62 s
+``+test=mixed +seed=1``                 69403       69403       2.39 s      2.15 s
+``+test=errors ...``                    475995      475995      11.59 s     13.86 s
+``+test=order``                         139591      69992       3.82 s      2.65 s
+``+test=wide``                          136004      136004      3.80 s      4.65 s
+``+test=last_short``                    170143      93498       4.59 s      3.18 s
+``+test=tall``                          172025      172025      5.20 s      6.68 s
+``+test=apb``                           31197       31197       1.22 s      1.65 s
+``+test=core_reset +seed=3``            90060       90060       2.72 s      3.44 s
+``+test=apb_reset +seed=4``             58765       58765       1.73 s      1.91 s
+``+test=reset_sweep +seed=5``           92661       92661       2.65 s      2.66 s
+All runs                                1655474     1519230     47.3 s      50.7 s
+======================================  ==========  ==========  ==========  ==========
+
+The runs now take 8.2% fewer cycles. At the rate of section 2 (26.4 ms of
+wall time per 1000 cycles) that is 40.1 s, so the 40 s aim is still
+not met. The runs ``errors``, ``workload``, ``tall`` and ``wide`` alone take
+1 013 654 cycles, and each of them is held at its size by its purpose: the
+0-byte slice, three pictures back to back for the throughput figure, the
+34 slices of a 1080-row picture and the widest row.
+
+The top's function check was run again on the smaller cases
+(``signoff run signoff/fulnek.toml --only lock,design,bench,coverage,mutants
+-j 4`` on four cores at a load of about 7). Coverage and the mutants are
+the same as in section 4, with the same six survivors.
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 143 s
+           note: the runs took 50 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 188 s
+   PASS  mutants      2 of 2 items passed, 981 s
+   figures: bench_bins_per_kcycle=3906 bench_cycles=2.2946e+05
+
+Coverage is 99.3% of lines and 98.5% of branches. The mutant check caught
+28 of 30 over all modules (3 others proved equivalent, 1 set aside) and 16
+of 20 in control logic. The gate-level simulations were not run, and the
+lane's bench was not rerun because no lane case changed.

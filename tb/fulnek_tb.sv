@@ -1580,7 +1580,7 @@ module fulnek_tb;
         int last_rows;
         case (name)
             "wide":       {width, height, slices, last_rows} = {32'd2048, 32'd16, 32'd1, 32'd16};
-            "last_short": {width, height, slices, last_rows} = {32'd1280, 32'd48, 32'd2, 32'd16};
+            "last_short": {width, height, slices, last_rows} = {32'd1280, 32'd16, 32'd1, 32'd16};
             "tall":       {width, height, slices, last_rows} = {32'd256, 32'd1088, 32'd34, 32'd32};
             default:      {width, height, slices, last_rows} = {32'd1920, 32'd1088, 32'd34, 32'd32};
         endcase

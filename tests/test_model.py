@@ -472,21 +472,21 @@ def test_errors_case_holds_truncated_and_empty_slices():
 def test_order_case_last_slice_outlasts_the_skipped_picture():
     _, _, results = top_case_pictures("order")
     first, second = results
-    assert (first.width, first.height, second.width, second.height) == (256, 64, 256, 32)
+    assert (first.width, first.height, second.width, second.height) == (256, 48, 256, 16)
     assert all(flag for component in second.slices[0].skips for flags in component for flag in flags)
 
     # A stream takes two cycles for a bin and two for a skipped
     # coefficient, so the last slice of A lasts over four times as long
     # as B
-    assert first.slices[1].bins > 4 * model.slice_coefficients(256, 32)
+    assert first.slices[1].bins > 4 * model.slice_coefficients(256, 16)
     assert first.slices[1].bins > 2 * first.slices[0].bins
 
 
 def test_last_short_case_has_dense_chroma_in_the_short_slice():
     _, _, results = top_case_pictures("last_short")
     (result,) = results
-    assert (result.width, result.height, len(result.slices)) == (1280, 48, 2)
-    last = result.slices[1]
+    assert (result.width, result.height, len(result.slices)) == (1280, 16, 1)
+    last = result.slices[0]
     assert last.rows == 16
     for component in (1, 2):
         for band in range(4):
