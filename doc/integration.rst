@@ -20,22 +20,50 @@ specification, sections 7 and 8.
 2 Views
 =======
 
-The Makefile builds the views below from a clean checkout. The chip uses those
-of ``fulnek``. The views of ``fulnek_lane`` are handed over as well, for flat
-analysis across the hierarchy.
+``make views`` writes the views below from the final databases of both
+levels into ``build/views``. The chip uses those of ``fulnek``. The views of
+``fulnek_lane`` are handed over as well, for flat analysis across the
+hierarchy. Nothing under ``build/views`` is committed. Its ``manifest.txt``
+is generated with the views and lists each file with its flow variant,
+database, commit and SHA-256 checksum.
 
-===========  ======================  =============================================
-View         Levels                  Content
-===========  ======================  =============================================
-GDS          fulnek, fulnek_lane     layout, SRAM macros from the kit merged in
-LEF          fulnek, fulnek_lane     abstract with outline, pins and obstructions
-Liberty      fulnek, fulnek_lane     one per corner: slow (1.08 V, 125 C), fast
-                                     (1.32 V, -40 C) and typical
-Netlist      fulnek, fulnek_lane     routed gate-level Verilog
-SPEF         fulnek, fulnek_lane     one per corner: maximum RC, minimum RC and
-                                     typical
-SDC          fulnek, fulnek_lane     one per mode: func and shift
-===========  ======================  =============================================
+=======================  ========================================  ====================
+View                     File                                      Make target
+=======================  ========================================  ====================
+GDS                      ``fulnek/fulnek.gds``                     ``views``
+LEF abstract             ``fulnek/fulnek.lef``                     ``views``
+Liberty, one a corner    ``fulnek/fulnek.{slow,typ,fast}.lib``     ``views``
+Netlist                  ``fulnek/fulnek.v``                       ``views``
+Netlist with supplies    ``fulnek/fulnek.pg.v``                    ``views``
+SPEF, one a corner       ``fulnek/fulnek.{slow,typ,fast}.spef``    ``views``
+SDC, one a mode          ``fulnek/fulnek.{func,shift}.sdc``        ``views``
+Lane views               ``fulnek_lane/fulnek_lane.*``             ``views``
+Manifest                 ``manifest.txt``                          ``views``
+Model accuracy           ``accuracy/accuracy.txt``                 ``views-accuracy``
+=======================  ========================================  ====================
+
+The views are made as follows.
+
+* The GDS is the flow's ``6_final.gds``, which already holds the lanes and
+  the SRAMs. The step stops if the lane cell or an SRAM cell in it is empty.
+* The LEF abstract has the outline, the signal pins on the edges of
+  section 8, and every used layer as obstruction, opened from each signal
+  pin to its edge. The top's supply pins are its TopMetal2 straps only, and
+  its Metal1 and TopMetal1 shapes at the outline are obstruction. The lane's
+  abstract is the one that the top was built with.
+* Each Liberty view is written in a session of its own, with one corner
+  loaded, from the functional SDC without its driving cells. Its arcs are
+  described in section 5.
+* The netlists leave out fill, end caps and taps. Antenna diodes stay in,
+  because the extracted nets run through their pins.
+* The SPEF is extracted from the routed database with the kit's OpenRCX
+  rules, scaled to the corner as the technology set-up's layer RC is. The
+  corners are slow (1.08 V, 125 C, maximum RC), typical (1.20 V, 25 C) and
+  fast (1.32 V, -40 C, minimum RC).
+* The SDC of a mode is ``constraints/fulnek.<mode>.sdc`` as read on the
+  routed top at the slow corner and written out again. Each port budget then
+  names its reference register (section 4), and the file can be read
+  without the sign-off set-up's scripts.
 
 The technology set-up (scripts, don't-use list, RC tables and stage margins) is
 handed over with the views as the flow defaults for the next blocks.
@@ -58,8 +86,29 @@ The block's clock insertion delay from the ``clk`` port to every flop and SRAM
 clock pin is at most 5.1 ns, with at most 0.7 ns of skew across the hierarchy.
 The NoC and the wavelet synthesis block must be balanced to the same insertion
 delay, because the port budgets of section 4 count from the mean clock arrival
-on either side. The block's measured insertion delay and skew are to be
-measured.
+on either side.
+
+The arrivals below were measured on T11 with lane run L9, flat across the
+hierarchy from both levels' netlists and SPEF, with a ``sg13g2_buf_4``
+driving the clock port. Latest and earliest are the late arrivals with the
+5% derate at every flop and SRAM clock pin, as the specification's limits
+count them. The mean is the register arrival midway between early and late,
+averaged over the registers, which is the reference of the port budgets.
+
+=======  ======  =========  =============  ===========  =========
+Clock    Corner  Mean (ns)  Earliest (ns)  Latest (ns)  Skew (ns)
+=======  ======  =========  =============  ===========  =========
+clk      slow    3.593      3.540          4.212        0.672
+clk      typ     2.328      2.287          2.721        0.433
+clk      fast    1.627      1.603          1.888        0.284
+pclk     slow    1.053      0.982          1.150        0.167
+pclk     typ     0.670      0.625          0.733        0.108
+pclk     fast    0.449      0.417          0.492        0.076
+=======  ======  =========  =============  ===========  =========
+
+The clk figures cover 19,702 flop and SRAM clock pins and the pclk figures
+328 flops. The earliest clk sinks are lane registers (``u_lane0`` and
+``u_lane1``) and the latest are in the output packers.
 
 4 Port budgets
 ==============
@@ -83,21 +132,155 @@ scan_*         shift  10.0 ns      10.0 ns
 The ports of scan chain 16 are timed against ``pclk`` and all other scan ports
 against ``clk``. ``scan_en`` has an input delay on both clocks.
 
-5 Resets
-========
+The SDC views state the reference as ``-reference_pin`` on one register
+clock pin, the one nearest the mean arrival. A chip that times the block
+from its Liberty view has no such pin, so it must count the budgets from
+the clock port and add the reference register's arrival. That arrival is
+taken late for ``-max`` and early for ``-min`` delays, as the timer does
+with a reference pin. The input delay is then the budget plus the arrival,
+and the output delay the budget less it. The arrivals on T11 are given
+below.
+
+=======  ======  ==========  ==========
+Clock    Corner  Early (ns)  Late (ns)
+=======  ======  ==========  ==========
+clk      slow    3.413       3.773
+clk      fast    1.546       1.708
+pclk     slow    0.992       1.096
+pclk     fast    0.426       0.471
+=======  ======  ==========  ==========
+
+5 Timing models
+===============
+
+The Liberty views are timing models of the routed levels with the 5% OCV of
+the sign-off corners. Their arcs were measured as follows.
+
+* Each setup and hold arc is the margin of the worst path from the input
+  into a register, with the data path at the late derate and the clock path
+  at the early one for setup, and the reverse for hold.
+* Each clock-to-output table is nominal, because the chip derates the
+  model's delay arcs like its own cells. It is moved to the level's own
+  arrival at the budgets' 20 fF load, and keeps write_timing_model's slope
+  for other loads. An output pin presents no load of its own.
+* Each input is characterized at the transition that the budgets'
+  ``sg13g2_buf_4`` gives it at that corner (``clk`` 0.081 ns and ``pclk``
+  0.200 ns at the slow corner), since the tables have no input slew axis.
+* The models carry functional arcs only. The scan ports, ``scan_en`` and
+  ``test_mode`` are held by case analysis in the functional SDC and have no
+  arcs, so shift timing at the chip is done on the netlist and SPEF views.
+
+The timing model of each level was checked against its netlist and SPEF
+(``make views-accuracy``). The model is placed alone in a wrapper whose
+ports take the SDC's budgets, driving cells, loads and derates, with the
+reference register's arrival of section 4 added to each delay. The netlist
+is timed with the same SDC, the top linked flat with its four lanes as
+``flow/signoff/flat_timing.tcl`` links them. The tables below give the
+worst slack of each interface on T11 and L9, setup at the slow corner and
+hold at the fast one, in functional mode. A positive difference means that
+the model reads more slack than the netlist. In shift mode every difference
+is the same to within 0.2 ps.
+
+==========  ===  ========  ========  ========  ========  ========  ========
+Interface   Dir  Setup     Setup     Diff      Hold      Hold      Diff
+                 netlist   model     (ps)      netlist   model     (ps)
+==========  ===  ========  ========  ========  ========  ========  ========
+m_axi_*     in   +0.672    +0.669    -2.2      +0.072    +0.071    -1.5
+m_axi_*     out  +1.405    +1.378    -27.3     +0.123    +0.134    +10.7
+apb_*       in   +7.308    +7.313    +4.5      +0.118    +0.113    -5.4
+apb_*       out  +10.431   +10.400   -31.1     +0.198    +0.213    +15.0
+irq         out  +15.090   +15.059   -31.1     +0.322    +0.354    +31.9
+pic_done_*  in   +1.037    +1.035    -2.2      +0.443    +0.440    -2.8
+pic_done_*  out  +2.489    +2.462    -27.3     +0.523    +0.534    +10.6
+==========  ===  ========  ========  ========  ========  ========  ========
+
+The lane's model was compared in the same way at its own ports.
+
+==========  ===  ========  ========  ========  ========  ========  ========
+Interface   Dir  Setup     Setup     Diff      Hold      Hold      Diff
+                 netlist   model     (ps)      netlist   model     (ps)
+==========  ===  ========  ========  ========  ========  ========  ========
+slc_*       in   +3.390    +3.399    +8.4      +0.149    +0.138    -10.7
+slc_*       out  +4.197    +4.158    -39.0     +0.167    +0.184    +17.6
+in_*        in   +3.347    +3.357    +10.6     +0.251    +0.240    -10.7
+in_*        out  +4.226    +4.187    -39.0     +0.176    +0.193    +17.6
+out_*       in   +3.590    +3.602    +11.7     +0.244    +0.233    -10.6
+out_*       out  +4.332    +4.294    -38.9     +0.160    +0.177    +17.6
+rst_n       in   +1.461    +1.469    +8.5      +0.312    +0.303    -9.3
+==========  ===  ========  ========  ========  ========  ========  ========
+
+The inputs agree within 12 ps. The outputs do not meet the 20 ps that the
+check allows, so ``make views-accuracy`` fails on 16 entries. Every output
+reads late in the model, by 27 to 39 ps at setup and by 11 to 32 ps at
+hold. The cause is the clock pin. In the netlist the ``sg13g2_buf_4`` on
+``clk`` drives the distributed clock net, while in the wrapper it drives the
+pin's lumped capacitance (0.138 pF on the lane), and the model's clock arcs
+start at a transition at the port, ahead of the wire. The chip drives
+``clk`` from its clock tree, and the comparison has not been repeated with
+that driver. Until it is closed, 35 ps of hold margin should be kept at the
+block's outputs when the chip is timed from the Liberty view.
+
+Before these fixes the lane's views of the flow, which the top and its
+sign-off read on T11, differed by more than the table above shows. They were
+written from the SDC with its driving cells, because
+``set_input_transition`` does not take a driving cell off in OpenSTA, and
+``write_timing_model`` takes no derate, so every setup and hold arc lacked
+the OCV between data and clock. The flat timing of T11, which reads no
+timing model, passed in both modes. Since then the lane's flow
+(``make lane-final``) writes its timing models with the views step, so the
+top is built and signed off with the corrected models. The lane's largest differences were as
+below.
+
+========================  ===========  ==========  =========
+Arc                       Flow views   Views       Cause
+                          (L9)         (L9)
+========================  ===========  ==========  =========
+rst_n setup, slow         +454 ps      +8.5 ps     no OCV
+slc_* in, setup, slow     +293 ps      +8.4 ps     no OCV
+out_* out, setup, slow    -86 ps       -38.9 ps    clock pin
+in_* out, hold, fast      +68 ps       +17.6 ps    clock pin
+========================  ===========  ==========  =========
+
+6 Resets and test mode
+======================
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both
 are active low, asserted asynchronously and released through a two-stage
 synchronizer inside the block, so they need no timing relation to either
-clock. Each
-must be held low for at least 120 ns (interface specification, section 5.1).
-The AXI interconnect and the synthesis block must be reset with ``rst_n`` and
-discard their outstanding transfers with it. A reset of one domain
-alone is allowed and behaves as the interface specification, sections 5.3 and
-5.4, describes. ``test_mode`` bypasses both synchronizers and must be 0 in
-functional operation.
+clock. The AXI interconnect and the synthesis block must be reset with
+``rst_n`` and discard their outstanding transfers with it. A reset of one
+domain alone is allowed and behaves as the interface specification, sections
+5.3 and 5.4, describes. The resets are listed below.
 
-6 AXI4 signals not on the block
+=========  ======  ============  ==============  ==================================
+Reset      Domain  Active        Minimum length  Release
+=========  ======  ============  ==============  ==================================
+rst_n      clk     low, async    120 ns          second rising clk edge after the
+                                                 port rises
+presetn    pclk    low, async    120 ns          second rising pclk edge after the
+                                                 port rises
+=========  ======  ============  ==============  ==================================
+
+The minimum length is the interface specification's (section 5.1).
+
+``test_mode`` bypasses both synchronizers, so that each reset is driven from
+its port during scan, and must be 0 in functional operation. ``scan_en``
+selects shift in every scan flop and enables every clock gate. The block
+has full scan with mux-D scan flops in 17 chains, shifted at 25 MHz. The
+chain lengths below were measured by the scan shift simulation of T11 with
+lane run L9.
+
+=======  ======  =======  ======  ==============================================
+Chain    Clock   Length   Pins    Contents
+=======  ======  =======  ======  ==============================================
+0 to 7   clk     1230 to  west    one of the four chains of lane 0 or 1 (958 or
+                 1231             959 flops), then a segment of top registers
+8 to 15  clk     1230 to  east    the same for lanes 2 and 3
+                 1231
+16       pclk    328      west    the pclk registers
+=======  ======  =======  ======  ==============================================
+
+7 AXI4 signals not on the block
 ===============================
 
 Both AXI4 masters omit the signals below. The interconnect must take them at
@@ -121,36 +304,56 @@ WSTRB                   all ones             every byte written
 The block keeps up to 4 reads outstanding and never issues more than 16 writes
 without a response. No burst crosses a 4 KB boundary.
 
-7 Pins
+8 Pins
 ======
 
-The pins lie on the sides below. Their exact positions are set by the block's
-pin placement and are given by the LEF view.
+The outline of ``fulnek`` is 4127.04 um by 2063.88 um on T11. Its signal pins
+lie on the edges and layers below, as the LEF view gives them. Positions
+count from the southwest corner, along the edge, at the pin's centre.
 
-==================================  ==========================================
-Ports                               Side
-==================================  ==========================================
-m_axi_*                             north, near the middle
-apb_*, irq, pclk, presetn, rst_n    west
-pic_done_*                          east
-clk                                 southwest corner
-scan_en, test_mode                  west
-scan chains 0 to 7 and 16           west
-scan chains 8 to 15                 east
-==================================  ==========================================
+====================  =====  ======  ======  ====================  ===========
+Ports                 Pins   Edge    Layer   Position (um)         Pin (um)
+====================  =====  ======  ======  ====================  ===========
+m_axi_*               224    north   Metal4  x 1630.56 to 2496.48  0.20 x 0.72
+apb_*                 81     west    Metal3  y 1614.06 to 2023.14  0.72 x 0.20
+irq, pclk, presetn    3      west    Metal3  y 1687.98 to 1689.66  0.72 x 0.20
+rst_n                 1      west    Metal3  y 1554.42             0.72 x 0.20
+clk                   1      west    Metal3  y 15.12               0.80 x 0.20
+pic_done_*            13     east    Metal3  y 1618.26 to 1645.14  0.72 x 0.20
+scan_en, test_mode    2      west    Metal3  y 1566.18 to 1568.70  0.72 x 0.20
+scan chains 0 to 7    16     west    Metal3  y 1555.26 to 1573.74  0.72 x 0.20
+scan chain 16         2      west    Metal3  y 1690.50 to 2021.46  0.72 x 0.20
+scan chains 8 to 15   16     east    Metal3  y 1556.94 to 1573.74  0.72 x 0.20
+====================  =====  ======  ======  ====================  ===========
 
-8 Power and layers
+The lane, 994.08 um by 1553.58 um on L9, has every signal pin on its north
+edge on Metal4, facing the top's strip.
+
+9 Power and layers
 ==================
 
 The supplies are ``VDD`` and ``VSS``, with the block's supply pins on
 TopMetal2. The block routes signals on Metal1 to TopMetal1 and carries its
 grid straps on TopMetal2 over the whole block, so chip-level wiring must not
-cross it. The static IR drop inside the block is at most 3% per rail, counted from
+cross it. The supply pins are the horizontal straps below, each across the
+full width of the block (T11).
+
+======  =========  ======  ==========  ==========  ===========================
+Supply  Layer      Straps  Width (um)  Pitch (um)  Lower edges, y (um)
+======  =========  ======  ==========  ==========  ===========================
+VDD     TopMetal2  28      2.2         75.6        4.9, then 50.3 to 2015.9
+VSS     TopMetal2  28      2.2         75.6        12.5, then 88.1 to 2053.7
+======  =========  ======  ==========  ==========  ===========================
+
+The lanes' supply pins are TopMetal1 straps, 2.2 um wide at a pitch of
+75.6 um, which the top's TopMetal2 straps join.
+
+The static IR drop inside the block is at most 3% per rail, counted from
 its supply pins and shared as 2.0% inside each lane and 1.0% at the top level.
 The drop of the chip grid up to those pins is not part of this figure.
 
-9 What the integrator provides
-==============================
+10 What the integrator provides
+===============================
 
 The chip must provide the following:
 
@@ -158,7 +361,7 @@ The chip must provide the following:
   APB subsystem, balanced as in section 3;
 * ``rst_n`` and ``presetn`` at their minimum length, with ``rst_n`` also
   resetting the AXI interconnect and the synthesis block;
-* an AXI4 interconnect that takes the defaults of section 6 and returns read
+* an AXI4 interconnect that takes the defaults of section 7 and returns read
   data in request order;
 * drivers and loads at the ports no worse than those of section 4, and
   neighbours that meet the port budgets from the same clock reference;
@@ -166,21 +369,25 @@ The chip must provide the following:
   chains connected to the chip's scan access at 25 MHz;
 * ``VDD`` and ``VSS`` on the TopMetal2 pins.
 
-10 Figures still open
+11 Figures still open
 =====================
 
-The figures below are not yet measured. They are recorded from the block's
-first complete run.
+The figures below were measured on T11 with lane run L9, where a figure is
+given. The others are still open.
 
-==========================  ======================  ===================
+==========================  ======================  ==============================
 Figure                      Limit or plan           Measured
-==========================  ======================  ===================
-Clock insertion delay       at most 5.1 ns          to be measured
-Clock skew                  at most 0.7 ns          to be measured
+==========================  ======================  ==============================
+Clock insertion delay       at most 5.1 ns          4.212 ns, slow corner
+                                                    (section 3)
+Clock skew                  at most 0.7 ns          0.672 ns, slow corner
 Static IR drop              at most 3% per rail     to be measured
-Outline                     3.9 mm x 1.95 mm        to be measured
+Outline                     3.9 mm x 1.95 mm        4127.04 um x 2063.88 um
                             (preliminary)
-Cell count                  78,000 planned          to be measured
+Cell count                  78,000 planned          24,345 at the top and 28,515
+                                                    in each lane
 Power at the workload                               to be measured
-Pin positions                                       to be measured
-==========================  ======================  ===================
+Pin positions                                       section 8
+Timing-model accuracy       within 20 ps            inputs 12 ps, outputs 39 ps
+                                                    (section 5)
+==========================  ======================  ==============================

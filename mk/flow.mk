@@ -42,7 +42,7 @@ LANE_EARLY_DB     = $(LANE_CI_DIR)/3_3_place_gp.odb
 TOP_EARLY_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
 
 .PHONY: lane-synth lane-floorplan lane-place lane-abstract lane-picture
-.PHONY: lane-cts lane-grt lane-route lane-eco lane-final lane-views
+.PHONY: lane-cts lane-grt lane-route lane-eco lane-final lane-views lane-models
 .PHONY: ci-lane-gpl lane-gpl check-floorplan check-floorplan-fault
 
 # ------------------------------------------------------------------
@@ -108,6 +108,7 @@ $(LANE_FINAL_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.odb flow/eco/routed_e
 ## lane-final          lane to GDS through the ECO, with its views and picture
 lane-final: lane-eco
 	$(MAKE) --no-print-directory lane-views LANE_RUN=$(LANE_FINAL_RUN) LANE_VIEW_SOURCE=6_final
+	$(MAKE) --no-print-directory lane-models
 	$(MAKE) --no-print-directory lane-picture LANE_RUN=$(LANE_FINAL_RUN) LANE_PICTURE_STAGE=6_final \
 	    LANE_PICTURE=runs/fulnek_lane.png
 
@@ -121,6 +122,17 @@ lane-views:
 	done
 	$(PYTHON) flow/lane/lane_abstract.py --lef $(LANE_RESULTS)/fulnek_lane_closed.lef \
 	    --out $(LANE_RESULTS)/fulnek_lane.lef
+
+# The routed lane's timing models, which the top is built and signed off
+# with, come from the hand-off views step (mk/views.mk): written from its
+# extraction without the SDC's driving cells and with the 5% derate in
+# the setup and hold arcs. The flow session's own models carried the
+# ports' driving cell and no derate (454 ps on the rst_n setup arc).
+lane-models:
+	$(MAKE) --no-print-directory -j $(VIEWS_THREADS) $(foreach corner,slow typ fast,$(VIEWS_DIR)/fulnek_lane/fulnek_lane.$(corner).lib)
+	for corner in slow typ fast; do \
+	    cp $(VIEWS_DIR)/fulnek_lane/fulnek_lane.$$corner.lib $(LANE_FINAL_RESULTS)/fulnek_lane_$$corner.lib || exit 1; \
+	done
 
 # ------------------------------------------------------------------
 # Checks

@@ -233,9 +233,14 @@ ir-hierarchy-fault: $(IR_VIEWS)
 # Only SIGNOFF PASS is signed off, so OPEN, which exits 0, fails here
 define SIGNOFF_COMMAND
 @mkdir -p $(SIGNOFF_WORK)
-@set -o pipefail; signoff run signoff/$(1).toml $(2) -j $(SIGNOFF_THREADS) 2>&1 | tee $(SIGNOFF_WORK)/$(1).log
+@set -o pipefail; signoff run signoff/$(1).toml $(2) $(SIGNOFF_RECORD) -j $(SIGNOFF_THREADS) 2>&1 | tee $(SIGNOFF_WORK)/$(1).log
 @tail -n 1 $(SIGNOFF_WORK)/$(1).log | grep -q '^SIGNOFF PASS'
 endef
+
+# SIGNOFF_RECORD=--record writes the run's main figures into
+# runs/signoff.csv, after a change that moves them, for the record check
+# of every later run to compare against
+SIGNOFF_RECORD ?=
 
 # The configurations' variables follow the flow variants of this make
 SIGNOFF_LANE_VARS = -D run=$(LANE_FINAL_RUN)
@@ -253,23 +258,47 @@ signoff-top:
 # Whole run and summary
 # ------------------------------------------------------------------
 
-SIGNOFF_BUILD_STEPS := lane-final top-final
-SIGNOFF_LEVEL_STEPS := signoff-lane signoff-top
-SIGNOFF_OWN_STEPS   := flat-timing flat-clock floorplan-routed ir-hierarchy scan-sim xcheck sim-top-long
-SIGNOFF_FAULT_STEPS := flat-timing-fault flat-clock-fault floorplan-routed-fault ir-hierarchy-fault \
-                       scan-sim-fault xcheck-fault
+space := $(subst ,, )
 
-# Run every step of $(1) even after a failure, one line each, then a
-# summary with each step's figure lines that fails if any step failed
+# The whole run goes in three phases. The steps of a phase run side by
+# side, and a step written as a+b runs a, then b. The top's build, the
+# lane's sign-off and the RC agreement need only the lane; the own checks
+# need both levels and run beside the top's sign-off.
+SIGNOFF_OWN_STEPS   := flat-timing flat-clock floorplan-routed ir-hierarchy scan-sim xcheck sim-top-long \
+                       stage-margins
+SIGNOFF_FAULT_STEPS := flat-timing-fault flat-clock-fault floorplan-routed-fault ir-hierarchy-fault \
+                       scan-sim-fault xcheck-fault stage-margins-fault
+SIGNOFF_PHASE_1     := lane-final
+SIGNOFF_PHASE_2     := top-final signoff-lane rc-agreement+rc-agreement-fault
+SIGNOFF_PHASE_3     := signoff-top $(subst $(space),+,$(strip $(SIGNOFF_OWN_STEPS) $(SIGNOFF_FAULT_STEPS) views))
+
+# One step: $$step, with its log, wall time and result line in the summary
+define SIGNOFF_STEP
+log=$(SIGNOFF_WORK)/steps/$$step.log; start=$$(date +%s); \
+if $(MAKE) --no-print-directory $$step SIGNOFF_STAGE=$(SIGNOFF_STAGE) SCAN_STAGE=$(SIGNOFF_STAGE) \
+    > $$log 2>&1; then result=PASS; else result=FAIL; fi; \
+printf '%-4s %6d s  %-24s %s\n' $$result $$(( $$(date +%s) - start )) $$step $$log \
+    > $(SIGNOFF_WORK)/steps/$$step.result
+endef
+
+# Run every phase of $(1) even after a failure, then a summary of the
+# steps $(3) with their figure lines that fails if any step failed
 define SIGNOFF_SUMMARY
-@mkdir -p $(SIGNOFF_WORK)/steps
-@summary=$(SIGNOFF_WORK)/steps/$(2).txt; : > $$summary; failed=""; \
-for step in $(1); do \
-    log=$(SIGNOFF_WORK)/steps/$$step.log; start=$$(date +%s); \
-    if $(MAKE) --no-print-directory $$step SIGNOFF_STAGE=$(SIGNOFF_STAGE) SCAN_STAGE=$(SIGNOFF_STAGE) \
-        > $$log 2>&1; then result=PASS; else result=FAIL; failed="$$failed $$step"; fi; \
-    printf '%-4s %6d s  %-24s %s\n' $$result $$(( $$(date +%s) - start )) $$step $$log | tee -a $$summary; \
-    grep -E '^(SIGNOFF (PASS|OPEN|FAIL|PARTIAL|ERROR)|FLAT |CLOCK |ROUTED |IR |chain |[a-z-]+( [a-z]+)?: (PASS|FAIL|[0-9]+ passed))' $$log \
+@rm -rf $(SIGNOFF_WORK)/steps; mkdir -p $(SIGNOFF_WORK)/steps
+@summary=$(SIGNOFF_WORK)/steps/$(2).txt; : > $$summary; \
+for phase in $(1); do \
+    echo "$$(date -u +%H:%M:%S) phase: $$phase" | tr '+' ' ' | tee -a $$summary; \
+    for chain in $$phase; do \
+        ( for step in $$(echo $$chain | tr '+' ' '); do $(SIGNOFF_STEP); done ) & \
+    done; \
+    wait; \
+done; \
+failed=""; \
+for step in $(3); do \
+    result=$(SIGNOFF_WORK)/steps/$$step.result; log=$(SIGNOFF_WORK)/steps/$$step.log; \
+    if [ -f $$result ]; then cat $$result | tee -a $$summary; else echo "FAIL      - s  $$step no result" | tee -a $$summary; fi; \
+    grep -q '^PASS' $$result 2>/dev/null || failed="$$failed $$step"; \
+    grep -E '^(SIGNOFF (PASS|OPEN|FAIL|PARTIAL|ERROR)|FLAT |CLOCK |ROUTED |IR |RC |MARGIN |VIEWS? |chain |[a-z-]+( [a-z]+)?: (PASS|FAIL|[0-9]+ passed))' $$log 2>/dev/null \
         | sed 's/^/      /' >> $$summary; \
 done; \
 echo; cat $$summary; echo; \
@@ -281,8 +310,8 @@ endef
 
 ## signoff             rebuild both levels to GDS, run the sign-off command and every own check
 signoff:
-	$(call SIGNOFF_SUMMARY,$(SIGNOFF_BUILD_STEPS) $(SIGNOFF_LEVEL_STEPS) $(SIGNOFF_OWN_STEPS) $(SIGNOFF_FAULT_STEPS),signoff)
+	$(call SIGNOFF_SUMMARY,"$(SIGNOFF_PHASE_1)" "$(SIGNOFF_PHASE_2)" "$(SIGNOFF_PHASE_3)",signoff,$(subst +, ,$(SIGNOFF_PHASE_1) $(SIGNOFF_PHASE_2) $(SIGNOFF_PHASE_3)))
 
 ## signoff-own         every own check and its fault run on the existing databases
 signoff-own:
-	$(call SIGNOFF_SUMMARY,$(SIGNOFF_OWN_STEPS) $(SIGNOFF_FAULT_STEPS),signoff-own)
+	$(call SIGNOFF_SUMMARY,"$(subst $(space),+,$(strip $(SIGNOFF_OWN_STEPS) $(SIGNOFF_FAULT_STEPS)))",signoff-own,$(SIGNOFF_OWN_STEPS) $(SIGNOFF_FAULT_STEPS))
