@@ -85,6 +85,9 @@ export CAP_MARGIN  = 30
 export SLEW_MARGIN = 30
 export FULNEK_MAX_WIRE_UM = 500
 
+# SRAM read data is buffered at the pins before that repair
+export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/post_place.tcl
+
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
