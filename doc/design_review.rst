@@ -203,8 +203,8 @@ the cases below, listed with their outcome as the design now stands.
      - high
      - Handled in the design. A later significance write is merged into a
        matching word already in the read-ahead window.
-     - Top bench run ``+test=last_short`` on case ``last_short`` (1280x48,
-       16-row last slice) and lane bench run ``+case=lane_parent``.
+     - Top bench run ``+test=last_short`` on case ``last_short`` (1280x16,
+       one 16-row last slice) and lane bench run ``+case=lane_parent``.
 
 3 Findings on the lane floorplan change
 =======================================
@@ -264,3 +264,80 @@ requirements and the specification alone. The findings are given below.
      - Fixed. A 10 um halo is stated, and the row stores sit in the south
        corners, each below its gap.
      - The lane floorplan check (``make check-floorplan``).
+
+4 Findings of the closure work
+==============================
+
+The closure of the block went over the figures of lane run L9 and top run
+T11 that missed a target or stood close to one. Each finding is given with
+its fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Lane setup fell from +0.634 ns after the tree to -1.822 ns at global
+       routing before repair (L9). Nets from logic that the placer had drawn
+       into the channel below the parent store are routed round its ends,
+       since no track crosses it north to south.
+     - high
+     - Fixed. Soft blockages keep the channel for the SRAM interface cells
+       during global placement, and placement repair runs twice.
+     - Lane runs L10 to L13 (runs/L10.rst), stage margins of the closing
+       run.
+   * - C2
+     - The fitted RC gave Metal2 half the capacitance of Metal3 and
+       Metal5, which no cross-section of the stack gives, and only 70.8% of
+       nets over 200 um agreed with extraction within 10%.
+     - medium
+     - The fit is bounded to the kit's values with one capacitance scale.
+       Global and detailed routing agree in length (median ratio 1.045), so
+       the remaining error is each net's coupling to its neighbours, which
+       a per-layer table cannot follow. The 90% target stays open.
+     - ``make rc-agreement`` on the closing run, signoff/pending.
+   * - C3
+     - The clk spread across the hierarchy was 0.672 ns against 0.7 ns
+       (T11). The tree builder gives each gated net a tree as deep as its
+       size needs, so the top's registers behind small clock gates arrived
+       up to 0.68 ns before those behind large ones (run T12 after the tree).
+     - high
+     - Fixed at the top. Each clock gate whose registers arrive before
+       those of the latest gate is delayed at its clock input, ahead of the
+       tap balance. After the tree the spread went from 0.682 ns (T12) to
+       0.414 ns (T13), and routed and flat from 0.701 to 0.454 ns.
+       In the lane the tree builder's level balancing gave an identical
+       tree (L12), and delay cells ahead of early leaves moved the latest
+       leaves later in a trial on L11's tree, so neither was kept.
+     - Top runs T12 and T13 (runs/T12.rst), ``make flat-clock`` on the
+       closing run.
+   * - C4
+     - The top bench's runs took 54 s against 40 s, and its build 483 s,
+       so CI took about 35 minutes.
+     - medium
+     - The build was cut to 74 s (runs/B1.rst) and the top's function job
+       takes 8 threads in CI.
+     - runs/B1.rst, CI.
+   * - C5
+     - Two clock-tree runs of the top from one placement differed, because
+       a script sorted database handles. Two sets in scan stitching were
+       built the same way.
+     - medium
+     - Fixed. Every such set is sorted by name.
+     - Checksums of two builds of each level from one commit
+       (runs/T14.rst).
+   * - C6
+     - In the closing run, one SRAM read data pin of the top
+       (``g_packer[0]``, ``A_DOUT[63]``) drove 66.1 fF once extracted,
+       against 64 fF. The repeater that placement repair put on the net
+       stood 244 um from the pin, on a 64-bit bus whose coupling the layer
+       RC does not follow.
+     - high
+     - Fixed in the top's flow. Every SRAM output net that leaves its pin
+       by more than 60 um gets a buffer at the pin before placement repair.
+     - Top run T15 on the closing run's lane (runs/T14.rst).

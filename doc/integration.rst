@@ -107,7 +107,11 @@ pclk     fast    0.449      0.417          0.492        0.076
 =======  ======  =========  =============  ===========  =========
 
 The clk figures cover 19,702 flop and SRAM clock pins and the pclk figures
-328 flops. The earliest clk sinks are lane registers (``u_lane0`` and
+328 flops. Since T11 the top balances its clock gates before its taps. On
+the closing run T14 with lane L14 the slow corner read 4.419 ns latest and
+0.472 ns of spread for clk, and 1.152 ns and 0.165 ns for pclk
+(``make flat-clock``); the typical and fast corners and the means were not
+measured again on T14. The earliest clk sinks are lane registers (``u_lane0`` and
 ``u_lane1``) and the latest are in the output packers.
 
 4 Port budgets
@@ -210,7 +214,10 @@ rst_n       in   +1.461    +1.469    +8.5      +0.312    +0.303    -9.3
 ==========  ===  ========  ========  ========  ========  ========  ========
 
 The inputs agree within 12 ps. The outputs do not meet the 20 ps that the
-check allows, so ``make views-accuracy`` fails on 16 entries. Every output
+check allows, so ``make views-accuracy`` fails on 16 entries. On the views
+of the closing run (T14 and L14) the check gave the same picture: inputs
+within 10.5 ps, outputs from 27.2 to 44.6 ps apart (``irq`` hold the
+largest), 16 entries over. Every output
 reads late in the model, by 27 to 39 ps at setup and by 11 to 32 ps at
 hold. The cause is the clock pin. In the netlist the ``sg13g2_buf_4`` on
 ``clk`` drives the distributed clock net, while in the wrapper it drives the
@@ -351,6 +358,19 @@ The lanes' supply pins are TopMetal1 straps, 2.2 um wide at a pitch of
 The static IR drop inside the block is at most 3% per rail, counted from
 its supply pins and shared as 2.0% inside each lane and 1.0% at the top level.
 The drop of the chip grid up to those pins is not part of this figure.
+
+Two figures of the drop are given in the README, and they rest on different
+power. ``make ir-hierarchy`` takes each level's power from the timer's
+default switching activity on the inputs, propagated through the logic,
+which gives a lane 100.5 mW at the typical corner, and feeds each level at
+its own supply pins; the lane's worst terminal and the top's worst lane pin
+are then added per rail. The sign-off command's ``ir`` check takes the
+power of the bench's workload (25.7 mW for a lane) over every supply pin
+shape of the level as an ideal source. On the closing run's lane (L14) the
+first gives 1.325% on VSS and the second 0.084%. The power alone accounts
+for a factor of 3.9; the rest of the difference lies in how the two tools
+solve the grid and which terminal they report, which was not taken apart
+further. The README's target row gives the first, the larger.
 
 10 What the integrator provides
 ===============================

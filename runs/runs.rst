@@ -80,6 +80,34 @@ T11    L9      placed     +1.089    0.000     +2.780    -0.598     n/a       n/a
 T11    L9      cts        +0.679    0.000     +2.946    +0.074     n/a       n/a    n/a     n/a        n/a
 T11    L9      grt        +0.230    0.000     +2.915    +0.080     0         n/a    n/a     n/a        n/a
 T11    L9      routed     +0.441    0.000     +2.938    +0.056     0         0      24,345  549,506    84.7%
+L10    own     placed     +1.035    0.000     +3.447    -0.520      n/a       n/a    n/a     n/a        n/a
+L10    own     cts        +0.499    0.000     +3.378    +0.080      n/a       n/a    n/a     n/a        n/a
+L10    own     grt        +0.206    0.000     +3.299    +0.080      0         n/a    n/a     n/a        n/a
+L11    own     placed     +0.815    0.000     +3.405    -0.508      n/a       n/a    n/a     n/a        n/a
+L11    own     cts        +0.529    0.000     +3.305    +0.081     n/a       n/a    n/a     n/a        n/a
+L11    own     grt        +0.254    0.000     +3.267    +0.082     0         n/a    n/a     n/a        n/a
+L13    own     placed     +0.948    0.000     +3.405    -0.508     n/a       n/a    n/a     n/a        n/a
+L13    own     cts        +0.529    0.000     +3.305    +0.081     n/a       n/a    n/a     n/a        n/a
+L13    own     grt        +0.238    0.000     +3.267    +0.082     0         n/a    n/a     n/a        n/a
+L13    own     routed     +0.207    0.000     +3.335    +0.074     0         n/a    n/a     n/a        n/a
+L13    own     eco        +0.300    0.000     +3.775    +0.035     0         0      28,459  503,567    52.6%
+T12    L13     placed     +1.019    0.000     +3.223    -0.540     n/a       n/a    n/a     n/a        n/a
+T12    L13     cts        +0.749    0.000     +3.060    +0.056     n/a       n/a    n/a     n/a        n/a
+T12    L13     grt        +0.300    0.000     +2.973    +0.080     0         n/a    n/a     n/a        n/a
+T13    L13     cts        +0.622    0.000     +3.076    +0.049     n/a       n/a    n/a     n/a        n/a
+T13    L13     grt        +0.363    0.000     +2.990    +0.079     0         n/a    n/a     n/a        n/a
+L14    own     placed     +0.948    0.000     +3.405    -0.508     n/a       n/a    n/a     n/a        n/a
+L14    own     cts        +0.529    0.000     +3.305    +0.081     n/a       n/a    n/a     n/a        n/a
+L14    own     grt        +0.238    0.000     +3.267    +0.082     0         n/a    n/a     n/a        n/a
+L14    own     routed     +0.259    0.000     +3.338    +0.071     0         n/a    n/a     n/a        n/a
+L14    own     eco        +0.359    0.000     +3.773    +0.030     0         0      28,460  503,563    52.6%
+T14    L14     placed     +1.019    0.000     +3.223    -0.540     n/a       n/a    n/a     n/a        n/a
+T14    L14     cts        +0.622    0.000     +3.076    +0.049     n/a       n/a    n/a     n/a        n/a
+T14    L14     grt        +0.358    0.000     +2.989    +0.080     0         n/a    n/a     n/a        n/a
+T14    L14     routed     +0.392    0.000     +3.040    +0.048     0         0      24,596  551,882    84.7%
+T15    L14     placed     +0.915    0.000     +3.223    -0.540     n/a       n/a    n/a     n/a        n/a
+T15    L14     cts        +0.622    0.000     +3.076    +0.049     n/a       n/a    n/a     n/a        n/a
+T15    L14     grt        +0.351    0.000     +2.992    +0.080     0         n/a    n/a     n/a        n/a
 =====  ======  =========  ========  ========  ========  =========  ========  =====  ======  =========  =====
 
 Cells and area are the standard cells of the level itself. Utilization
@@ -112,6 +140,20 @@ The runs that decided something have a record of their own:
   project's own checks across the hierarchy;
 - T10.rst: ``make signoff`` from a clean checkout (T10), the clock balance
   order that kept the top's tree from repeating, and the final top T11.
+- L10.rst: runs L10 to L13, the setup lost at global routing over the
+  parent store and the channel blockages that cured it;
+- RC1.rst: where the global-route estimate differs from extraction, and
+  the fits tried;
+- T12.rst: runs T12 and T13, the top's gated branches and the clock gate
+  balance;
+- T14.rst: ``make signoff`` of commit ``7ff8d3b`` from a clean checkout
+  (L14 and T14), a second build of both levels with equal databases, and
+  the SRAM read data fix that followed;
+- T15.rst: the top rebuilt with that fix on L14, and its sign-off.
+
+L12 (the tree builder's level balancing) wrote L11's database again and
+has no row of its own. T13 started from T12's placement, and T15 from
+T14's floorplan.
 
 T9's routed row gives sign-off's extraction (build/signoff/top-T9); the
 ORFS final report had estimated +0.717 ns setup and +0.064 ns hold.

@@ -8,75 +8,109 @@ write master. Its four lanes are one hardened partition, `fulnek_lane`, placed
 four times. Each lane holds two decode streams that share one two-stage binary
 arithmetic decoder. Software queues pictures over APB3 on its own clock.
 
-![Routed top level, run T11](runs/fulnek_final.png)
+![Routed top level, closing run T14](runs/fulnek_final.png)
 
-The design is **not signed off** yet, because three targets that the
-project's own scripts measure are missed. They stand in signoff/pending
-with their figures: the lane's setup margin after global routing, the
-net-delay agreement of the global-route estimate with extraction, and the
-top bench's run time (54 s against 40 s). Both levels pass the sign-off
-command. The lane (flow run L9, through its routed ECO) and the top (flow
-run T11, on L9's views and GDS) each end their whole `signoff run` in
-SIGNOFF PASS, in both modes and every corner (runs/signoff.rst). Flat
-timing, clock insertion and skew, IR drop, the routed floorplan, the scan
-shift and the four-state simulation pass across the hierarchy. `make
-signoff` from a clean checkout built both levels to GDS and is recorded
-with T11 in runs/T10.rst. The RTL is frozen (specification, section 9).
+## Release 1.0
+
+Release 1.0 is commit `7ff8d3b`. One `make signoff` from a clean checkout
+of it (closing run T14, runs/T14.rst) built both levels to GDS, ran the
+sign-off command at each level, every own check with its fault run, and
+`make views`. The release is **not signed off**:
+
+- `fulnek_lane` (lane run L14) ends its whole `signoff run` in SIGNOFF PASS,
+  and its `--release` run too (30 checks passed).
+- `fulnek` (top run T14) passed 29 checks and failed `electrical`: one SRAM
+  read data pin, `g_packer[0]` `A_DOUT[63]`, drove 66.12 fF against 64 fF.
+  Its `--release` run fails on the same pin. The fix (commit `8919031`,
+  SRAM read data buffered at the pins) was built on L14 as top run T15,
+  whose sign-off is recorded in runs/T15.rst; a whole `make signoff` with
+  the fix has not been run.
+- Three targets measured by the project's own scripts stay open in
+  signoff/pending: the RC agreement on long nets (68.0% within 10%,
+  against 90%), the top bench's run time (43.7 to 51 s against 40 s) and
+  the accuracy of the timing models at the outputs (27 to 45 ps against
+  20 ps).
+
+Every other own check of T14 passed: flat timing in both modes, clock
+insertion delay and skew, IR drop across the hierarchy, the routed
+floorplan, the scan shift, the four-state run, the long run and the stage
+margins. A second build of the same commit wrote identical final databases
+at both levels.
+
+The hand-off views are built by `make views` into build/views, with a
+generated manifest that names the run and commit of each. Nothing built is
+committed.
+
+| View | Levels | Make target |
+|---|---|---|
+| GDS (lanes and SRAMs merged in) | fulnek, fulnek_lane | `make views` |
+| LEF abstract (supply pins on TopMetal2 at the top) | fulnek, fulnek_lane | `make views` |
+| Liberty, slow, typical and fast | fulnek, fulnek_lane | `make views` |
+| Netlist, with and without supply pins | fulnek, fulnek_lane | `make views` |
+| SPEF, slow, typical and fast | fulnek, fulnek_lane | `make views` |
+| SDC, `func` and `shift` | fulnek, fulnek_lane | `make views` |
+| Timing models against netlist and SPEF | fulnek, fulnek_lane | `make views-accuracy` |
+| Technology set-up for the next blocks | flow/techsetup (doc/techsetup.rst) | `make techsetup` |
 
 ## Targets and results
 
-The table gives each target of the specification against the latest
-measurement and the run that gave it (runs/runs.rst). Stage figures are ORFS
-estimates at the slow corner with 5% derates and 0.26 ns setup uncertainty.
-Routed figures come from the sign-off command's extraction. The top's figures
-rest on the lane's abstract and timing views. Figures of L9 were made with
-the scripts of commit `5bec231` (runs/L9.rst, runs/T10.rst) and those of
-T11 with commit `ff9a01a` (runs/T10.rst).
+The table gives each target of the specification against the closing run
+T14 (commit `7ff8d3b`, runs/T14.rst) unless a row names another run. Stage
+figures are the flow's estimates at the slow corner with 5% derates and
+0.26 ns setup uncertainty. Routed figures come from the sign-off command's
+extraction. The top's sign-off figures rest on the lane's abstract and
+timing models, and are estimates in that sense; the flat figures do not.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock | 8.62 ns (116 MHz) | 8.62 ns in every run | all |
-| Setup slack after placement | at least 0.86 ns | lane +0.986 ns, top +1.089 ns | L9, T11 |
-| Setup slack after clock tree | at least 0.43 ns | lane +0.634 ns, top +0.679 ns | L9, T11 |
-| Setup slack after global route | at least 0.17 ns | lane +0.132 ns (miss), top +0.230 ns | L9, T11 |
-| Hold from clock tree synthesis on | met | lane +0.080 ns, top +0.074 ns after the tree (fast) | L9, T11 |
-| Lane setup and hold, routed, every corner | met | +0.057 ns and +0.056 ns | L9 ECO, `signoff run` |
-| Top setup and hold, routed, every corner (lane views) | met | +0.441 ns and +0.056 ns | T11, `signoff run` |
-| Flat setup and hold, functional mode | met | +0.057 ns (slow), +0.056 ns (fast) | T11 on L9, `make flat-timing` |
-| Flat setup and hold, shift mode | met | +1.793 ns (slow), +0.056 ns (fast) | T11 on L9, `make flat-timing` |
-| Clock insertion delay | at most 5.1 ns | 4.212 ns (clk), 1.150 ns (pclk) | T11 on L9, `make flat-clock` |
-| Clock skew across the hierarchy | at most 0.7 ns | 0.672 ns (clk), 0.167 ns (pclk) | T11 on L9, `make flat-clock` |
-| Static IR drop | 3% per rail, shared | lane 1.133% (VSS) plus top 0.087% = 1.221% | T11 on L9, `make ir-hierarchy` |
-| Lane utilization | 53% at the routed database | 52.83% | L9 ECO, `signoff run` |
-| Channels between partitions | at most 30 um | 29.76 um between lanes, 11.34 um to the strip | T11, `make floorplan-routed` |
-| Outline | 2:1, fixed at RTL freeze | 4127.04 x 2063.88 um (lane 994.08 x 1553.58 um) | frozen |
-| RC agreement, setup WNS | within 0.26 ns | 0.196 ns apart | L9, `make rc-agreement` |
-| RC agreement, long nets | 90% within 10% | 70.8% (miss) | L9, `make rc-agreement` |
+| Setup slack after placement | at least 0.86 ns | lane +0.948 ns, top +1.019 ns | L14, T14 |
+| Setup slack after clock tree | at least 0.43 ns | lane +0.529 ns, top +0.622 ns | L14, T14 |
+| Setup slack after global route | at least 0.17 ns | lane +0.238 ns, top +0.358 ns | L14, T14 |
+| Hold from clock tree synthesis on | met | lane +0.081 ns, top +0.049 ns after the tree (fast) | L14, T14 |
+| Lane setup and hold, routed, every corner | met | +0.359 ns and +0.030 ns (+0.259 ns setup before the ECO) | L14, `signoff run` |
+| Top setup and hold, routed, every corner (lane models) | met | +0.392 ns and +0.048 ns | T14, `signoff run` |
+| Top slew, capacitance and fanout | met | one SRAM pin at 66.12 fF of 64 fF (miss); met in T15 | T14, T15 |
+| Flat setup and hold, functional mode | met | +0.377 ns (slow), +0.037 ns (fast) | T14, `make flat-timing` |
+| Flat setup and hold, shift mode | met | +2.125 ns (slow), +0.037 ns (fast) | T14, `make flat-timing` |
+| Clock insertion delay | at most 5.1 ns | 4.419 ns (clk), 1.152 ns (pclk) | T14, `make flat-clock` |
+| Clock skew across the hierarchy | at most 0.7 ns | 0.472 ns (clk), 0.165 ns (pclk) | T14, `make flat-clock` |
+| Static IR drop | 3% per rail, shared | lane 1.325% (VSS) plus top 0.083% = 1.408%, default activity | T14, `make ir-hierarchy` |
+| Lane utilization | 53% at the routed database | 52.65% | L14, `signoff run` |
+| Channels between partitions | at most 30 um | 29.76 um between lanes, 11.34 um to the strip | T14, `make floorplan-routed` |
+| Outline | 2:1, fixed at RTL freeze | 4127.04 x 2063.88 um (lane 994.08 x 1553.58 um) | frozen, `goals` |
+| RC agreement, setup WNS | within 0.26 ns | 0.021 ns apart | L14, `make rc-agreement` |
+| RC agreement, long nets | 90% within 10% | 68.0% (miss) | L14, `make rc-agreement` |
 | Throughput | at least 3200 bins per 1000 cycles | 3906 | bench `+test=workload` |
 | Lane throughput, both streams busy | one bin per cycle | 995 bins per 1000 cycles | lane bench `+case=lane_basic` |
-| Lane cells | 16,000 planned | 20,185 logic cells (+26.2%), 28,515 routed | L9 |
-| Top cells | 14,000 planned | 14,951 logic cells (+6.8%), 24,345 placed | T11, `signoff run` |
-| Scan shift through every chain | passes | 4 lane chains and 17 top chains | `make scan-sim` on L9 and T11 |
-| No control output unknown after reset | passes | passes | `make xcheck` |
-| Coverage, mutants | 90% lines and branches; 26 and 14 | lane 98.8% / 98.1%, 26 and 16; top 99.3% / 98.5%, 28 and 16 | `signoff run` |
+| Lane cells | 16,000 planned | 20,185 logic cells (+26.2%), 28,460 placed | L14 |
+| Top cells | 14,000 planned | 14,951 logic cells (+6.8%), 24,596 placed | T14, `signoff run` |
+| Scan shift through every chain | passes | 4 lane chains and 17 top chains | T14, `make scan-sim` |
+| No control output unknown after reset | passes | passes | T14, `make xcheck` |
+| Coverage, mutants | 90% lines and branches; 26 and 14 | lane 98.8% / 98.1%, 26 and 16; top 99.3% / 98.5%, 28 and 16 | L14, T14, `signoff run` |
 
 ## Status
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the reference
 model and its cases, the RTL of both levels (frozen), both testbenches, the
-constraints per mode and level, the technology set-up with the fitted layer
-RC, scan swap and stitching, the lane floorplan after its review
-(doc/design_review.rst, section 3), both levels through routing to GDS, the
-lane's routed ECO, the top's clock trunk and H-tree, the project's own
-sign-off scripts (`make signoff-own`), and a whole `signoff run` ending in
-SIGNOFF PASS at each level. Open, with their figures in signoff/pending:
+constraints per mode and level, the technology set-up as one make include
+(flow/techsetup/techsetup.mk, doc/techsetup.rst) with the bounded RC fit,
+scan swap and stitching, the lane floorplan and its SRAM channel, both
+levels through routing to GDS, the lane's routed ECO, the top's clock trunk,
+H-tree and clock gate balance, the hand-off views, the project's own
+sign-off scripts and the stage-margin check, all in `make signoff`. Open:
 
-- the lane's setup slack after global routing, +0.132 ns against the
-  0.17 ns stage margin (L9); the routed lane passes after its ECO;
-- the global-route estimate's net delays against extraction: 70.8% of long
-  nets within 10%, against 90% (L9); its setup WNS agrees;
-- the top bench's runs take 54 s together on a quiet machine, against 40 s;
-- CI takes about 30 to 39 minutes against the 20-minute aim.
+- the top's electrical check in a whole `make signoff`: fixed in the flow
+  and passed on T15, not yet run from a clean checkout;
+- the global-route estimate's delays on nets over 200 um: 68.0% within 10%,
+  against 90%, after three fits (runs/RC1.rst); the per-net coupling that
+  extraction sees is beyond a per-layer table;
+- the top bench's runs take 43.7 s pinned to two cores and 51 s in CI,
+  against 40 s (runs/B1.rst);
+- the timing models' outputs differ from netlist and SPEF by 27 to 45 ps,
+  against 20 ps (doc/integration.rst, section 5).
+
+CI took 697 s on a clean clone of `7ff8d3b` with an empty HOME.
 
 ## RTL freeze
 
@@ -89,7 +123,7 @@ a review finding or a failing test, and its commit names that reason.
 
 | Folder | Content |
 |---|---|
-| doc/ | specification, interface, design review table, integration notes |
+| doc/ | specification, interface, design review table, integration notes, technology set-up |
 | rtl/ | SystemVerilog: common wrappers, lane, top |
 | model/ | Python reference model (bit-exact decoder and encoder), case generator |
 | tests/ | model tests and generated cases (tests/cases) |
@@ -122,13 +156,18 @@ both levels.
 
 rebuilds both levels from synthesis to GDS (the lane through its routed ECO,
 `make lane-final`, then `make top-final`), runs `signoff run` on each level,
-then the project's own checks: flat timing across the hierarchy, clock
-insertion delay and skew, the routed floorplan figures, IR drop across the
-hierarchy, the scan shift simulation, the four-state simulation and the long
-1920x1088 run, each with its fault run. It takes hours and fails unless every
-step passes. Each top scan chain runs from its `scan_in` port through the
-lane's chain first, as the RTL wires it, and then through the top's own
-segment, so the lanes' inputs keep their RTL nets for the equivalence check.
+the RC agreement and its fault run, then the project's own checks: flat
+timing across the hierarchy, clock insertion delay and skew, the routed
+floorplan figures, IR drop across the hierarchy, the scan shift simulation,
+the four-state simulation, the long 1920x1088 run and the recorded stage
+margins, each with its fault run, and last `make views`. The top's build,
+the lane's sign-off and the RC agreement run side by side, and so do the
+top's sign-off and the own checks; it takes about two hours on 15 cores and
+fails unless every step passes. After a change that moves the main figures,
+`make signoff SIGNOFF_RECORD=--record` records them in runs/signoff.csv.
+Each top scan chain runs from its `scan_in` port through the lane's chain
+first, as the RTL wires it, and then through the top's own segment, so the
+lanes' inputs keep their RTL nets for the equivalence check.
 
 Other targets are listed by `make help`. The flow writes to build/, which may
 be a link to a cache folder.
