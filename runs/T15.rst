@@ -27,8 +27,15 @@ T15    +0.915 ns    +0.622 ns    +0.351 ns     +0.049 ns
 ==========
 
 ``signoff run signoff/fulnek.toml -D top=Y1 -D lane=build/flow/lane/results/ihp-sg13g2/fulnek_lane/L14-eco``
-(build/signoff/top-T15) passed ``electrical`` (19 of 19), which T14 had
-failed on ``g_packer[0]`` ``A_DOUT[63]`` at 66.12 fF. The lane's own run on
+(build/signoff/top-T15, six threads, started 01:52 UTC) passed
+``electrical`` (19 of 19), which T14 had failed on ``g_packer[0]``
+``A_DOUT[63]`` at 66.12 fF. By 03:33 UTC it had passed 26 checks and
+failed none: lock, design, size, structure, antenna, placement, equiv,
+crossings, parasitics, electrical, slack, corners, grid, bench,
+constrained, clocks, exceptions, sdc, coverage, routing, power, ir,
+gatesim, macros, rtl and mutants. ``drc`` and ``lvs`` were still running
+(two of the kit's rule decks) and ``levels``, ``goals`` and ``record`` had
+not reported when this record was written, so T15 has no verdict here. The lane's own run on
 the same GDS in this checkout (build/signoff/lane-L14) ended in SIGNOFF
 PASS with 30 checks passed. The own checks across the hierarchy were run
 on T15 and L14 (``make flat-clock flat-timing floorplan-routed

@@ -23,8 +23,9 @@ sign-off command at each level, every own check with its fault run, and
   read data pin, `g_packer[0]` `A_DOUT[63]`, drove 66.12 fF against 64 fF.
   Its `--release` run fails on the same pin. The fix (commit `8919031`,
   SRAM read data buffered at the pins) was built on L14 as top run T15,
-  whose sign-off is recorded in runs/T15.rst; a whole `make signoff` with
-  the fix has not been run.
+  which passed 26 checks of its sign-off, electrical included, with DRC
+  and LVS still running when this was written (runs/T15.rst); a whole
+  `make signoff` with the fix has not been run.
 - Three targets measured by the project's own scripts stay open in
   signoff/pending: the RC agreement on long nets (68.0% within 10%,
   against 90%), the top bench's run time (43.7 to 51 s against 40 s) and
