@@ -125,9 +125,10 @@ lane-views:
 
 # The routed lane's timing models, which the top is built and signed off
 # with, come from the hand-off views step (mk/views.mk): written from its
-# extraction without the SDC's driving cells and with the 5% derate in
-# the setup and hold arcs. The flow session's own models carried the
-# ports' driving cell and no derate (454 ps on the rst_n setup arc).
+# extraction with the SDC's driving cells, each arc measured from its
+# ports' own arrivals, and with the 5% derate in the setup and hold
+# arcs. The flow session's own models counted the ports' driving cell
+# into every arc and had no derate (454 ps on the rst_n setup arc).
 lane-models:
 	$(MAKE) --no-print-directory -j $(VIEWS_THREADS) $(foreach corner,slow typ fast,$(VIEWS_DIR)/fulnek_lane/fulnek_lane.$(corner).lib)
 	for corner in slow typ fast; do \

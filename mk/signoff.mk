@@ -270,7 +270,7 @@ SIGNOFF_FAULT_STEPS := flat-timing-fault flat-clock-fault floorplan-routed-fault
                        scan-sim-fault xcheck-fault stage-margins-fault
 SIGNOFF_PHASE_1     := lane-final
 SIGNOFF_PHASE_2     := top-final signoff-lane rc-agreement+rc-agreement-fault
-SIGNOFF_PHASE_3     := signoff-top $(subst $(space),+,$(strip $(SIGNOFF_OWN_STEPS) $(SIGNOFF_FAULT_STEPS) views))
+SIGNOFF_PHASE_3     := signoff-top $(subst $(space),+,$(strip $(SIGNOFF_OWN_STEPS) $(SIGNOFF_FAULT_STEPS) views views-accuracy views-accuracy-fault))
 
 # One step: $$step, with its log, wall time and result line in the summary
 define SIGNOFF_STEP

@@ -70,26 +70,14 @@ $(VIEWS_DIR)/$(1)/$(1).%.spef: $(VIEWS_DIR)/$(1)/source.txt
 	    SIGNOFF_RC_LAYERS=$(ROOT)/flow/techsetup/rc_layers.tcl $(OPENROAD_VIEW) flow/signoff/views.tcl,$$@.log)
 
 # The timing model is written from the functional SDC with its driving
-# cells taken out, because write_timing_model counts the clock port's
-# driving cell into every arc. The transitions that they give are set
-# in their place.
-$(VIEWS_DIR)/$(1)/model.sdc: constraints/$(1).func.sdc
-	@mkdir -p $$(@D)
-	sed '/^ *set_driving_cell /d' $$< > $$@
-	! grep -n 'set_driving_cell' $$@
-
-$(VIEWS_DIR)/$(1)/$(1).%.transitions.tcl: constraints/$(1).func.sdc $(VIEWS_DIR)/$(1)/$(1).v $(VIEWS_DIR)/$(1)/$(1).%.spef \
-    $(if $(filter fulnek,$(1)),$(VIEWS_DIR)/fulnek_lane/fulnek_lane.v $(VIEWS_DIR)/fulnek_lane/fulnek_lane.%.spef)
-	$(call VIEW_LOGGED,VIEW_LEVEL=$(1) VIEW_CORNER=$$* VIEW_LIBERTY="$$(LIBERTY_$$*)" VIEW_SDC=$$< \
-	    VIEW_NETLIST=$(VIEWS_DIR)/$(1)/$(1).v VIEW_SPEF=$(VIEWS_DIR)/$(1)/$(1).$$*.spef \
-	    VIEW_LANE_NETLIST=$(VIEWS_DIR)/fulnek_lane/fulnek_lane.v VIEW_LANE_SPEF=$(VIEWS_DIR)/fulnek_lane/fulnek_lane.$$*.spef \
-	    VIEW_FILE=$$@ $(STA_VIEW) flow/views/port_slews.tcl,$$@.log)
-
-$(VIEWS_DIR)/$(1)/$(1).%.lib: $(VIEWS_DIR)/$(1)/model.sdc $(VIEWS_DIR)/$(1)/$(1).%.transitions.tcl $(VIEWS_DIR)/$(1)/$(1).v \
+# cells, so that each port's net inside is driven as in the netlist
+# session. write_timing_model counts the clock port's driving cell into
+# every arc, so timing_model.tcl measures every arc again from the
+# ports' own arrivals.
+$(VIEWS_DIR)/$(1)/$(1).%.lib: constraints/$(1).func.sdc $(VIEWS_DIR)/$(1)/$(1).v \
     $(VIEWS_DIR)/$(1)/$(1).%.spef \
     $(if $(filter fulnek,$(1)),$(VIEWS_DIR)/fulnek_lane/fulnek_lane.v $(VIEWS_DIR)/fulnek_lane/fulnek_lane.%.spef)
 	$(call VIEW_LOGGED,VIEW_LEVEL=$(1) VIEW_CORNER=$$* VIEW_LIBERTY="$$(LIBERTY_$$*)" VIEW_SDC=$$< \
-	    VIEW_TRANSITIONS=$(VIEWS_DIR)/$(1)/$(1).$$*.transitions.tcl \
 	    VIEW_NETLIST=$(VIEWS_DIR)/$(1)/$(1).v VIEW_SPEF=$(VIEWS_DIR)/$(1)/$(1).$$*.spef \
 	    VIEW_LANE_NETLIST=$(VIEWS_DIR)/fulnek_lane/fulnek_lane.v VIEW_LANE_SPEF=$(VIEWS_DIR)/fulnek_lane/fulnek_lane.$$*.spef \
 	    VIEW_FILE=$$@ $(STA_VIEW) flow/views/timing_model.tcl,$$@.log)
@@ -120,9 +108,7 @@ views:
 	    $(foreach level,$(VIEW_LEVELS),--run $(level)=$(VIEW_RUN_$(level)):$(abspath $(VIEW_RESULTS_$(level)))) \
 	    $(VIEW_FILES)
 
-# The transitions are kept beside the models they were written for
-view-files: $(VIEW_FILES) $(foreach level,$(VIEW_LEVELS),$(foreach corner,$(VIEW_CORNERS), \
-              $(VIEWS_DIR)/$(level)/$(level).$(corner).transitions.tcl))
+view-files: $(VIEW_FILES)
 
 # ------------------------------------------------------------------
 # Accuracy of the timing models
@@ -180,25 +166,31 @@ views-accuracy:
 
 accuracy-logs: $(ACCURACY_LOGS)
 
-# The fault's lane model keeps the SDC's driving cells, as the lane's
-# flow views (lane-views) are written. The slice inputs' setup, 8 ps
-# apart on the good model, must then be caught.
+# The fault's lane model is written with the SDC's driving cells taken
+# out, so that every port is driven by an ideal step: the clock then
+# reaches the registers earlier than any driving cell lets it, and the
+# outputs' setup, 15 ps apart on the good model, must be caught.
 ACCURACY_FAULT_DIR = $(VIEWS_DIR)/fault
 
+$(ACCURACY_FAULT_DIR)/fulnek_lane.undriven.sdc: constraints/fulnek_lane.func.sdc
+	@mkdir -p $(@D)
+	sed '/^ *set_driving_cell /d' $< > $@
+	! grep -n 'set_driving_cell' $@
+
 $(ACCURACY_FAULT_DIR)/fulnek_lane/fulnek_lane.%.lib: $(VIEWS_DIR)/fulnek_lane/fulnek_lane.v $(VIEWS_DIR)/fulnek_lane/fulnek_lane.%.spef \
-    $(VIEWS_DIR)/fulnek_lane/fulnek_lane.%.transitions.tcl
+    $(ACCURACY_FAULT_DIR)/fulnek_lane.undriven.sdc
 	@mkdir -p $(@D)
 	$(call VIEW_LOGGED,VIEW_LEVEL=fulnek_lane VIEW_CORNER=$* VIEW_LIBERTY="$(LIBERTY_$*)" \
-	    VIEW_SDC=constraints/fulnek_lane.func.sdc VIEW_NETLIST=$< VIEW_SPEF=$(VIEWS_DIR)/fulnek_lane/fulnek_lane.$*.spef \
-	    VIEW_TRANSITIONS=$(VIEWS_DIR)/fulnek_lane/fulnek_lane.$*.transitions.tcl VIEW_FILE=$@ $(STA_VIEW) flow/views/timing_model.tcl,$@.log)
+	    VIEW_SDC=$(ACCURACY_FAULT_DIR)/fulnek_lane.undriven.sdc VIEW_NETLIST=$< VIEW_SPEF=$(VIEWS_DIR)/fulnek_lane/fulnek_lane.$*.spef \
+	    VIEW_FILE=$@ $(STA_VIEW) flow/views/timing_model.tcl,$@.log)
 
-## views-accuracy-fault the accuracy check must fail on a lane model written with its driving cells
+## views-accuracy-fault the accuracy check must fail on a lane model written without driving cells
 views-accuracy-fault:
 	@status=0; $(MAKE) --no-print-directory views-accuracy ACCURACY_LEVELS=fulnek_lane \
 	    ACCURACY_MODELS=$(ACCURACY_FAULT_DIR) ACCURACY_DIR=$(ACCURACY_FAULT_DIR)/accuracy \
 	    > $(ACCURACY_FAULT_DIR).log 2>&1 || status=$$?; \
 	grep -E '^(ACCURACY|  )' $(ACCURACY_FAULT_DIR).log; \
 	if [ $$status -ne 0 ] && grep -q -E '^ACCURACY FAIL, [0-9]+ differences? over 20 ps' $(ACCURACY_FAULT_DIR).log \
-	    && grep -q -E '^  over the limit: fulnek_lane func slow slice in setup ' $(ACCURACY_FAULT_DIR).log; \
-	then echo "views-accuracy-fault: PASS, the model with driving cells was caught"; \
-	else echo "views-accuracy-fault: FAIL, the model with driving cells was not caught"; exit 1; fi
+	    && grep -q -E '^  over the limit: fulnek_lane func slow slice out setup ' $(ACCURACY_FAULT_DIR).log; \
+	then echo "views-accuracy-fault: PASS, the model written without driving cells was caught"; \
+	else echo "views-accuracy-fault: FAIL, the model written without driving cells was not caught"; exit 1; fi
