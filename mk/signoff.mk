@@ -131,7 +131,7 @@ define FAULT_JUDGE
 [ $$status -eq 2 ] && grep -m 1 -E -e '$(2)' $(1) | grep -q -E -e '$(3)' && grep -q -E -e '$(4)' $(1)
 endef
 
-.PHONY: flat-timing flat-timing-fault flat-clock flat-clock-fault
+.PHONY: flat-timing flat-timing-fault flat-clock flat-clock-fault flat-clock-corners
 
 ## flat-timing         setup and hold of the linked levels, both modes, slow and fast
 flat-timing:
@@ -152,6 +152,11 @@ flat-timing-fault: $(SIGNOFF_VIEWS)
 ## flat-clock          clock insertion delay and skew at every flop and SRAM, slow corner
 flat-clock: $(SIGNOFF_VIEWS)
 	@$(call FLAT_RUN,flat_clock,func,slow,$(SIGNOFF_OUT)/clock/func-slow.log,)
+
+## flat-clock-corners  clock insertion delay and skew at the typical and fast corners too
+flat-clock-corners: $(SIGNOFF_VIEWS)
+	@$(call FLAT_RUN,flat_clock,func,typ,$(SIGNOFF_OUT)/clock/func-typ.log,)
+	@$(call FLAT_RUN,flat_clock,func,fast,$(SIGNOFF_OUT)/clock/func-fast.log,)
 
 ## flat-clock-fault    the clock check must name a lane register clocked 20 ns late and miss
 flat-clock-fault: $(SIGNOFF_VIEWS)

@@ -84,6 +84,11 @@ dict for {clock times} $arrivals {
   foreach entry [lrange $ordered 0 2] {
     puts [format "  %-5s earliest %7.3f  %s" $clock {*}$entry]
   }
+  set sum 0.0
+  foreach entry $times {
+    set sum [expr { $sum + [lindex $entry 0] }]
+  }
+  puts [format "  %-5s mean     %7.3f" $clock [expr { $sum / [llength $times] }]]
   puts [format "CLOCK %-5s %-4s  sinks %6d  insertion %6.3f ns (at most %.3f)  spread %6.3f ns (at most %.3f)  %s" \
           $clock $corner [llength $times] $latest $insertion_limit $spread $spread_limit $status]
 }
