@@ -341,3 +341,17 @@ its fix and the run that covers it.
      - Fixed in the top's flow. Every SRAM output net that leaves its pin
        by more than 60 um gets a buffer at the pin before placement repair.
      - Top run T15 on the closing run's lane (runs/T14.rst).
+   * - C7
+     - The timing models read every output 27 to 45 ps later than the
+       netlist with SPEF (16 entries of ``make views-accuracy`` over
+       20 ps on T14). They were written with an ideal ramp at each port in
+       place of the driving cell, which reads the lane's first clock
+       buffers 30 ps slow through its 0.11 pF clock net, and each input's
+       capacitance held the SDC's own 20 fF load.
+     - medium
+     - Fixed in the views step. The models keep the driving cells and
+       measure every arc from the ports' own arrivals, input capacitances
+       leave out the SDC's load, and the fast model takes each output's
+       shortest path (``irq``).
+     - ``make views-accuracy`` and its fault run on T14's views
+       (runs/V1.rst) and in the closing run (runs/T16.rst).

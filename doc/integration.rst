@@ -52,8 +52,9 @@ The views are made as follows.
   its Metal1 and TopMetal1 shapes at the outline are obstruction. The lane's
   abstract is the one that the top was built with.
 * Each Liberty view is written in a session of its own, with one corner
-  loaded, from the functional SDC without its driving cells. Its arcs are
-  described in section 5.
+  loaded, from the functional SDC. Every arc is measured again from the
+  ports' own arrivals, so that no arc carries the SDC's driving cell
+  (section 5).
 * The netlists leave out fill, end caps and taps. Antenna diodes stay in,
   because the extracted nets run through their pins.
 * The SPEF is extracted from the routed database with the kit's OpenRCX
@@ -88,31 +89,31 @@ The NoC and the wavelet synthesis block must be balanced to the same insertion
 delay, because the port budgets of section 4 count from the mean clock arrival
 on either side.
 
-The arrivals below were measured on T11 with lane run L9, flat across the
-hierarchy from both levels' netlists and SPEF, with a ``sg13g2_buf_4``
-driving the clock port. Latest and earliest are the late arrivals with the
-5% derate at every flop and SRAM clock pin, as the specification's limits
-count them. The mean is the register arrival midway between early and late,
-averaged over the registers, which is the reference of the port budgets.
+The arrivals below were measured on the closing run T16 (lane L15), flat
+across the hierarchy from both levels' netlists and SPEF, with a
+``sg13g2_buf_4`` driving the clock port (``make flat-clock`` at the slow
+corner, ``make flat-clock-corners`` at the typical and fast ones). Latest,
+earliest and mean are late arrivals with the 5% derate at every flop and
+SRAM clock pin, as the specification's limits count them; the mean is
+taken over all of them. The skew column is the spread, latest less
+earliest.
 
 =======  ======  =========  =============  ===========  =========
 Clock    Corner  Mean (ns)  Earliest (ns)  Latest (ns)  Skew (ns)
 =======  ======  =========  =============  ===========  =========
-clk      slow    3.593      3.540          4.212        0.672
-clk      typ     2.328      2.287          2.721        0.433
-clk      fast    1.627      1.603          1.888        0.284
-pclk     slow    1.053      0.982          1.150        0.167
-pclk     typ     0.670      0.625          0.733        0.108
-pclk     fast    0.449      0.417          0.492        0.076
+clk      slow    4.169      3.920          4.430        0.510
+clk      typ     2.667      2.510          2.844        0.334
+clk      fast    1.839      1.737          1.974        0.237
+pclk     slow    1.102      0.991          1.155        0.164
+pclk     typ     0.701      0.629          0.739        0.109
+pclk     fast    0.470      0.418          0.496        0.078
 =======  ======  =========  =============  ===========  =========
 
 The clk figures cover 19,702 flop and SRAM clock pins and the pclk figures
-328 flops. Since T11 the top balances its clock gates before its taps. On
-the closing run T14 with lane L14 the slow corner read 4.419 ns latest and
-0.472 ns of spread for clk, and 1.152 ns and 0.165 ns for pclk
-(``make flat-clock``); the typical and fast corners and the means were not
-measured again on T14. The earliest clk sinks are lane registers (``u_lane0`` and
-``u_lane1``) and the latest are in the output packers.
+328 flops. The earliest clk sinks are lane registers in ``u_lane3``, and
+the latest are the row stores' SRAM clock pins in ``u_lane0`` and
+``u_lane1``. The port budgets count from one reference register near the
+mean, whose early and late arrivals section 4 gives.
 
 4 Port budgets
 ==============
@@ -142,17 +143,20 @@ from its Liberty view has no such pin, so it must count the budgets from
 the clock port and add the reference register's arrival. That arrival is
 taken late for ``-max`` and early for ``-min`` delays, as the timer does
 with a reference pin. The input delay is then the budget plus the arrival,
-and the output delay the budget less it. The arrivals on T11 are given
-below.
+and the output delay the budget less it. The arrivals on the closing run
+T16 and its lane L15 are given below, from ``make views-accuracy``, whose
+netlist sessions name the reference register.
 
-=======  ======  ==========  ==========
-Clock    Corner  Early (ns)  Late (ns)
-=======  ======  ==========  ==========
-clk      slow    3.413       3.773
-clk      fast    1.546       1.708
-pclk     slow    0.992       1.096
-pclk     fast    0.426       0.471
-=======  ======  ==========  ==========
+===========  =======  ======  ==========  ==========  ==================================================
+Level        Clock    Corner  Early (ns)  Late (ns)   Reference register
+===========  =======  ======  ==========  ==========  ==================================================
+fulnek       clk      slow    3.772       4.169       ``u_lane2/g_stream[1].u_neighbour.write_word[4]``
+fulnek       clk      fast    1.664       1.839       ``g_packer[0]...g_group[2].shift[10]``
+fulnek       pclk     slow    0.994       1.099       ``u_apb.done_count[7]``
+fulnek       pclk     fast    0.422       0.467       ``u_apb.done_tag[5]``
+fulnek_lane  clk      slow    1.603       1.772       ``g_stream[0].u_neighbour.fifo[55]``
+fulnek_lane  clk      fast    0.702       0.776       ``g_stream[0].u_neighbour.head[34]``
+===========  =======  ======  ==========  ==========  ==================================================
 
 5 Timing models
 ===============
@@ -167,35 +171,51 @@ the sign-off corners. Their arcs were measured as follows.
   model's delay arcs like its own cells. It is moved to the level's own
   arrival at the budgets' 20 fF load, and keeps write_timing_model's slope
   for other loads. An output pin presents no load of its own.
-* Each input is characterized at the transition that the budgets'
-  ``sg13g2_buf_4`` gives it at that corner (``clk`` 0.081 ns and ``pclk``
-  0.200 ns at the slow corner), since the tables have no input slew axis.
+* Every arc is measured with the SDC's ``sg13g2_buf_4`` driving each input,
+  so that the net behind each port is driven as in the netlist, and counts
+  from the arrival at the loads of the ports concerned, so that the driving
+  cell's own delay is in no arc: the chip adds its own driver's delay into
+  the pin's capacitance. The tables have no input slew axis.
+* Each input pin's capacitance is the level's own, without the SDC's 20 fF
+  load on the port.
+* The fast model's clock-to-output tables come from each output's shortest
+  path, and the slow and typical models' from its longest, since a chip
+  times hold at the fast corner and setup at the slow one, and a model arc
+  holds one table. Only ``irq`` (an OR of status and enable bits) has paths
+  of different length: at the fast corner its shortest is 31 ps shorter
+  than its longest (T14). A setup check at the fast corner from the fast
+  model reads ``irq`` that much early.
+* The clock tree path arcs of ``clk`` give the earliest and latest arrival
+  at the level's register and SRAM clock pins from the port, which the
+  top's tree balances the lanes against.
 * The models carry functional arcs only. The scan ports, ``scan_en`` and
   ``test_mode`` are held by case analysis in the functional SDC and have no
   arcs, so shift timing at the chip is done on the netlist and SPEF views.
 
 The timing model of each level was checked against its netlist and SPEF
-(``make views-accuracy``). The model is placed alone in a wrapper whose
-ports take the SDC's budgets, driving cells, loads and derates, with the
-reference register's arrival of section 4 added to each delay. The netlist
-is timed with the same SDC, the top linked flat with its four lanes as
-``flow/signoff/flat_timing.tcl`` links them. The tables below give the
-worst slack of each interface on T11 and L9, setup at the slow corner and
-hold at the fast one, in functional mode. A positive difference means that
-the model reads more slack than the netlist. In shift mode every difference
-is the same to within 0.2 ps.
+(``make views-accuracy``, part of ``make signoff``). The model is placed
+alone in a wrapper whose ports take the SDC's budgets, driving cells, loads
+and derates, with the reference register's arrival of section 4 added to
+each delay. The netlist is timed with the same SDC, the top linked flat
+with its four lanes as ``flow/signoff/flat_timing.tcl`` links them. The
+tables below give the worst slack of each interface in the closing run T16
+(lane L15), setup at the slow corner and hold at the fast one, in
+functional mode. A positive difference means that the model reads more
+slack than the netlist. In shift mode every difference is the same to
+within 0.3 ps. The check allows 20 ps and passed; its fault run, a lane
+model written without driving cells, was caught at up to 108 ps.
 
 ==========  ===  ========  ========  ========  ========  ========  ========
 Interface   Dir  Setup     Setup     Diff      Hold      Hold      Diff
                  netlist   model     (ps)      netlist   model     (ps)
 ==========  ===  ========  ========  ========  ========  ========  ========
-m_axi_*     in   +0.672    +0.669    -2.2      +0.072    +0.071    -1.5
-m_axi_*     out  +1.405    +1.378    -27.3     +0.123    +0.134    +10.7
-apb_*       in   +7.308    +7.313    +4.5      +0.118    +0.113    -5.4
-apb_*       out  +10.431   +10.400   -31.1     +0.198    +0.213    +15.0
-irq         out  +15.090   +15.059   -31.1     +0.322    +0.354    +31.9
-pic_done_*  in   +1.037    +1.035    -2.2      +0.443    +0.440    -2.8
-pic_done_*  out  +2.489    +2.462    -27.3     +0.523    +0.534    +10.6
+m_axi_*     in   +0.628    +0.628    +0.0      +0.107    +0.107    +0.5
+m_axi_*     out  +1.036    +1.037    +0.5      +0.148    +0.148    -0.6
+apb_*       in   +7.503    +7.499    -3.2      +0.102    +0.100    -1.8
+apb_*       out  +10.388   +10.391   +3.5      +0.178    +0.175    -3.1
+irq         out  +15.085   +15.088   +3.5      +0.323    +0.320    -3.1
+pic_done_*  in   +0.618    +0.618    -0.3      +0.461    +0.462    +0.5
+pic_done_*  out  +2.290    +2.291    +0.6      +0.650    +0.649    -0.6
 ==========  ===  ========  ========  ========  ========  ========  ========
 
 The lane's model was compared in the same way at its own ports.
@@ -204,49 +224,40 @@ The lane's model was compared in the same way at its own ports.
 Interface   Dir  Setup     Setup     Diff      Hold      Hold      Diff
                  netlist   model     (ps)      netlist   model     (ps)
 ==========  ===  ========  ========  ========  ========  ========  ========
-slc_*       in   +3.390    +3.399    +8.4      +0.149    +0.138    -10.7
-slc_*       out  +4.197    +4.158    -39.0     +0.167    +0.184    +17.6
-in_*        in   +3.347    +3.357    +10.6     +0.251    +0.240    -10.7
-in_*        out  +4.226    +4.187    -39.0     +0.176    +0.193    +17.6
-out_*       in   +3.590    +3.602    +11.7     +0.244    +0.233    -10.6
-out_*       out  +4.332    +4.294    -38.9     +0.160    +0.177    +17.6
-rst_n       in   +1.461    +1.469    +8.5      +0.312    +0.303    -9.3
+slc_*       in   +3.331    +3.318    -13.1     +0.165    +0.178    +13.3
+slc_*       out  +4.299    +4.314    +14.8     +0.160    +0.148    -12.2
+in_*        in   +3.412    +3.400    -12.3     +0.264    +0.278    +13.3
+in_*        out  +4.247    +4.262    +14.8     +0.174    +0.162    -12.2
+out_*       in   +3.560    +3.547    -13.3     +0.273    +0.286    +13.4
+out_*       out  +4.377    +4.392    +14.7     +0.139    +0.127    -12.2
+rst_n       in   +2.059    +2.046    -12.5     +0.213    +0.226    +12.7
 ==========  ===  ========  ========  ========  ========  ========  ========
 
-The inputs agree within 12 ps. The outputs do not meet the 20 ps that the
-check allows, so ``make views-accuracy`` fails on 16 entries. On the views
-of the closing run (T14 and L14) the check gave the same picture: inputs
-within 10.5 ps, outputs from 27.2 to 44.6 ps apart (``irq`` hold the
-largest), 16 entries over. Every output
-reads late in the model, by 27 to 39 ps at setup and by 11 to 32 ps at
-hold. The cause is the clock pin. In the netlist the ``sg13g2_buf_4`` on
-``clk`` drives the distributed clock net, while in the wrapper it drives the
-pin's lumped capacitance (0.138 pF on the lane), and the model's clock arcs
-start at a transition at the port, ahead of the wire. The chip drives
-``clk`` from its clock tree, and the comparison has not been repeated with
-that driver. Until it is closed, 35 ps of hold margin should be kept at the
-block's outputs when the chip is timed from the Liberty view.
+The top's model agrees within 3.5 ps. The lane's shows one shift of the
+clock, 12 to 15 ps: every input reads less setup slack and every output
+more, with the signs reversed at hold. The model's ``clk`` pin is a lumped
+capacitance, where the netlist has the 0.11 pF clock net with its
+resistance, and the driving cell's delay into the two differs by that
+much. A chip that times the lane from its model should keep 15 ps of
+margin at the lane's ports; the top's own sign-off, which reads the lane's
+model, and the flat timing of the closing run both passed.
 
-Before these fixes the lane's views of the flow, which the top and its
-sign-off read on T11, differed by more than the table above shows. They were
-written from the SDC with its driving cells, because
-``set_input_transition`` does not take a driving cell off in OpenSTA, and
-``write_timing_model`` takes no derate, so every setup and hold arc lacked
-the OCV between data and clock. The flat timing of T11, which reads no
-timing model, passed in both modes. Since then the lane's flow
-(``make lane-final``) writes its timing models with the views step, so the
-top is built and signed off with the corrected models. The lane's largest differences were as
+Before the fix of runs/V1.rst, the models had been written with an ideal
+ramp at each port in place of the driving cell, and the outputs differed
+by 27 to 45 ps (16 entries over 20 ps on T14). Earlier still, the lane's
+views of the flow, which the top read on T11, carried the ports' driving
+cell and no OCV. The lane's largest differences at each step were as
 below.
 
-========================  ===========  ==========  =========
-Arc                       Flow views   Views       Cause
-                          (L9)         (L9)
-========================  ===========  ==========  =========
-rst_n setup, slow         +454 ps      +8.5 ps     no OCV
-slc_* in, setup, slow     +293 ps      +8.4 ps     no OCV
-out_* out, setup, slow    -86 ps       -38.9 ps    clock pin
-in_* out, hold, fast      +68 ps       +17.6 ps    clock pin
-========================  ===========  ==========  =========
+========================  ===========  ==========  ==========  =========
+Arc                       Flow views   Ideal ramp  Now         Cause
+                          (L9)         (L9)        (L15)
+========================  ===========  ==========  ==========  =========
+rst_n setup, slow         +454 ps      +8.5 ps     -12.5 ps    no OCV
+slc_* in, setup, slow     +293 ps      +8.4 ps     -13.1 ps    no OCV
+out_* out, setup, slow    -86 ps       -38.9 ps    +14.7 ps    clock pin
+in_* out, hold, fast      +68 ps       +17.6 ps    -12.2 ps    clock pin
+========================  ===========  ==========  ==========  =========
 
 6 Resets and test mode
 ======================
@@ -274,8 +285,8 @@ The minimum length is the interface specification's (section 5.1).
 its port during scan, and must be 0 in functional operation. ``scan_en``
 selects shift in every scan flop and enables every clock gate. The block
 has full scan with mux-D scan flops in 17 chains, shifted at 25 MHz. The
-chain lengths below were measured by the scan shift simulation of T11 with
-lane run L9.
+chain lengths below were measured by the scan shift simulation of the
+closing run T16 with lane L15 (``make scan-sim``).
 
 =======  ======  =======  ======  ==============================================
 Chain    Clock   Length   Pins    Contents
@@ -314,7 +325,7 @@ without a response. No burst crosses a 4 KB boundary.
 8 Pins
 ======
 
-The outline of ``fulnek`` is 4127.04 um by 2063.88 um on T11. Its signal pins
+The outline of ``fulnek`` is 4127.04 um by 2063.88 um on T16. Its signal pins
 lie on the edges and layers below, as the LEF view gives them. Positions
 count from the southwest corner, along the edge, at the pin's centre.
 
@@ -333,7 +344,7 @@ scan chain 16         2      west    Metal3  y 1690.50 to 2021.46  0.72 x 0.20
 scan chains 8 to 15   16     east    Metal3  y 1556.94 to 1573.74  0.72 x 0.20
 ====================  =====  ======  ======  ====================  ===========
 
-The lane, 994.08 um by 1553.58 um on L9, has every signal pin on its north
+The lane, 994.08 um by 1553.58 um on L15, has every signal pin on its north
 edge on Metal4, facing the top's strip.
 
 9 Power and layers
@@ -343,7 +354,7 @@ The supplies are ``VDD`` and ``VSS``, with the block's supply pins on
 TopMetal2. The block routes signals on Metal1 to TopMetal1 and carries its
 grid straps on TopMetal2 over the whole block, so chip-level wiring must not
 cross it. The supply pins are the horizontal straps below, each across the
-full width of the block (T11).
+full width of the block (T16).
 
 ======  =========  ======  ==========  ==========  ===========================
 Supply  Layer      Straps  Width (um)  Pitch (um)  Lower edges, y (um)
@@ -366,7 +377,7 @@ which gives a lane 100.5 mW at the typical corner, and feeds each level at
 its own supply pins; the lane's worst terminal and the top's worst lane pin
 are then added per rail. The sign-off command's ``ir`` check takes the
 power of the bench's workload (25.7 mW for a lane) over every supply pin
-shape of the level as an ideal source. On the closing run's lane (L14) the
+shape of the level as an ideal source. On the closing run's lane (L15) the
 first gives 1.325% on VSS and the second 0.084%. The power alone accounts
 for a factor of 3.9; the rest of the difference lies in how the two tools
 solve the grid and which terminal they report, which was not taken apart
@@ -389,25 +400,43 @@ The chip must provide the following:
   chains connected to the chip's scan access at 25 MHz;
 * ``VDD`` and ``VSS`` on the TopMetal2 pins.
 
-11 Figures still open
-=====================
+11 Figures of the closing run
+=============================
 
-The figures below were measured on T11 with lane run L9, where a figure is
-given. The others are still open.
+The figures below were measured on the closing run T16 with lane run L15
+(runs/T16.rst). Figures of the top that rest on the lane's abstract and
+timing models, or on the SRAMs' views, are estimates in that sense; the
+flat figures read both levels' netlists and SPEF.
 
 ==========================  ======================  ==============================
 Figure                      Limit or plan           Measured
 ==========================  ======================  ==============================
-Clock insertion delay       at most 5.1 ns          4.212 ns, slow corner
+Clock insertion delay       at most 5.1 ns          4.430 ns (clk), 1.155 ns
+                                                    (pclk), slow corner, flat
                                                     (section 3)
-Clock skew                  at most 0.7 ns          0.672 ns, slow corner
-Static IR drop              at most 3% per rail     to be measured
-Outline                     3.9 mm x 1.95 mm        4127.04 um x 2063.88 um
-                            (preliminary)
-Cell count                  78,000 planned          24,345 at the top and 28,515
-                                                    in each lane
-Power at the workload                               to be measured
+Clock skew                  at most 0.7 ns          0.510 ns (clk), 0.164 ns
+                                                    (pclk), slow corner, flat
+Static IR drop              at most 3% per rail     1.408% (VSS), default
+                                                    activity, lane plus top
+                                                    (section 9)
+Outline                     2:1, fixed at RTL       4127.04 um x 2063.88 um
+                            freeze
+Cell count                  78,000 planned          24,754 placed at the top and
+                                                    28,460 in each lane
+Power at the workload       none                    124.1 mW for the block and
+                                                    25.7 mW for a lane alone, by
+                                                    the sign-off command's power
+                                                    check from the bench's
+                                                    workload; the block's figure
+                                                    counts the lanes only as
+                                                    their Liberty states them
+                                                    (estimates)
 Pin positions                                       section 8
-Timing-model accuracy       within 20 ps            inputs 12 ps, outputs 39 ps
+Timing-model accuracy       within 20 ps            top 3.5 ps, lane 14.8 ps
                                                     (section 5)
 ==========================  ======================  ==============================
+
+Open items of the block are listed in signoff/pending and in the README:
+the RC agreement of the global-route estimate on nets over 200 um (68.0%
+within 10%, against 90%) and the top bench's run time (42 s against
+40 s). Neither changes the block's interface or timing.

@@ -108,6 +108,14 @@ T14    L14     routed     +0.392    0.000     +3.040    +0.048     0         0  
 T15    L14     placed     +0.915    0.000     +3.223    -0.540     n/a       n/a    n/a     n/a        n/a
 T15    L14     cts        +0.622    0.000     +3.076    +0.049     n/a       n/a    n/a     n/a        n/a
 T15    L14     grt        +0.351    0.000     +2.992    +0.080     0         n/a    n/a     n/a        n/a
+L15    own     placed     +0.948    0.000     +3.405    -0.508     n/a       n/a    n/a     n/a        n/a
+L15    own     cts        +0.529    0.000     +3.305    +0.081     n/a       n/a    n/a     n/a        n/a
+L15    own     grt        +0.238    0.000     +3.267    +0.082     0         n/a    n/a     n/a        n/a
+L15    own     eco        +0.359    0.000     +3.773    +0.030     0         0      28,460  503,563    52.6%
+T16    L15     placed     +1.059    0.000     +3.213    -0.529     n/a       n/a    n/a     n/a        n/a
+T16    L15     cts        +0.644    0.000     +3.065    +0.052     n/a       n/a    n/a     n/a        n/a
+T16    L15     grt        +0.509    0.000     +2.983    +0.075     0         n/a    n/a     n/a        n/a
+T16    L15     routed     +0.603    0.000     +3.008    +0.037     0         0      24,754  554,807    84.8%
 =====  ======  =========  ========  ========  ========  =========  ========  =====  ======  =========  =====
 
 Cells and area are the standard cells of the level itself. Utilization
@@ -149,10 +157,14 @@ The runs that decided something have a record of their own:
 - T14.rst: ``make signoff`` of commit ``7ff8d3b`` from a clean checkout
   (L14 and T14), a second build of both levels with equal databases, and
   the SRAM read data fix that followed;
-- T15.rst: the top rebuilt with that fix on L14, and its sign-off.
+- T15.rst: the top rebuilt with that fix on L14, and its sign-off;
+- V1.rst: the timing models' accuracy, its cause and fix;
+- T16.rst: ``make signoff`` of commit ``f3b78e8`` from a clean checkout
+  (L15 and T16), both levels signed off, and the release runs.
 
 L12 (the tree builder's level balancing) wrote L11's database again and
-has no row of its own. T13 started from T12's placement, and T15 from
+has no row of its own. L15 is L14 built again in the closing run T16,
+with equal final databases. T13 started from T12's placement, and T15 from
 T14's floorplan.
 
 T9's routed row gives sign-off's extraction (build/signoff/top-T9); the

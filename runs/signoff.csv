@@ -1,19 +1,19 @@
 name,figure,value
 fulnek,bench_bins_per_kcycle,3906
 fulnek,bench_cycles,229463
-fulnek,cell_area_um2,551882
+fulnek,cell_area_um2,554807
 fulnek,core_area_um2,8.51772e+06
 fulnek,die_area_um2,8.51772e+06
 fulnek,excepted_endpoints,14636
 fulnek,exceptions,17
-fulnek,hold_slack_ns,0.048468
+fulnek,hold_slack_ns,0.036505
 fulnek,max_delays_ns,8.62
 fulnek,period_ns,8.62
-fulnek,power_mw,123.769
-fulnek,setup_slack_ns,0.392297
+fulnek,power_mw,124.143
+fulnek,setup_slack_ns,0.603178
 fulnek,synth_cells,16232
 fulnek,timed_endpoints,34807
-fulnek,wire_length_um,2.16314e+06
+fulnek,wire_length_um,2.17585e+06
 fulnek_lane,bench_cycles,139646
 fulnek_lane,bench_lane_bins_per_kcycle,995
 fulnek_lane,cell_area_um2,503563

@@ -10,6 +10,12 @@ Whole sign-off runs
 1 Latest runs
 =============
 
+The latest whole sign-off runs are those of the closing run T16 (lane L15,
+commit ``f3b78e8``, runs/T16.rst): SIGNOFF PASS at ``fulnek_lane`` (29
+passed) and at ``fulnek`` (30 passed), and the lane's ``--release`` run
+SIGNOFF PASS (30 passed). T14's are in runs/T14.rst. The runs of L9 to T11
+follow.
+
 The lane's final database is flow run L9 (variant ``main-eco``,
 runs/L9.rst). ``signoff run signoff/fulnek_lane.toml -D run=main-eco
 --record`` (build/signoff/lane-L9) passed 27 checks, with every register

@@ -8,35 +8,37 @@ write master. Its four lanes are one hardened partition, `fulnek_lane`, placed
 four times. Each lane holds two decode streams that share one two-stage binary
 arithmetic decoder. Software queues pictures over APB3 on its own clock.
 
-![Routed top level, closing run T14](runs/fulnek_final.png)
+![Routed top level, closing run T16](runs/fulnek_final.png)
 
 ## Release 1.0
 
-Release 1.0 is commit `7ff8d3b`. One `make signoff` from a clean checkout
-of it (closing run T14, runs/T14.rst) built both levels to GDS, ran the
-sign-off command at each level, every own check with its fault run, and
-`make views`. The release is **not signed off**:
+Release 1.0 is commit `f3b78e8`. One `make signoff` from a clean checkout
+of it (closing run T16, runs/T16.rst, 6797 s on 15 cores) built both levels
+to GDS, ran the sign-off command at each level, every own check with its
+fault run, `make views` and the timing models' accuracy check.
 
-- `fulnek_lane` (lane run L14) ends its whole `signoff run` in SIGNOFF PASS,
-  and its `--release` run too (30 checks passed).
-- `fulnek` (top run T14) passed 29 checks and failed `electrical`: one SRAM
-  read data pin, `g_packer[0]` `A_DOUT[63]`, drove 66.12 fF against 64 fF.
-  Its `--release` run fails on the same pin. The fix (commit `8919031`,
-  SRAM read data buffered at the pins) was built on L14 as top run T15,
-  which passed 26 checks of its sign-off, electrical included, with DRC
-  and LVS still running when this was written (runs/T15.rst); a whole
-  `make signoff` with the fix has not been run.
-- Three targets measured by the project's own scripts stay open in
-  signoff/pending: the RC agreement on long nets (68.0% within 10%,
-  against 90%), the top bench's run time (43.7 to 51 s against 40 s) and
-  the accuracy of the timing models at the outputs (27 to 45 ps against
-  20 ps).
+- `fulnek_lane` (lane run L15) ends its whole `signoff run` in
+  **SIGNOFF PASS** (29 checks passed), and its `--release` run too (30
+  passed).
+- `fulnek` (top run T16) ends its whole `signoff run` in **SIGNOFF PASS**
+  (30 checks passed). Its `--release` run is recorded in runs/T16.rst,
+  section 6.
+- Every own check passed: flat timing in both modes, clock insertion delay
+  and skew, IR drop across the hierarchy, the routed floorplan, the scan
+  shift, the four-state run, the long run, the stage margins and the timing
+  models against netlist and SPEF, each with its fault run caught.
+- Two targets measured by the project's own scripts stay open in
+  signoff/pending, each after three recorded attempts: the RC agreement on
+  long nets (68.0% within 10%, against 90%; the setup WNS agrees) and the
+  top bench's run time (42 s against 40 s). Because rows remain, the
+  release as a whole is **not signed off** against the requirements,
+  although both levels are signed off by the sign-off command.
 
-Every other own check of T14 passed: flat timing in both modes, clock
-insertion delay and skew, IR drop across the hierarchy, the routed
-floorplan, the scan shift, the four-state run, the long run and the stage
-margins. A second build of the same commit wrote identical final databases
-at both levels.
+The lane of T16 is bit-identical to L14's (final DEF and database), and a
+second build of the previous release commit wrote identical final databases
+at both levels (runs/T14.rst, section 4). Commits after `f3b78e8` change
+only records and documents, and add the mean arrival and the typical and
+fast corners to the own clock check (`make flat-clock-corners`, `80ac37f`).
 
 The hand-off views are built by `make views` into build/views, with a
 generated manifest that names the run and commit of each. Nothing built is
@@ -56,7 +58,7 @@ committed.
 ## Targets and results
 
 The table gives each target of the specification against the closing run
-T14 (commit `7ff8d3b`, runs/T14.rst) unless a row names another run. Stage
+T16 (commit `f3b78e8`, runs/T16.rst) unless a row names another run. Stage
 figures are the flow's estimates at the slow corner with 5% derates and
 0.26 ns setup uncertainty. Routed figures come from the sign-off command's
 extraction. The top's sign-off figures rest on the lane's abstract and
@@ -65,30 +67,32 @@ timing models, and are estimates in that sense; the flat figures do not.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock | 8.62 ns (116 MHz) | 8.62 ns in every run | all |
-| Setup slack after placement | at least 0.86 ns | lane +0.948 ns, top +1.019 ns | L14, T14 |
-| Setup slack after clock tree | at least 0.43 ns | lane +0.529 ns, top +0.622 ns | L14, T14 |
-| Setup slack after global route | at least 0.17 ns | lane +0.238 ns, top +0.358 ns | L14, T14 |
-| Hold from clock tree synthesis on | met | lane +0.081 ns, top +0.049 ns after the tree (fast) | L14, T14 |
-| Lane setup and hold, routed, every corner | met | +0.359 ns and +0.030 ns (+0.259 ns setup before the ECO) | L14, `signoff run` |
-| Top setup and hold, routed, every corner (lane models) | met | +0.392 ns and +0.048 ns | T14, `signoff run` |
-| Top slew, capacitance and fanout | met | one SRAM pin at 66.12 fF of 64 fF (miss); met in T15 | T14, T15 |
-| Flat setup and hold, functional mode | met | +0.377 ns (slow), +0.037 ns (fast) | T14, `make flat-timing` |
-| Flat setup and hold, shift mode | met | +2.125 ns (slow), +0.037 ns (fast) | T14, `make flat-timing` |
-| Clock insertion delay | at most 5.1 ns | 4.419 ns (clk), 1.152 ns (pclk) | T14, `make flat-clock` |
-| Clock skew across the hierarchy | at most 0.7 ns | 0.472 ns (clk), 0.165 ns (pclk) | T14, `make flat-clock` |
-| Static IR drop | 3% per rail, shared | lane 1.325% (VSS) plus top 0.083% = 1.408%, default activity | T14, `make ir-hierarchy` |
-| Lane utilization | 53% at the routed database | 52.65% | L14, `signoff run` |
-| Channels between partitions | at most 30 um | 29.76 um between lanes, 11.34 um to the strip | T14, `make floorplan-routed` |
+| Setup slack after placement | at least 0.86 ns | lane +0.948 ns, top +1.059 ns | L15, T16 |
+| Setup slack after clock tree | at least 0.43 ns | lane +0.529 ns, top +0.644 ns | L15, T16 |
+| Setup slack after global route | at least 0.17 ns | lane +0.238 ns, top +0.509 ns | L15, T16 |
+| Hold from clock tree synthesis on | met | lane +0.081 ns, top +0.052 ns after the tree (fast) | L15, T16 |
+| Lane setup and hold, routed, every corner | met | +0.359 ns and +0.030 ns (+0.259 ns setup before the ECO) | L15, `signoff run` |
+| Top setup and hold, routed, every corner (lane models) | met | +0.603 ns and +0.037 ns | T16, `signoff run` |
+| Slew, capacitance and fanout | met | met at both levels (electrical 19 of 19 each) | L15, T16, `signoff run` |
+| Flat setup and hold, functional mode | met | +0.377 ns (slow), +0.037 ns (fast) | T16, `make flat-timing` |
+| Flat setup and hold, shift mode | met | +2.534 ns (slow), +0.037 ns (fast) | T16, `make flat-timing` |
+| Clock insertion delay | at most 5.1 ns | 4.430 ns (clk), 1.155 ns (pclk) | T16, `make flat-clock` |
+| Clock skew across the hierarchy | at most 0.7 ns | 0.510 ns (clk), 0.164 ns (pclk) | T16, `make flat-clock` |
+| Static IR drop | 3% per rail, shared | lane 1.325% (VSS) plus top 0.083% = 1.408%, default activity | T16, `make ir-hierarchy` |
+| Lane utilization | 53% at the routed database | 52.65% | L15, `signoff run` |
+| Channels between partitions | at most 30 um | 29.76 um between lanes, 11.34 um to the strip | T16, `make floorplan-routed` |
 | Outline | 2:1, fixed at RTL freeze | 4127.04 x 2063.88 um (lane 994.08 x 1553.58 um) | frozen, `goals` |
-| RC agreement, setup WNS | within 0.26 ns | 0.021 ns apart | L14, `make rc-agreement` |
-| RC agreement, long nets | 90% within 10% | 68.0% (miss) | L14, `make rc-agreement` |
+| RC agreement, setup WNS | within 0.26 ns | 0.021 ns apart | L15, `make rc-agreement` |
+| RC agreement, long nets | 90% within 10% | 68.0% (miss) | L15, `make rc-agreement` |
+| Timing models against netlist and SPEF | within 20 ps | top 3.5 ps, lane 14.8 ps | T16, `make views-accuracy` |
 | Throughput | at least 3200 bins per 1000 cycles | 3906 | bench `+test=workload` |
 | Lane throughput, both streams busy | one bin per cycle | 995 bins per 1000 cycles | lane bench `+case=lane_basic` |
-| Lane cells | 16,000 planned | 20,185 logic cells (+26.2%), 28,460 placed | L14 |
-| Top cells | 14,000 planned | 14,951 logic cells (+6.8%), 24,596 placed | T14, `signoff run` |
-| Scan shift through every chain | passes | 4 lane chains and 17 top chains | T14, `make scan-sim` |
-| No control output unknown after reset | passes | passes | T14, `make xcheck` |
-| Coverage, mutants | 90% lines and branches; 26 and 14 | lane 98.8% / 98.1%, 26 and 16; top 99.3% / 98.5%, 28 and 16 | L14, T14, `signoff run` |
+| Lane cells | 16,000 planned | 20,185 logic cells (+26.2%), 28,460 placed | L15 |
+| Top cells | 14,000 planned | 14,951 logic cells (+6.8%), 24,754 placed | T16, `signoff run` |
+| Scan shift through every chain | passes | 4 lane chains and 17 top chains | T16, `make scan-sim` |
+| No control output unknown after reset | passes | passes | T16, `make xcheck` |
+| Coverage, mutants | 90% lines and branches; 26 and 14 | lane 98.8% / 98.1%, 26 and 16; top 99.3% / 98.5%, 28 and 16 | L15, T16, `signoff run` |
+| Top bench runs, together | under 40 s (the sign-off command's aim) | 42 s (miss) | T16, `signoff run` bench |
 
 ## Status
 
@@ -98,20 +102,19 @@ constraints per mode and level, the technology set-up as one make include
 (flow/techsetup/techsetup.mk, doc/techsetup.rst) with the bounded RC fit,
 scan swap and stitching, the lane floorplan and its SRAM channel, both
 levels through routing to GDS, the lane's routed ECO, the top's clock trunk,
-H-tree and clock gate balance, the hand-off views, the project's own
-sign-off scripts and the stage-margin check, all in `make signoff`. Open:
+H-tree and clock gate balance, the hand-off views and their timing models'
+accuracy, the project's own sign-off scripts and the stage-margin check,
+all in `make signoff`, which signed off both levels in T16. Open, each in
+signoff/pending after three recorded attempts:
 
-- the top's electrical check in a whole `make signoff`: fixed in the flow
-  and passed on T15, not yet run from a clean checkout;
-- the global-route estimate's delays on nets over 200 um: 68.0% within 10%,
-  against 90%, after three fits (runs/RC1.rst); the per-net coupling that
-  extraction sees is beyond a per-layer table;
-- the top bench's runs take 43.7 s pinned to two cores and 51 s in CI,
-  against 40 s (runs/B1.rst);
-- the timing models' outputs differ from netlist and SPEF by 27 to 45 ps,
-  against 20 ps (doc/integration.rst, section 5).
+- the global-route estimate's delays on nets over 200 um: 68.0% within
+  10%, against 90% (runs/RC1.rst); the per-net coupling that extraction
+  sees is beyond a per-layer table;
+- the top bench's runs take 42 s together in the sign-off command's bench
+  check of T16, 43.7 s pinned to two cores and 51 s in CI, against 40 s
+  (runs/B1.rst).
 
-CI took 697 s on a clean clone of `7ff8d3b` with an empty HOME.
+CI took 709 s on a clean clone of `f3b78e8` with an empty HOME.
 
 ## RTL freeze
 
@@ -161,7 +164,9 @@ the RC agreement and its fault run, then the project's own checks: flat
 timing across the hierarchy, clock insertion delay and skew, the routed
 floorplan figures, IR drop across the hierarchy, the scan shift simulation,
 the four-state simulation, the long 1920x1088 run and the recorded stage
-margins, each with its fault run, and last `make views`. The top's build,
+margins, each with its fault run, and last `make views`, the timing
+models' accuracy against netlist and SPEF (`make views-accuracy`) and its
+fault run. The top's build,
 the lane's sign-off and the RC agreement run side by side, and so do the
 top's sign-off and the own checks; it takes about two hours on 15 cores and
 fails unless every step passes. After a change that moves the main figures,
