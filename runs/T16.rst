@@ -70,9 +70,7 @@ The release runs followed on the same build, each with its own ``--out``
   signoff run signoff/fulnek.toml -D top=main -D lane=build/flow/lane/results/ihp-sg13g2/fulnek_lane/main-eco \
       --release -j 8 --out build/signoff/top-release
 
-The lane's ended in ``SIGNOFF PASS fulnek_lane: 30 passed; not applicable:
-frozen, rebuilt, levels, faults`` after 1066 s. The top's is given in
-section 6.
+Both ended in SIGNOFF PASS (section 6).
 
 3 Figures
 =========
@@ -166,8 +164,24 @@ at the typical corner and 1.737 to 1.974 ns at the fast one.
 Both stay in signoff/pending with their figures. No other own check or
 sign-off check failed.
 
+Noticed and left as it is: the views' manifest names the commit
+``f3b78e8e1891-modified``, because the run itself rewrites
+runs/signoff.csv (``--record``) and the two top pictures in its checkout
+before ``make views`` reads the commit. No source file was changed.
+
 6 Release runs
 ==============
 
-See section 2 for the commands. The top's ``--release`` run is recorded
-below.
+See section 2 for the commands. Both ran on the closing run's build after
+its ``--record`` runs had ended, the lane's from 05:50 and the top's from
+06:15 UTC, each with its own output folder.
+
+::
+
+  SIGNOFF PASS fulnek_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults      (1066 s)
+  SIGNOFF PASS fulnek: 31 passed; not applicable: frozen, rebuilt, faults                   (1025 s)
+
+The top's record check compared 17 figures with those that T16 had
+recorded and passed; its mutant check caught 28 of 30 and 16 of 20 again.
+Release 1.0 is commit ``f3b78e8``, built and signed off by T16 and these
+two runs.

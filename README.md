@@ -21,9 +21,8 @@ fault run, `make views` and the timing models' accuracy check.
   **SIGNOFF PASS** (29 checks passed), and its `--release` run too (30
   passed).
 - `fulnek` (top run T16) ends its whole `signoff run` in **SIGNOFF PASS**
-  (30 checks passed). Its `--release` run is recorded in runs/T16.rst,
-  section 6.
-- Every own check passed: flat timing in both modes, clock insertion delay
+  (30 checks passed), and its `--release` run too (31 passed).
+- Every own check but the RC agreement on long nets passed: flat timing in both modes, clock insertion delay
   and skew, IR drop across the hierarchy, the routed floorplan, the scan
   shift, the four-state run, the long run, the stage margins and the timing
   models against netlist and SPEF, each with its fault run caught.
@@ -35,7 +34,7 @@ fault run, `make views` and the timing models' accuracy check.
   although both levels are signed off by the sign-off command.
 
 The lane of T16 is bit-identical to L14's (final DEF and database), and a
-second build of the previous release commit wrote identical final databases
+second build of commit `7ff8d3b` wrote identical final databases
 at both levels (runs/T14.rst, section 4). Commits after `f3b78e8` change
 only records and documents, and add the mean arrival and the typical and
 fast corners to the own clock check (`make flat-clock-corners`, `80ac37f`).
