@@ -379,9 +379,17 @@ are then added per rail. The sign-off command's ``ir`` check takes the
 power of the bench's workload (25.7 mW for a lane) over every supply pin
 shape of the level as an ideal source. On the closing run's lane (L15) the
 first gives 1.325% on VSS and the second 0.084%. The power alone accounts
-for a factor of 3.9; the rest of the difference lies in how the two tools
-solve the grid and which terminal they report, which was not taken apart
-further. The README's target row gives the first, the larger.
+for a factor of 3.9 of the 15.8 between them. On L15, the lane's worst
+terminal in ``make ir-hierarchy`` is a Metal1 supply pin of a decoder
+register (``u_decoder.stage2_sum[17]``, at 571, 1225 um), and giving the
+grid analysis its sources as full pin shapes, as straps or as bumps
+(``analyze_power_grid -source_type``, in sessions started by hand outside
+make) gave 1.325% each time, so both figures are fed at the same pins.
+The rest of the difference, a factor of about 4, was not taken apart: it
+may lie in how the default activity concentrates power in the decoder
+against the workload's spread, or in how the two tools solve the grid and
+which terminal they report. The README's target row gives the first, the
+larger.
 
 10 What the integrator provides
 ===============================
