@@ -39,7 +39,7 @@ techsetup-check:
 	diff $(TECHSETUP)/rc_layers.tcl $(TECHSETUP_CHECK)/rc_layers.tcl
 
 # ------------------------------------------------------------------
-# RC fit and agreement on the routed lane
+# RC fit and agreement
 # ------------------------------------------------------------------
 
 RC_WORK    := $(BUILD)/rcfit
@@ -47,28 +47,38 @@ RC_THREADS ?= 4
 RC_RUN     ?= lane flow run $(LANE_RUN)
 RC_ROUTED   = $(LANE_RESULTS)/6_final.odb
 RC_GLOBAL   = $(LANE_RESULTS)/5_1_grt.odb
-RC_SDC     := constraints/fulnek_lane.func.sdc
 
-RC_AGREEMENT = $(PYTHON) $(TECHSETUP)/rc_agreement.py --routed $(RC_ROUTED) --global-route $(RC_GLOBAL) \
-	--liberty $(SLOW_LIBERTY) --sdc $(RC_SDC) --rc $(TECHSETUP)/rc_layers.tcl --threads $(RC_THREADS)
+# Each level is judged against its own extraction. The top reads the
+# lane through its final slow-corner view.
+RC_AGREEMENT_lane = --routed $(LANE_RESULTS)/6_final.odb --global-route $(LANE_RESULTS)/5_1_grt.odb \
+	--liberty $(SLOW_LIBERTY) --sdc constraints/fulnek_lane.func.sdc
+RC_AGREEMENT_top  = --routed $(TOP_RESULTS)/6_final.odb --global-route $(TOP_RESULTS)/5_1_grt.odb \
+	--liberty $(SLOW_LIBERTY) $(LANE_FINAL_RESULTS)/fulnek_lane_slow.lib --sdc constraints/fulnek.func.sdc
+RC_AGREEMENT = $(PYTHON) $(TECHSETUP)/rc_agreement.py --rc $(TECHSETUP)/rc_layers.tcl --threads $(RC_THREADS)
 
-## rc-fit              fit layer and via RC to the routed lane's extraction, then regenerate rc_layers.tcl
+## rc-fit              fit the layer table and the coupling term to a routed lane's extraction
 rc-fit:
 	mkdir -p $(RC_WORK)
 	set -o pipefail; $(PYTHON) $(TECHSETUP)/rc_fit.py --routed $(RC_ROUTED) --global-route $(RC_GLOBAL) \
 	    --liberty $(SLOW_LIBERTY) --run "$(RC_RUN)" --work $(RC_WORK)/fit --out $(TECHSETUP)/rc_fit.csv \
 	    --threads $(RC_THREADS) | tee $(RC_WORK)/fit.log
 	$(PYTHON) $(TECHSETUP)/rc_layers.py --out $(TECHSETUP)/rc_layers.tcl --fit $(TECHSETUP)/rc_fit.csv
+	set -o pipefail; $(PYTHON) $(TECHSETUP)/rc_coupling.py fit --routed $(RC_ROUTED) --global-route $(RC_GLOBAL) \
+	    --liberty $(SLOW_LIBERTY) --run "$(RC_RUN)" --work $(RC_WORK)/coupling --out $(TECHSETUP)/rc_coupling.csv \
+	    --threads $(RC_THREADS) | tee $(RC_WORK)/coupling.log
 
-## rc-agreement        global-route estimate against extraction of the routed lane: WNS and long-net delays
+## rc-agreement        coupling-aware global-route estimate against extraction, lane and top: WNS and long nets
 rc-agreement:
 	mkdir -p $(RC_WORK)
-	set -o pipefail; $(RC_AGREEMENT) --work $(RC_WORK)/agreement | tee $(RC_WORK)/agreement.log
+	status=0; set -o pipefail; $(foreach level,lane top,\
+	$(RC_AGREEMENT) $(RC_AGREEMENT_$(level)) --work $(RC_WORK)/agreement_$(level) 2>&1 \
+	    | sed "s/^RC AGREEMENT/RC AGREEMENT $(level)/" | tee $(RC_WORK)/agreement_$(level).log || status=1;) \
+	exit $$status
 
-## rc-agreement-fault  the agreement check must miss with every layer's RC doubled
+## rc-agreement-fault  the lane's agreement check must miss with every RC value doubled
 rc-agreement-fault:
 	mkdir -p $(RC_WORK)
-	status=0; $(RC_AGREEMENT) --work $(RC_WORK)/agreement_fault --fault scaled_rc \
+	status=0; $(RC_AGREEMENT) $(RC_AGREEMENT_lane) --work $(RC_WORK)/agreement_fault --fault scaled_rc \
 	    > $(RC_WORK)/agreement_fault.log 2>&1 || status=$$?; \
 	cat $(RC_WORK)/agreement_fault.log; \
 	test $$status -eq 2 && grep -q "^RC AGREEMENT FAIL net delay" $(RC_WORK)/agreement_fault.log

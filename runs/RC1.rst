@@ -83,3 +83,6 @@ closest WNS agreement. The scale sets the WNS agreement: the estimated WNS
 of L9 moves by about 0.45 ns per 10% of capacitance, since weak cells drive
 long nets on its worst paths. The figures of the closing run are given in
 runs/T14.rst.
+
+The fourth attempt, a coupling term on long nets, is recorded in
+runs/RC2.rst.

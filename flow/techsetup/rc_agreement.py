@@ -44,30 +44,12 @@ def slow_spef(nominal, slow):
     return divider
 
 
-def scaled_rc(source, target, scale):
-    """A copy of an rc_layers.tcl with every layer's and via's values multiplied."""
-    lines, inside, scaled = [], False, 0
-    for line in source.read_text().splitlines():
-        if re.match(r"^set rc_(layers|vias) \{", line):
-            inside = True
-        elif line.strip() == "}":
-            inside = False
-        elif inside and line.strip():
-            name, *values = line.split()
-            line = f"    {name:<12} " + "    ".join(f"{float(value) * scale:.4e}" for value in values)
-            scaled += 1
-        lines.append(line)
-    if not scaled:
-        sys.exit(f"rc_agreement.py: {source} has no rc_layers or rc_vias table to scale")
-    target.write_text("\n".join(lines) + "\n")
-
-
 def timing(odb, parasitics, options, work, label, **variables):
     """WNS and {net: (length, {load: (driver ns or None, wire ns)})} from one timing session."""
     delays = work / f"delays_{label}.tsv"
     log = run_openroad(HERE / "rc_timing.tcl", work / f"timing_{label}.log", options.threads,
                        RC_ODB=odb, RC_LIBERTY=" ".join(options.liberty), RC_SDC=options.sdc.resolve(),
-                       RC_PARASITICS=parasitics, RC_DELAYS=delays, **variables)
+                       RC_PARASITICS=parasitics, RC_DELAYS=delays, RC_PYTHON=sys.executable, **variables)
     found = re.search(r"^RC_TIMING \S+ WNS (\S+) TNS (\S+)$", log, re.M)
     if not found or not abs(float(found[1])) < 1e3:
         sys.exit(f"rc_agreement.py: no setup WNS in {work / f'timing_{label}.log'}, so no path was timed")
@@ -98,18 +80,16 @@ def main():
     parser.add_argument("--work", type=Path, required=True, help="folder for SPEF files, tables and logs")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--fault", choices=["scaled_rc"],
-                        help=f"estimate with every layer's and via's RC times {FAULT_SCALE:g}, to show the check fails")
+                        help=f"estimate with every RC value times {FAULT_SCALE:g}, to show the check fails")
     options = parser.parse_args()
 
     for path in (options.routed, options.global_route, options.sdc, options.rc, *map(Path, options.liberty)):
         if not path.is_file():
             sys.exit(f"rc_agreement.py: {path} is missing")
     options.work.mkdir(parents=True, exist_ok=True)
-    rc = options.rc
+    fault_scale = FAULT_SCALE if options.fault else 1.0
     if options.fault:
-        rc = options.work / "rc_layers_fault.tcl"
-        scaled_rc(options.rc, rc, FAULT_SCALE)
-        print(f"FAULT: the estimate uses {rc}, every RC value times {FAULT_SCALE:g}")
+        print(f"FAULT: the estimate has every layer's, via's and coupling RC value times {FAULT_SCALE:g}")
 
     # Extracted: sign-off's extraction of the routed database at the slow corner
     nominal, slow = options.work / "extracted_nominal.spef", options.work / "extracted_slow.spef"
@@ -118,9 +98,11 @@ def main():
     extracted_wns, extracted_tns, extracted = timing(options.routed, slow, options, options.work, "extracted",
                                                      RC_DIVIDER=divider)
 
-    # Estimated: the global-route estimate with the technology set-up's RC
-    estimated_wns, estimated_tns, estimated = timing(options.global_route, "estimate", options, options.work, "estimated",
-                                                     RC_LAYERS=rc.resolve(), RC_DIVIDER="/")
+    # Estimated: the coupling-aware global-route estimate of the technology set-up
+    estimated_wns, estimated_tns, estimated = timing(options.global_route, "coupled", options, options.work, "estimated",
+                                                     RC_LAYERS=options.rc.resolve(), RC_DIVIDER="/",
+                                                     RC_ESTIMATE_DIR=(options.work / "estimate").resolve(),
+                                                     RC_FAULT_SCALE=fault_scale)
 
     # ------------------------------------------------------------------
     # Setup WNS

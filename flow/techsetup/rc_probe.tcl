@@ -36,4 +36,11 @@ foreach name [concat $routing_layers $cut_layers] {
     probe $name
 }
 puts "RC_PROBE layers $routing_layers"
+puts "RC_PROBE dbu [[ord::get_db_block] getDbUnitsPerMicron]"
 puts "RC_PROBE cuts $cut_layers"
+
+# Route usage and guides for the coupling fit
+if {[info exists ::env(RC_USAGE)]} {
+    source [file join [file dirname [file normalize [info script]]] rc_coupling.tcl]
+    write_route_usage $::env(RC_USAGE)
+}

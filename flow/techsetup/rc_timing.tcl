@@ -11,14 +11,15 @@ read_db $::env(RC_ODB)
 # ------------------------------------------------------------------
 
 set ::clock_tree_built 1
-if {$::env(RC_PARASITICS) eq "estimate"} {
-    # As the flow sees it after global routing
+if {$::env(RC_PARASITICS) eq "coupled"} {
+    # The coupling-aware estimate on the global route
     if {![grt::have_routes]} {
         error "rc_timing.tcl: $::env(RC_ODB) holds no global route"
     }
     source $::env(RC_SDC)
     source $::env(RC_LAYERS)
-    estimate_parasitics -global_routing
+    source [file join [file dirname $::env(RC_LAYERS)] rc_coupling.tcl]
+    estimate_coupled_parasitics $::env(RC_ESTIMATE_DIR) $::env(RC_FAULT_SCALE)
 } else {
     # As sign-off sees it, so the SPEF is read ahead of the SDC
     sta::set_path_divider $::env(RC_DIVIDER)
