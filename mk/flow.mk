@@ -29,7 +29,10 @@ TOP_ORFS  = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/top/config.mk WORK_HOME=$(TOP_WOR
 SLOW_LIBERTY = $(FLOW_HOME)/platforms/$(PLATFORM_ID)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                $(foreach m,512x32 512x64 256x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(m)_c2_bm_bist_slow_1p08V_125C.lib)
 
-KLAYOUT_PICTURE = klayout -zz -r flow/picture.py -rd width=1200
+# Pictures go into the build, and make records copies them into runs/,
+# so that a run leaves its checkout clean until its views are written
+PICTURE_DIR     = $(BUILD)/pictures
+KLAYOUT_PICTURE = mkdir -p $(PICTURE_DIR) && klayout -zz -r flow/picture.py -rd width=1200
 PICTURE_LEFS    = $(FLOW_HOME)/platforms/$(PLATFORM_ID)/lef/sg13g2_tech.lef \
                   $(FLOW_HOME)/platforms/$(PLATFORM_ID)/lef/sg13g2_stdcell.lef \
                   $(foreach m,512x32 512x64 256x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(m)_c2_bm_bist.lef)
@@ -64,9 +67,9 @@ lane-place: lane-floorplan
 	$(LANE_ORFS) place
 	$(MAKE) --no-print-directory lane-picture
 
-## lane-picture        PNG of the placed lane in runs/
+## lane-picture        PNG of the placed lane in build/pictures
 LANE_PICTURE_STAGE ?= 3_place
-LANE_PICTURE       ?= runs/fulnek_lane_place.png
+LANE_PICTURE       ?= $(PICTURE_DIR)/fulnek_lane_place.png
 lane-picture:
 	PICTURE_DB=$(LANE_RESULTS)/$(LANE_PICTURE_STAGE).odb PICTURE_DEF=$(LANE_RESULTS)/$(LANE_PICTURE_STAGE)_picture.def \
 	    $(OPENROAD_TCL) flow/picture.tcl
@@ -110,7 +113,7 @@ lane-final: lane-eco
 	$(MAKE) --no-print-directory lane-views LANE_RUN=$(LANE_FINAL_RUN) LANE_VIEW_SOURCE=6_final
 	$(MAKE) --no-print-directory lane-models
 	$(MAKE) --no-print-directory lane-picture LANE_RUN=$(LANE_FINAL_RUN) LANE_PICTURE_STAGE=6_final \
-	    LANE_PICTURE=runs/fulnek_lane.png
+	    LANE_PICTURE=$(PICTURE_DIR)/fulnek_lane.png
 
 # One session a corner: with several corners loaded, the fast view
 # gets the slow clock-to-output

@@ -46,19 +46,19 @@ top-final: top-route
 top-drc:
 	$(TOP_ORFS) $(TOP_GDS_SETTINGS) drc
 
-## top-picture         PNG of the placed top in runs/
+## top-picture         PNG of the placed top in build/pictures
 top-picture:
 	PICTURE_DB=$(TOP_RESULTS)/3_place.odb PICTURE_DEF=$(TOP_RESULTS)/3_place_picture.def \
 	    $(OPENROAD_TCL) flow/picture.tcl
 	$(KLAYOUT_PICTURE) -rd def_file=$(TOP_RESULTS)/3_place_picture.def \
-	    -rd lefs="$(PICTURE_LEFS) $(LANE_FINAL_RESULTS)/fulnek_lane.lef" -rd png=runs/fulnek_place.png
+	    -rd lefs="$(PICTURE_LEFS) $(LANE_FINAL_RESULTS)/fulnek_lane.lef" -rd png=$(PICTURE_DIR)/fulnek_place.png
 
-## top-picture-final   PNG of the routed top in runs/
+## top-picture-final   PNG of the routed top in build/pictures
 top-picture-final:
 	PICTURE_DB=$(TOP_RESULTS)/6_final.odb PICTURE_DEF=$(TOP_RESULTS)/6_final_picture.def \
 	    $(OPENROAD_TCL) flow/picture.tcl
 	$(KLAYOUT_PICTURE) -rd def_file=$(TOP_RESULTS)/6_final_picture.def \
-	    -rd lefs="$(PICTURE_LEFS) $(LANE_FINAL_RESULTS)/fulnek_lane.lef" -rd png=runs/fulnek_final.png
+	    -rd lefs="$(PICTURE_LEFS) $(LANE_FINAL_RESULTS)/fulnek_lane.lef" -rd png=$(PICTURE_DIR)/fulnek_final.png
 
 ## check-floorplan-top placed top against the floorplan and scan targets
 check-floorplan-top:

@@ -235,17 +235,23 @@ ir-hierarchy-fault: $(IR_VIEWS)
 
 .PHONY: signoff-lane signoff-top
 
-# Only SIGNOFF PASS is signed off, so OPEN, which exits 0, fails here
+# Only SIGNOFF PASS is signed off, so OPEN, which exits 0, fails here.
+# A recording run's runs/signoff.csv is kept in the build and the
+# committed file is restored, so that the views of the same run are
+# written from a clean checkout. make records puts the figures back.
 define SIGNOFF_COMMAND
-@mkdir -p $(SIGNOFF_WORK)
+@mkdir -p $(SIGNOFF_WORK) $(SIGNOFF_RECORDS)
 @set -o pipefail; signoff run signoff/$(1).toml $(2) $(SIGNOFF_RECORD) -j $(SIGNOFF_THREADS) 2>&1 | tee $(SIGNOFF_WORK)/$(1).log
+@if [ -n "$(SIGNOFF_RECORD)" ]; then \
+    cp runs/signoff.csv $(SIGNOFF_RECORDS)/$(1).csv && git checkout -- runs/signoff.csv; fi
 @tail -n 1 $(SIGNOFF_WORK)/$(1).log | grep -q '^SIGNOFF PASS'
 endef
 
-# SIGNOFF_RECORD=--record writes the run's main figures into
-# runs/signoff.csv, after a change that moves them, for the record check
-# of every later run to compare against
+# SIGNOFF_RECORD=--record records the run's main figures, after a change
+# that moves them, for the record check of every later run to compare
+# against
 SIGNOFF_RECORD ?=
+SIGNOFF_RECORDS = $(SIGNOFF_WORK)/records
 
 # The configurations' variables follow the flow variants of this make
 SIGNOFF_LANE_VARS = -D run=$(LANE_FINAL_RUN)
@@ -274,8 +280,9 @@ SIGNOFF_OWN_STEPS   := flat-timing flat-clock floorplan-routed ir-hierarchy scan
 SIGNOFF_FAULT_STEPS := flat-timing-fault flat-clock-fault floorplan-routed-fault ir-hierarchy-fault \
                        scan-sim-fault xcheck-fault stage-margins-fault
 SIGNOFF_PHASE_1     := lane-final
-SIGNOFF_PHASE_2     := top-final signoff-lane rc-agreement+rc-agreement-fault
-SIGNOFF_PHASE_3     := signoff-top $(subst $(space),+,$(strip $(SIGNOFF_OWN_STEPS) $(SIGNOFF_FAULT_STEPS) views views-accuracy views-accuracy-fault))
+SIGNOFF_PHASE_2     := top-final+views+views-accuracy+views-accuracy-fault signoff-lane rc-agreement+rc-agreement-fault
+SIGNOFF_PHASE_3     := signoff-top $(subst $(space),+,$(strip $(SIGNOFF_OWN_STEPS) $(SIGNOFF_FAULT_STEPS)))
+SIGNOFF_PHASE_4     := records
 
 # One step: $$step, with its log, wall time and result line in the summary
 define SIGNOFF_STEP
@@ -315,8 +322,25 @@ endef
 
 ## signoff             rebuild both levels to GDS, run the sign-off command and every own check
 signoff:
-	$(call SIGNOFF_SUMMARY,"$(SIGNOFF_PHASE_1)" "$(SIGNOFF_PHASE_2)" "$(SIGNOFF_PHASE_3)",signoff,$(subst +, ,$(SIGNOFF_PHASE_1) $(SIGNOFF_PHASE_2) $(SIGNOFF_PHASE_3)))
+	$(call SIGNOFF_SUMMARY,"$(SIGNOFF_PHASE_1)" "$(SIGNOFF_PHASE_2)" "$(SIGNOFF_PHASE_3)" "$(SIGNOFF_PHASE_4)",signoff,$(subst +, ,$(SIGNOFF_PHASE_1) $(SIGNOFF_PHASE_2) $(SIGNOFF_PHASE_3) $(SIGNOFF_PHASE_4)))
 
 ## signoff-own         every own check and its fault run on the existing databases
 signoff-own:
 	$(call SIGNOFF_SUMMARY,"$(subst $(space),+,$(strip $(SIGNOFF_OWN_STEPS) $(SIGNOFF_FAULT_STEPS)))",signoff-own,$(SIGNOFF_OWN_STEPS) $(SIGNOFF_FAULT_STEPS))
+
+# ------------------------------------------------------------------
+# Records into runs/
+# ------------------------------------------------------------------
+
+.PHONY: records
+
+## records             copy the run's pictures and recorded sign-off figures into runs/
+records:
+	@ls $(PICTURE_DIR)/*.png > /dev/null 2>&1 || { echo "records: FAIL, no picture in $(PICTURE_DIR)"; exit 1; }
+	cp $(PICTURE_DIR)/*.png runs/
+	@lane=$(SIGNOFF_RECORDS)/fulnek_lane.csv; top=$(SIGNOFF_RECORDS)/fulnek.csv; \
+	if [ ! -f $$lane ] && [ ! -f $$top ]; then echo "records: no recorded figures, runs/signoff.csv kept"; exit 0; fi; \
+	[ -f $$lane ] || lane=runs/signoff.csv; [ -f $$top ] || top=runs/signoff.csv; \
+	{ head -n 1 runs/signoff.csv; grep '^fulnek,' $$top; grep '^fulnek_lane,' $$lane; } > $(SIGNOFF_RECORDS)/signoff.csv \
+	    && mv $(SIGNOFF_RECORDS)/signoff.csv runs/signoff.csv \
+	    && echo "records: PASS, runs/signoff.csv from $$top and $$lane"

@@ -158,18 +158,24 @@ both levels.
     make signoff
 
 rebuilds both levels from synthesis to GDS (the lane through its routed ECO,
-`make lane-final`, then `make top-final`), runs `signoff run` on each level,
-the RC agreement and its fault run, then the project's own checks: flat
-timing across the hierarchy, clock insertion delay and skew, the routed
-floorplan figures, IR drop across the hierarchy, the scan shift simulation,
-the four-state simulation, the long 1920x1088 run and the recorded stage
-margins, each with its fault run, and last `make views`, the timing
-models' accuracy against netlist and SPEF (`make views-accuracy`) and its
-fault run. The top's build,
+`make lane-final`, then `make top-final`), writes the hand-off views with
+`make views` and checks the timing models against netlist and SPEF
+(`make views-accuracy`, with its fault run), runs `signoff run` on each
+level, the RC agreement at both levels and its fault run, then the project's
+own checks: flat timing across the hierarchy, clock insertion delay and
+skew, the routed floorplan figures, IR drop across the hierarchy, the scan
+shift simulation, the four-state simulation, the long 1920x1088 run and the
+recorded stage margins, each with its fault run. The top's build and views,
 the lane's sign-off and the RC agreement run side by side, and so do the
-top's sign-off and the own checks; it takes about two hours on 15 cores and
-fails unless every step passes. After a change that moves the main figures,
-`make signoff SIGNOFF_RECORD=--record` records them in runs/signoff.csv.
+top's sign-off and the own checks. It takes about two hours on 15 cores and
+fails unless every step passes. The layout pictures are written into
+build/pictures, and the views are written before anything is copied into
+the checkout, so that their manifest names a clean commit. The last step,
+`make records`, copies the pictures into runs/. After a change that moves
+the main figures, `make signoff SIGNOFF_RECORD=--record` records them: each
+level's recorded runs/signoff.csv is kept in build/own-signoff/records, the
+committed file is restored at once, and `make records` merges the two into
+runs/signoff.csv.
 Each top scan chain runs from its `scan_in` port through the lane's chain
 first, as the RTL wires it, and then through the top's own segment, so the
 lanes' inputs keep their RTL nets for the equivalence check.
