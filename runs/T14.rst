@@ -122,7 +122,8 @@ afterwards (``make views-accuracy`` on the same build): inputs within
 
 A second clone of ``7ff8d3b`` built both levels (``make lane-final
 top-final``, six threads, from 00:13 to 01:45) beside the closing run. The
-checksums of the final databases are given below.
+SHA-1 checksums of the final databases (first eight hexadecimal digits)
+are given below.
 
 =====================================  ==========  ==========  =========
 File                                   Closing     Second      Equal

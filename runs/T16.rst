@@ -138,8 +138,9 @@ at the typical corner and 1.737 to 1.974 ns at the fast one.
 =======================
 
 * The lane is L14 again: its final DEF and database have the same
-  checksums as L14's (md5 ``c3ef7a8f`` and ``abc18e0f``), the third build
-  of that lane to do so. Its sign-off figures are L14's.
+  checksums as L14's, the third build of that lane to do so. Their SHA-1
+  prefixes are ``c9ae8ecb`` and ``135c030a``, as in runs/T14.rst, and their
+  MD5 prefixes ``c3ef7a8f`` and ``abc18e0f``. Its sign-off figures are L14's.
 * The top now buffers SRAM read data at the pins (T15), and is built with
   the lane models of runs/V1.rst, whose clock tree path arcs read 28 ps
   less. Its setup after global route rose from +0.358 to +0.509 ns, its

@@ -21,7 +21,7 @@ if { [info exists ::env(FULNEK_MAX_WIRE_UM)] } {
     -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 }
 # A second round after legalization wins back what the moves cost
-# (lane run E2: 0.853 ns after repair, 0.815 ns once legalized)
+# (lane run L11: 0.853 ns after repair, 0.815 ns once legalized)
 set place_margin [expr { [lindex [dict get $::stage_margins place] 0] + $::stage_repair_allowance }]
 foreach round {1 2} {
   repair_timing_helper -setup -setup_margin $place_margin

@@ -80,7 +80,7 @@ proc delay_branch { driver amount tolerance { pin A } } {
 # ------------------------------------------------------------------
 
 # The tree builder gives each gated net a tree of its own, as deep as its
-# size needs, so the registers behind a small gate arrive early (run X2:
+# size needs, so the registers behind a small gate arrive early (top run T12:
 # 3.682 to 4.364 ns over the gate taps). Every gate of clk whose registers
 # arrive on average before those of the latest gate is delayed at its
 # clock input, so that the taps then balance groups of one latency.
