@@ -199,6 +199,11 @@ floorplan-routed-fault: $(SIGNOFF_LANE_ODB) $(SIGNOFF_TOP_ODB)
 # corner, so their sum is taken there too
 IR_CORNER := typ
 
+# The workload's activity as SAIF, under the bench's scope of the top
+IR_ACTIVITY := $(SIGNOFF_OUT)/activity/workload.saif
+IR_SCOPE    := fulnek_tb/dut
+IR_LANES    := u_lane0 u_lane1 u_lane2 u_lane3
+
 # One level's session: $(1) level, $(2) log, $(3) result folder, $(4) fault
 define IR_RUN
 set -o pipefail; mkdir -p $(3); \
@@ -206,12 +211,13 @@ IR_LEVEL=$(1) IR_CORNER=$(IR_CORNER) IR_SUPPLY=$(SUPPLY_$(IR_CORNER)) IR_LIBERTY
 IR_ODB=$(if $(filter lane,$(1)),$(SIGNOFF_LANE_ODB),$(SIGNOFF_TOP_ODB)) \
 IR_SPEF=$(SIGNOFF_OUT)/views/$(if $(filter lane,$(1)),fulnek_lane,fulnek).$(IR_CORNER).spef \
 IR_SDC=constraints/$(if $(filter lane,$(1)),fulnek_lane,fulnek).func.sdc \
+IR_SAIF=$(IR_ACTIVITY) IR_SCOPE=$(IR_SCOPE) IR_LANES="$(IR_LANES)" \
 IR_CLOCK_TREE=$(SIGNOFF_TREE) IR_OUT=$(3) IR_LIMIT=$(LIMIT_IR_DROP_PCT) IR_FAULT=$(4) \
 $(OPENROAD_SIGNOFF) flow/signoff/ir_drop.tcl > $(2) 2>&1; \
 status=$$?; grep -E '^(IR|Fault|\[ERROR)' $(2); exit $$status
 endef
 
-IR_VIEWS = $(SIGNOFF_OUT)/views/fulnek_lane.$(IR_CORNER).spef $(SIGNOFF_OUT)/views/fulnek.$(IR_CORNER).spef
+IR_VIEWS = $(SIGNOFF_OUT)/views/fulnek_lane.$(IR_CORNER).spef $(SIGNOFF_OUT)/views/fulnek.$(IR_CORNER).spef $(IR_ACTIVITY)
 
 .PHONY: ir-hierarchy ir-hierarchy-fault
 
@@ -220,8 +226,13 @@ ir-hierarchy: $(IR_VIEWS)
 	@$(call IR_RUN,lane,$(SIGNOFF_OUT)/ir/lane.log,$(SIGNOFF_OUT)/ir,)
 	@$(call IR_RUN,top,$(SIGNOFF_OUT)/ir/top.log,$(SIGNOFF_OUT)/ir,)
 
-## ir-hierarchy-fault  the combined drop must miss with every lane drawing 100 times its power
+## ir-hierarchy-fault  the drop must miss with lanes at 100 times their power, and the activity under a wrong scope
 ir-hierarchy-fault: $(IR_VIEWS)
+	@log=$(SIGNOFF_OUT)/faults/ir/scope.log; status=0; \
+	( $(call IR_RUN,lane,$$log,$(SIGNOFF_OUT)/faults/ir-scope,top_scope) ) || status=$$?; \
+	if $(call FAULT_JUDGE,$$log,^Fault: ,top scope,^IR annotation +u_lane0 .* MISS$$); \
+	then echo "ir-hierarchy-fault: PASS, the lane activity read under the top scope was caught"; \
+	else echo "ir-hierarchy-fault: FAIL, the lane activity read under the top scope was not caught as a miss"; exit 1; fi
 	@$(call IR_RUN,lane,$(SIGNOFF_OUT)/faults/ir/lane.log,$(SIGNOFF_OUT)/faults/ir,)
 	@log=$(SIGNOFF_OUT)/faults/ir/top.log; status=0; \
 	( $(call IR_RUN,top,$$log,$(SIGNOFF_OUT)/faults/ir,heavy_lanes) ) || status=$$?; \
