@@ -228,7 +228,7 @@ ir-hierarchy: $(IR_VIEWS)
 
 ## ir-hierarchy-fault  the drop must miss with lanes at 100 times their power, and the activity under a wrong scope
 ir-hierarchy-fault: $(IR_VIEWS)
-	@log=$(SIGNOFF_OUT)/faults/ir/scope.log; status=0; \
+	@log=$(SIGNOFF_OUT)/faults/ir-scope/lane.log; status=0; \
 	( $(call IR_RUN,lane,$$log,$(SIGNOFF_OUT)/faults/ir-scope,top_scope) ) || status=$$?; \
 	if $(call FAULT_JUDGE,$$log,^Fault: ,top scope,^IR annotation +u_lane0 .* MISS$$); \
 	then echo "ir-hierarchy-fault: PASS, the lane activity read under the top scope was caught"; \
