@@ -12,6 +12,8 @@ FLOP_CELL = re.compile(r"^sg13g2_s?df")
 INSTANCE_HEAD = re.compile(r"^\s*(?P<cell>[A-Za-z_][\w$]*)\s+(?P<name>\\\S+|[A-Za-z_][\w$]*)\s*\((?P<rest>.*)$")
 PORT_DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(\[(?P<msb>\d+):(?P<lsb>\d+)\]\s+)?(?P<name>\w+)\s*;")
 PIN = re.compile(r"\.(\w+)\s*\(")
+CONNECTION = re.compile(r"\.(?P<pin>\w+)\s*\(\s*(?P<net>\\\S+|[\w$.\[\]]+)\s*\)")
+DRIVER_PINS = ("X", "Y")
 
 
 # ------------------------------------------------------------------
@@ -19,40 +21,46 @@ PIN = re.compile(r"\.(\w+)\s*\(")
 # ------------------------------------------------------------------
 
 def read_netlist(path):
-    """Ports, flops (instance, register bit) and other leaf instances with their pins."""
+    """Ports, flops with their register bits, other leaf instances with their
+    pins, and the nets that logic cells drive, under their own names."""
     ports = []
     flops = []
     others = {}
-    instance = None
+    driven = []
+    cell = name = None
+    text = []
     with open(path) as stream:
         for line in stream:
-            if instance is not None:
-                others.setdefault(instance, set()).update(PIN.findall(line))
-                if line.rstrip().endswith(");"):
-                    instance = None
+            if name is None:
+                port = PORT_DECLARATION.match(line)
+                if port:
+                    if port.group("msb") is None:
+                        ports.append(port.group("name"))
+                    else:
+                        msb, lsb = int(port.group("msb")), int(port.group("lsb"))
+                        step = 1 if msb >= lsb else -1
+                        ports.extend(f"{port.group('name')}[{bit}]" for bit in range(lsb, msb + step, step))
+                    continue
+                head = INSTANCE_HEAD.match(line)
+                if not head or head.group("cell") in ("module", "input", "output", "inout", "wire", "assign"):
+                    continue
+                cell, name = head.group("cell"), head.group("name").removeprefix("\\")
+                text = [head.group("rest")]
+            else:
+                text.append(line)
+            if not line.rstrip().endswith(");"):
                 continue
-            port = PORT_DECLARATION.match(line)
-            if port:
-                if port.group("msb") is None:
-                    ports.append(port.group("name"))
-                else:
-                    msb, lsb = int(port.group("msb")), int(port.group("lsb"))
-                    step = 1 if msb >= lsb else -1
-                    ports.extend(f"{port.group('name')}[{bit}]" for bit in range(lsb, msb + step, step))
-                continue
-            head = INSTANCE_HEAD.match(line)
-            if not head or head.group("cell") in ("module", "input", "output", "inout", "wire", "assign"):
-                continue
-            name = head.group("name")
-            if name.startswith("\\"):
-                name = name[1:]
-            if FLOP_CELL.match(head.group("cell")):
+
+            body = " ".join(text)
+            if FLOP_CELL.match(cell):
                 flops.append((name, name.split("$_")[0]))
-                continue
-            others[name] = set(PIN.findall(head.group("rest")))
-            if not head.group("rest").rstrip().endswith(");"):
-                instance = name
-    return ports, flops, others
+            else:
+                others[name] = set(PIN.findall(body))
+                for connection in CONNECTION.finditer(body):
+                    if connection.group("pin") in DRIVER_PINS and cell.startswith("sg13g2_"):
+                        driven.append((name, connection.group("pin"), connection.group("net").removeprefix("\\")))
+            name = None
+    return ports, flops, others, driven
 
 
 # ------------------------------------------------------------------
@@ -192,7 +200,7 @@ def main():
         needed = set()
         failed = False
         for scope, netlist, label in levels:
-            ports, flops, others = read_netlist(netlist)
+            ports, flops, others, driven = read_netlist(netlist)
             pins = []
             missing = {"port": 0, "flop": 0}
             for port in ports:
@@ -217,9 +225,15 @@ def main():
                 if found:
                     cells += 1
                     pins.extend((instance, pin, code, bit) for _, pin, code, bit in found)
+            # Logic outputs on nets that keep an RTL name
+            named = 0
+            for instance, pin, net in driven:
+                if f"{scope}.{net}" in bit_code:
+                    named += 1
+                    pins.append((instance, pin, *bit_code[f"{scope}.{net}"]))
             mapped = {"port": len(ports) - missing["port"], "flop": len(flops) - missing["flop"]}
             print(f"ACTIVITY map {label:<7} ports {mapped['port']}/{len(ports)}  flops {mapped['flop']}/{len(flops)}"
-                  f"  gate and macro cells {cells}  pins {len(pins)}")
+                  f"  gate and macro cells {cells}  named nets {named}  pins {len(pins)}")
             for kind, total in (("port", len(ports)), ("flop", len(flops))):
                 if total == 0 or mapped[kind] < arguments.least_mapped * total:
                     print(f"ACTIVITY map {label}: only {mapped[kind]} of {total} {kind}s found in the VCD")
