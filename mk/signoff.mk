@@ -221,12 +221,12 @@ IR_VIEWS = $(SIGNOFF_OUT)/views/fulnek_lane.$(IR_CORNER).spef $(SIGNOFF_OUT)/vie
 
 .PHONY: ir-hierarchy ir-hierarchy-fault
 
-## ir-hierarchy        drop at each lane's pins plus the lane's own, per rail, against 3%
+## ir-hierarchy        drop at each lane's pins plus the lane's own, per rail, at the workload's activity, against 3%
 ir-hierarchy: $(IR_VIEWS)
 	@$(call IR_RUN,lane,$(SIGNOFF_OUT)/ir/lane.log,$(SIGNOFF_OUT)/ir,)
 	@$(call IR_RUN,top,$(SIGNOFF_OUT)/ir/top.log,$(SIGNOFF_OUT)/ir,)
 
-## ir-hierarchy-fault  the drop must miss with lanes at 100 times their power, and the activity under a wrong scope
+## ir-hierarchy-fault  the drop must miss with lanes at 1000 times their power, and the activity under a wrong scope
 ir-hierarchy-fault: $(IR_VIEWS)
 	@log=$(SIGNOFF_OUT)/faults/ir-scope/lane.log; status=0; \
 	( $(call IR_RUN,lane,$$log,$(SIGNOFF_OUT)/faults/ir-scope,top_scope) ) || status=$$?; \

@@ -174,8 +174,8 @@ foreach key $keys {
 
 set scale 1
 if { $fault eq "heavy_lanes" } {
-  set scale 100
-  puts "Fault: every lane draws 100 times its power"
+  set scale 1000
+  puts "Fault: every lane draws 1000 times its power"
 } elseif { $fault ne "" } {
   utl::error FLW 966 "Unknown fault $fault"
 }
