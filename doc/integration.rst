@@ -370,26 +370,74 @@ The static IR drop inside the block is at most 3% per rail, counted from
 its supply pins and shared as 2.0% inside each lane and 1.0% at the top level.
 The drop of the chip grid up to those pins is not part of this figure.
 
-Two figures of the drop are given in the README, and they rest on different
-power. ``make ir-hierarchy`` takes each level's power from the timer's
-default switching activity on the inputs, propagated through the logic,
-which gives a lane 100.5 mW at the typical corner, and feeds each level at
-its own supply pins; the lane's worst terminal and the top's worst lane pin
-are then added per rail. The sign-off command's ``ir`` check takes the
-power of the bench's workload (25.7 mW for a lane) over every supply pin
-shape of the level as an ideal source. On the closing run's lane (L15) the
-first gives 1.325% on VSS and the second 0.084%. The power alone accounts
-for a factor of 3.9 of the 15.8 between them. On L15, the lane's worst
-terminal in ``make ir-hierarchy`` is a Metal1 supply pin of a decoder
-register (``u_decoder.stage2_sum[17]``, at 571, 1225 um), and giving the
-grid analysis its sources as full pin shapes, as straps or as bumps
-(``analyze_power_grid -source_type``, in sessions started by hand outside
-make) gave 1.325% each time, so both figures are fed at the same pins.
-The rest of the difference, a factor of about 4, was not taken apart: it
-may lie in how the default activity concentrates power in the decoder
-against the workload's spread, or in how the two tools solve the grid and
-which terminal they report. The README's target row gives the first, the
-larger.
+``make ir-hierarchy`` takes each level's power at the activity of the
+sustained workload. The top testbench's workload run is simulated on the
+RTL, and 4,000 clk cycles are dumped from 500 cycles after all eight streams
+are first busy (``make activity``). The streams stay busy through the whole
+window. The outputs of the registers, the clock gates' and SRAMs' pins, the
+ports and the logic outputs on nets that keep an RTL name are written as
+SAIF under the netlists' names. Each level reads it with its own scope
+(``fulnek_tb/dut`` for the top, ``fulnek_tb/dut/u_lane0`` to ``u_lane3``
+for the lanes). The rest of the logic takes activity that the timer
+propagates from those pins. A level at which fewer pins are annotated than
+85% of its flops fails the check.
+
+Every lane is analyzed with each copy's own activity on its own netlist, so
+the lane Liberty view's power is not used. The lane's drop is taken at the
+heaviest copy's activity, and the top draws each copy's own power at that
+lane's pins. The drop at the lane's worst terminal and the top's worst
+terminal of that lane are then added per rail. The timer's default activity
+on the inputs, propagated through the logic, is kept as a second bound and
+is reported but not judged. Both levels are fed at their own supply pins.
+
+The figures below are from the T16 databases (lane L15), activity run of
+commit ``6aceca8``, at the typical corner.
+
+=================================  ==============  ================
+Figure                             Workload        Default activity
+=================================  ==============  ================
+Lane power, ``u_lane0``            35.82 mW        100.53 mW
+Lane power, ``u_lane1``            35.77 mW        100.53 mW
+Lane power, ``u_lane2``            35.69 mW        100.53 mW
+Lane power, ``u_lane3``            35.55 mW        100.53 mW
+Top power, own cells and SRAMs     22.60 mW        114.29 mW
+Block power, top and four lanes    165.42 mW       516.43 mW
+Lane drop, VDD                     0.368%          0.639%
+Lane drop, VSS                     0.388%          1.325%
+Top drop at a lane's pins, VDD     0.016%          0.044%
+Top drop at a lane's pins, VSS     0.030%          0.083%
+Sum, VDD                           0.384%          0.683%
+Sum, VSS                           0.417%          1.408%
+Annotated pins, each lane          5,500           none
+Annotated pins, top                7,934           none
+=================================  ==============  ================
+
+Of the lane's 3,833 flops, 3,541 are found by name in the simulation, and
+4,366 of the top's 4,682. The others are elements of unpacked arrays, which
+synthesis renames, and state registers that it re-encodes. The top's count
+includes the lanes' ports.
+
+The sign-off command's ``ir`` check gives the lane 0.084% (1.006 mV, VDD) at
+25.7 mW, from a gate-level simulation of the lane's own bench. With the
+default activity, ``make ir-hierarchy`` gives 15.8 times that figure, of
+which the power explains 3.9. At the workload it gives 0.388% (VSS), 4.6
+times the sign-off figure, of which the power explains 1.4 (35.82 against
+25.7 mW). A factor of about 3.3 remains. The lane's clock, register and SRAM
+power agree with the sign-off's (12.3, 10.0 and 0.98 mW against 12.2, 9.3
+and 1.04 mW), since they are read from the workload at the clock gates,
+registers and SRAMs. The logic's power does not (12.5 against 3.2 mW),
+because most logic nets have no RTL name and take propagated activity, which
+treats the inputs of every gate as independent. The two analyses also place
+their worst terminals apart. ``make ir-hierarchy`` finds VSS worst at the
+decoder registers near (585, 1225) um (4.653 mV) and VDD worst near (901,
+442) um (4.417 mV), where the sign-off's voltage files give 0.374 mV and
+0.964 mV. The sign-off finds VDD worst at (411, 873) um, where ``make
+ir-hierarchy`` gives 4.05 mV. The mean terminal drop is about equal in both
+(0.16 to 0.18 mV here, 0.19 to 0.20 mV at sign-off). Since the means agree
+and the worst terminals do not, the remaining factor is local. It lies in
+where the current is drawn or in the two tools' grid models, and was not
+taken further apart. The judged figure, the larger, is the one given for the
+block.
 
 10 What the integrator provides
 ===============================
