@@ -391,7 +391,7 @@ on the inputs, propagated through the logic, is kept as a second bound and
 is reported but not judged. Both levels are fed at their own supply pins.
 
 The figures below are from the T16 databases (lane L15), activity run of
-commit ``6aceca8``, at the typical corner.
+commit ``9a8be0e``, at the typical corner.
 
 =================================  ==============  ================
 Figure                             Workload        Default activity

@@ -50,17 +50,17 @@ scope, which annotates 109 pins, and must see that miss. The heavy-lane
 fault now draws 1,000 times each lane's power, since at 100 times the
 workload's power the sum was 3.354%, close to the 3% limit.
 
-A first version annotated only registers, clock gates, SRAMs and ports. It
-gave a lane 44.1 mW and a VSS drop of 0.766%, and the timer propagated 27
-transitions a cycle onto the D input of ``u_decoder.stage2_sum[17]``. With
-the named logic nets annotated too, that input carries 0.50 a cycle, and the
-lane 35.8 mW.
+A first version (commit ``3b7fd63``) annotated only registers, clock gates,
+SRAMs and ports. It gave a lane 44.1 mW and a VSS drop of 0.766%, and the
+timer propagated 27 transitions a cycle onto the D input of
+``u_decoder.stage2_sum[17]``. With the named logic nets annotated too, that
+input carries 0.50 a cycle, and the lane 35.8 mW.
 
 3 Result
 ========
 
 The figures below were measured on the T16 databases with the activity run
-of commit ``6aceca8``, at the typical corner.
+of commit ``9a8be0e``, at the typical corner.
 
 =================================  ===============  ==============
 Figure                             Before (default  After
