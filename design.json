@@ -80,6 +80,7 @@
       "+test=wide",
       "+test=last_short",
       "+test=tall",
+      "+test=odd",
       "+test=apb",
       "+test=core_reset +seed=3",
       "+test=apb_reset +seed=4",

@@ -35,6 +35,7 @@ define TOP_SIM_RUNS
 +test=wide
 +test=last_short
 +test=tall
++test=odd
 +test=apb
 +test=core_reset +seed=3
 +test=apb_reset +seed=4

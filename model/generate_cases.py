@@ -547,6 +547,21 @@ def case_tall(rng):
     return [picture], Layout(reserved=True, below_header=3)
 
 
+def case_odd(rng):
+    # Five slices reach stream 0 of lane 2. With W / 32 odd the chroma
+    # level-4 rows end on the low half of a row-store word, and small
+    # magnitudes there let a wrong above neighbour change the context.
+    picture = Picture(288, 160, 0x9B)
+    small = Content(density=0.8, scale=0.8)
+
+    def profile(component, band):
+        return small if band < 4 else ZERO
+
+    for _ in range(model.slice_count(160)):
+        picture.slices.append(coded_slice(rng, 288, 32, 3, 4, profile))
+    return [picture], Layout()
+
+
 TOP_CASES = (
     ("workload", 1001, case_workload),
     ("mixed", 1002, case_mixed),
@@ -557,6 +572,7 @@ TOP_CASES = (
     ("hd", 1007, case_hd),
     ("small", 1008, case_small),
     ("tall", 1009, case_tall),
+    ("odd", 1010, case_odd),
 )
 
 

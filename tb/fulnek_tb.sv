@@ -1582,6 +1582,7 @@ module fulnek_tb;
             "wide":       {width, height, slices, last_rows} = {32'd2048, 32'd16, 32'd1, 32'd16};
             "last_short": {width, height, slices, last_rows} = {32'd1280, 32'd16, 32'd1, 32'd16};
             "tall":       {width, height, slices, last_rows} = {32'd256, 32'd1088, 32'd34, 32'd32};
+            "odd":        {width, height, slices, last_rows} = {32'd288, 32'd160, 32'd5, 32'd32};
             default:      {width, height, slices, last_rows} = {32'd1920, 32'd1088, 32'd34, 32'd32};
         endcase
         watchdog_ns = (name == "hd") ? 80_000_000.0 : 4_000_000.0;
@@ -2202,6 +2203,7 @@ module fulnek_tb;
             "wide",
             "last_short",
             "tall",
+            "odd",
             "hd":          run_single(test_name);
             "apb":         run_apb();
             "core_reset":  run_core_reset();
