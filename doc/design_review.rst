@@ -355,3 +355,17 @@ its fix and the run that covers it.
        shortest path (``irq``).
      - ``make views-accuracy`` and its fault run on T14's views
        (runs/V1.rst) and in the closing run (runs/T16.rst).
+   * - C8
+     - The mutant check of closing run T16 left 8 survivors at the lane and
+       6 at the top. At the top, a row-store read of lane 2 issued beside a
+       pending row write (mutant 102) went unseen, because no top case had a
+       chroma level-4 band of odd width (W / 32 odd).
+     - medium
+     - Top run ``odd`` added, a 288x160 picture whose fifth slice runs on
+       stream 0 of lane 2, and it catches mutant 102. Of the others, 10
+       change no value at any port by the arguments of runs/M1.rst, the
+       multiplier one with a SAT proof of its product
+       (``make formal-mutants``), and 3 can only move a transfer by a cycle,
+       which the specification leaves free.
+     - Run ``odd``, the mutant checks of runs/M1.rst, the survivor table of
+       the specification, section 10.2.

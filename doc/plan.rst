@@ -871,6 +871,8 @@ last_short    a 1280x16 picture, whose one slice is a 16-row last slice with
               dense chroma bands (parent read-ahead)
 tall          256x1088, the 34 slices of a 1080-row picture, rows per band
               and words written
+odd           a 288x160 picture, whose fifth slice runs on stream 0 of lane 2,
+              with chroma level-4 bands of odd width and small magnitudes
 hd            1920x1080 coded as 1088 rows, rows per band and words written,
               as a long run at sign-off (``make sim-top-long``) outside CI
 apb           register accesses, refused pushes and error responses
@@ -894,6 +896,39 @@ coefficient against the model.
 The workload run prints the throughput figure ``FIGURE bins_per_kcycle N``,
 which is defined with its target in the interface specification, section 6.
 
+The sign-off command's mutant check of closing run T16 left the survivors
+listed below. Each was either caught by a new run or shown to change no value
+at any port, and the arguments are given in full in run record M1. A mutant
+marked performance only changes no value but may move a transfer by a cycle,
+which no rule of this specification fixes, so no check written from it can
+catch the mutant.
+
+=====  ====  =======  ==================================================  ==================================
+Level  No.   Draw     Mutant                                              Outcome
+=====  ====  =======  ==================================================  ==================================
+Lane   16    all      stream 0 ``stage2_parent_tag[2]`` stuck at 0        equivalent, argued (M1, 3.2)
+Lane   25    all      stream 1 ``~window_load`` stuck at 1 in             equivalent, argued (M1, 3.3)
+                      ``window_copy``
+Lane   29    all      stream 1 ``qindex_luma`` never reset                equivalent, argued (M1, 3.4)
+Lane   31    all      multiplier ``digit_one[8]`` stuck at 1              equivalent, product proved equal
+                                                                          for a normalized range
+                                                                          (``make formal-mutants``), range
+                                                                          argued (M1, 3.5)
+Lane   90    control  stream 0 ``left_clip`` loads between its ticks      equivalent, argued (M1, 3.6)
+Lane   92    control  stream 1 ``need_parent`` tag compare stuck at 1     performance only (M1, 3.10)
+Lane   97    control  stream 0 position FIFO entry 0 shifts on every      equivalent, argued (M1, 3.7)
+                      retire
+Lane   100   control  stream 0 ``active`` stuck at 1                     equivalent, argued (M1, 3.8)
+Top    1     all      lane 2 stream 1 ``need_parent`` stuck at 1          performance only (M1, 3.10)
+Top    31    all      lane 0 stream 0 issue without the parent read       equivalent, argued (M1, 3.9)
+                      grant
+Top    92    control  lane 3 stream 1 ``window_live`` never reset        equivalent, argued (M1, 3.4)
+Top    97    control  lane 1 stream 0 input entry 7 loads on every pop    equivalent, argued (M1, 3.7)
+Top    102   control  lane 2 stream 0 ``row_free`` with ``~need_row``     caught by run ``odd``
+                      inverted
+Top    108   control  packer 0 ``asm_zero[3]`` stuck at 0                performance only (M1, 3.11)
+=====  ====  =======  ==================================================  ==================================
+
 10.3 Project checks
 -------------------
 
@@ -906,6 +941,10 @@ The project's own scripts cover what the sign-off command does not measure:
 * flat timing across the hierarchy, from each level's routed netlist and
   parasitics, which also measures the clock insertion delay and skew of
   section 7.4;
+* a SAT proof (``make formal-mutants``) that the multiplier's top recoding
+  digit leaves the product unchanged for a range of 0x8000 or more or a
+  probability of 0, with a fault run in which the proof must fail once that
+  condition is dropped;
 * a floorplan check in CI that holds the placed design and the flow settings to
   the floorplan and scan targets (utilization, keep-outs, pin sides, macro
   orientation, chains, routing layers and the distance of the SRAM capture

@@ -161,6 +161,8 @@ The runs that decided something have a record of their own:
 - V1.rst: the timing models' accuracy, its cause and fix;
 - T16.rst: ``make signoff`` of commit ``f3b78e8`` from a clean checkout
   (L15 and T16), both levels signed off, and the release runs.
+- M1.rst: the mutant survivors of T16, the top run that catches one of
+  them and the arguments for the others.
 
 L12 (the tree builder's level balancing) wrote L11's database again and
 has no row of its own. L15 is L14 built again in the closing run T16,

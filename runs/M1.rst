@@ -1,0 +1,258 @@
+.. ==================================================================
+.. M1.rst
+.. Mutant survivors of closing run T16
+.. ==================================================================
+
+==========================================
+M1: mutant survivors of closing run T16
+==========================================
+
+1 Survivors and outcome
+=======================
+
+The sign-off command's mutant check passed at both levels in closing run T16,
+but left survivors. The lane (configuration ``signoff/fulnek_lane.toml``)
+caught 26 of 30 mutants of its ``all`` draw and 16 of 20 of its ``control``
+draw, and the top caught 28 of 30 and 16 of 20. Every survivor was simulated
+again against the benches of this commit with the command's own mutated
+netlist, over all twelve lane runs and over further lane runs at every luma
+width from 256 to 2048 with dense parent bands, with stalls, holds, resets
+and paired starts. None of them changed a coefficient there except top
+mutant 102.
+
+The outcome of each survivor is given below. The numbers are those of the
+command's draw, which depends only on the RTL, so they are the same in the
+runs of section 5.
+
+=====  ====  =======  ================================================  =============================
+Level  No.   Draw     Mutant                                            Outcome
+=====  ====  =======  ================================================  =============================
+Lane   16    all      neighbour.sv:247, stream 0, ``stage2_parent_tag``  equivalent, section 3.2
+                      bit 2 stuck at 0
+Lane   25    all      neighbour.sv:478, stream 1, ``~window_load``       equivalent, section 3.3
+                      stuck at 1 in ``window_copy``
+Lane   29    all      stream_input.sv:130, stream 1, ``qindex_luma``     equivalent, section 3.4
+                      never reset
+Lane   31    all      multiplier.sv:43, ``digit_one[8]`` stuck at 1      equivalent, section 3.5
+Lane   90    control  debinarizer.sv:363, stream 0, ``left_clip``        equivalent, section 3.6
+                      loaded with the tick condition stuck at 0
+Lane   92    control  neighbour.sv:141, stream 1, tag compare of         performance only, section
+                      ``need_parent`` stuck at 1                         3.10
+Lane   97    control  neighbour.sv:555, stream 0, FIFO entry 0           equivalent, section 3.7
+                      shifted on every retire
+Lane   100   control  neighbour.sv:149, stream 0, ``active`` stuck       equivalent, section 3.8
+                      at 1
+Top    1     all      neighbour.sv:141, lane 2 stream 1,                 performance only, section
+                      ``need_parent`` stuck at 1                         3.10
+Top    31    all      neighbour.sv:147, lane 0 stream 0, issue without   equivalent, section 3.9
+                      the parent read grant
+Top    92    control  neighbour.sv:503, lane 3 stream 1,                 equivalent, section 3.4
+                      ``window_live`` never reset
+Top    97    control  stream_input.sv:94, lane 1 stream 0, input entry   equivalent, section 3.7
+                      7 loaded on every pop
+Top    102   control  neighbour.sv:142, lane 2 stream 0, ``~need_row``   caught by run ``odd``,
+                      inverted in ``row_free``                           section 4
+Top    108   control  packer.sv:150, packer 0, ``asm_zero[3]`` stuck     performance only, section
+                      at 0                                               3.11
+=====  ====  =======  ================================================  =============================
+
+Equivalent means that no input sequence that keeps to the interface
+specification (a slice command only to an idle stream, input words only
+against credits) makes any port of the lane or the top differ in any cycle.
+Only the multiplier claim of section 3.5 is proved. Every other equivalence
+is an argument, backed by the simulations above, and not a proof.
+
+2 Cause
+=======
+
+Most survivors sit in the neighbour store, whose read-ahead, row-store write
+and parent-window logic has terms that a position of the specified geometry
+never needs. The command's proof starts from zeros with every input free, so
+it cannot use the geometry of the format or the interface's rules and leaves
+these as survivors after its time limit.
+
+One survivor was a gap in the top bench. A row of odd width in a chroma
+level-4 band ends on the low half of a row-store word, which is written when
+the row ends, and the first position of the next row reads that store in the
+same cycle. The lane bench covers it with case ``lane_odd``, but no top case
+had a width with W / 32 odd, so a row-store read issued beside the pending
+write (mutant 102) was not seen at the top.
+
+3 Equivalence arguments
+=======================
+
+3.1 Terms
+---------
+
+A stream's parent-significance bits of one component are written in decode
+order from bit 0 (bands 0 to 9), 64 to a word of the parent store, and a
+word's address is its tag. Let S be the number of coefficients of one level-4
+band, (Wc / 16) x (R / 16), between 8 and 256. Bands 0 to 3 take bits 0 to
+4S - 1, bands 4 to 6 take 4S bits each and bands 7 to 9 take 16S bits each,
+so writing ends with band 9 at bit 64S, the end of a word. The word being
+written is the live word (``write_tag``), and the word written last is the
+pending word (``pending_tag``, one less than ``write_tag``), whose SRAM write
+is granted in the cycle after its last bit because writes go first in the
+parent store.
+
+A stream generates at most six positions ahead of the oldest one not yet
+retired (``LEAD_LIMIT``). Once its first band-0 positions are out it runs at
+that limit, so a position is issued in the cycle after a retire, which is
+the cycle after the stream's own tick. The two streams tick in alternate
+cycles, so their issues, and the window loads two cycles after them, fall in
+alternate cycles too. An issue moves by one cycle only when its position
+needs the row store while the stream's own row write is pending (section
+3.9).
+
+3.2 Lane 16, parent tag bit 2
+-----------------------------
+
+``stage2_parent_tag`` is used only in a cycle with ``window_load``: as the
+new ``window_tag``, and in its compares with ``write_tag`` and
+``pending_tag``, which choose the live word, the pending word or the SRAM
+capture as the window's source. A load reads the live or the pending word
+only where written and read bits lie less than 128 apart. In bands 1 to 3
+the distance is a multiple of S and the read bit lies in band 0 (tags 0 to
+3). In bands 4 to 6 it is at least 3S - 6, so S is at most 44 and the read
+bit lies below 4S (tags 0 to 2). In bands 7 to 9 it is at least 12S - 6,
+so S is 8 or 9 and the read bit lies below 16S (tags 0 to 2). In bands 10
+to 12 writing has stopped at bit
+64S, and the pending word is the last of band 9, tag S - 1, written to the
+SRAM at least 32S positions before band 12 reads it.
+
+So a load whose tag has bit 2 set either reads neither the live nor the
+pending word, or reads the pending word in bands 10 to 12, whose SRAM copy
+the capture register then holds. The mutated tag is 4 less than the read
+tag, never ahead of the written word, so it matches neither ``write_tag``
+nor ``pending_tag``. The window gets the same word in both cases,
+``window_live`` stays 0, and ``window_tag`` is read only while
+``window_live`` is 1.
+
+3.3 Lane 25, window copy during a load
+--------------------------------------
+
+The mutant differs only in a cycle with ``window_load``, ``window_live``,
+``flush`` and ``window_tag == write_tag``, and a loaded tag other than
+``write_tag``. ``flush`` comes with a retire, in the stream's tick, and a
+load at the lead limit comes three cycles after a retire, between two ticks.
+The delayed issues of section 3.9 need no new parent word, so they load
+nothing. Load and flush therefore never meet, and the window and its flags
+follow the same values.
+
+3.4 Lane 29 and top 92, registers without reset
+-----------------------------------------------
+
+``qindex_luma`` of a stream is read only by the dequantizer for a coefficient
+that the stream retires, and a stream retires only after a slice command,
+whose start cycle sets ``qindex_luma`` to 0 before the slice header can load
+it. ``window_live`` is read only for a position that is generated, which
+needs ``active``, and through ``window_copy``, which needs a retire. Both
+need a slice command after the reset, and its start cycle clears
+``window_live``. Neither value is read between the reset and that command.
+
+3.5 Lane 31, multiplier digit 8
+-------------------------------
+
+``digit_one[8]`` is bit 15 of the range. ``make formal-mutants`` proves by
+SAT that the product (sum and carry) with the digit forced to 1 equals the
+real one whenever range bit 15 is 1 or the probability is 0, and its fault
+run shows that the two differ without that condition.
+
+The probability read is 0 unless the stream in stage 1 has a context index,
+which the debinarization gives only for a bin that goes, after the stream's
+initialization step. That step loads a range of 0xFFFF with a zero context.
+Every later range is renormalized to 0x8000 or more (specification, section
+2.7), because t and range - t are at least 15 for a probability between 31
+and 65505, the range of every context after its slice start. A stream that
+has not started since reset has a range of 0 and a probability of 0. This
+reachability part is an argument.
+
+3.6 Lane 90, left neighbour clip
+--------------------------------
+
+The mutant also loads stream 0's ``left_clip`` in the cycle between its
+ticks. Stream 0's ``result_bin`` is 0 in that cycle, so ``complete`` is 1
+there only for a sign step or a skipped zero that went at the last tick.
+The value loaded is the clip of that same step, from registers that change
+only at a tick, and at the next tick ``complete`` is still 1 and the
+original loads the same value. In between, ``left_clip`` is not read,
+because at the tick ``left_clip_now`` takes ``completed_clip``. Only a start
+in that tick could skip the second load, and a slice command goes only to an
+idle stream, whose ``inflight_go`` is 0.
+
+3.7 Lane 97 and top 97, FIFO entries that are empty
+---------------------------------------------------
+
+In the position FIFO the mutant clocks entry 0 on every retire. With one
+entry left, the retire empties the FIFO, and a push in the same cycle loads
+entry 0 with the pushed position in both versions, so only an empty entry
+changes. Every reader of ``head[0]`` (retire, ``flag_write``, parent and row
+writes, the dequantizer's band and component, and the debinarization's
+current position) acts only for a valid oldest position.
+
+In the stream input the mutant loads entry 7 on every pop. Entry 7 holds a
+word only at a count of 8, where entry 6 takes its old content at the same
+edge in both versions, and after that pop it is empty unless a word arrives
+in the same cycle, which the original then writes with the same data.
+Entry 7 is read only by entry 6 at a count of 8, and the credits keep the
+count at 8 or less.
+
+3.8 Lane 100, scan position always active
+-----------------------------------------
+
+After the last position of a slice, and after a reset before the first
+command, the mutant keeps issuing the same position until the lead limit
+stops it. Those positions wait behind the last one, or in an empty stream.
+The debinarization takes no step past a position marked last and none in an
+idle stream, so none is retired, and they read only the stream's own row
+store (band 12 keeps its parent tag, band 0 has no parent). The next start
+clears the lead, the read pipeline and the FIFO count.
+
+3.9 Top 31, issue without the parent read grant
+-----------------------------------------------
+
+The mutant differs only if an issue that needs a new parent word finds the
+grant refused, which takes a parent write of either stream, or a read of the
+other stream, in the same cycle. At the lead limit a stream issues in the
+cycle after its own tick, so the other stream's writes (the cycle after its
+tick) and issues fall in the other cycles. The stream's own write comes in
+the cycle after the retire that ended a word, at bit 64k - 1, and the
+position issued then is six further, at bit 64k + 5. A new parent word is
+needed at bits that are even in bands 4 to 9 (even widths, a new parent bit
+at even columns and at row starts), at 64k + bS in bands 1 to 3, which is 5
+modulo 64 only for S odd and above 64, beyond W = 2048, and never at the
+sixth position of band 10.
+
+An issue moves by one cycle when its position needs the row store (row 1 or
+later, even column) and the stream's own row write is pending. The retired
+position six earlier then closed a pair at an odd column, which happens
+only at a row end of odd width, in chroma bands 1 to 3 with Wc / 16 odd.
+The moved position is at column x of 0, 2 or 4 in row 1, and its band-0
+parent bit Wc / 16 + x follows the previous position's in the same word,
+because Wc / 16 + x is odd and so not a multiple of 64. It needs no parent
+read. The grant is therefore never
+refused, as in every simulated run.
+
+3.10 Lane 92 and top 1, parent reads repeated
+---------------------------------------------
+
+With ``need_parent`` forced, the stream reads the parent store and reloads
+the window for every position (in top 1 also in band 0, whose parent bit is
+masked by ``band != 0``). Every reload selects the same word that the window
+already holds, from the live word, the pending word or the SRAM, so no value
+changes. The extra reads meet the stream's own parent writes, and such an
+issue waits one cycle. The lane bench with both streams of a lane changed
+this way decoded every run with the same coefficients, and each run without
+resets took 0 to 10 more cycles. The specification fixes no cycle of a transfer, so no check
+written from it tells these mutants apart.
+
+3.11 Top 108, packer zero flag
+------------------------------
+
+With ``asm_zero[3]`` at 0, packer 0 never flags an all-zero word of lane 1
+stream 1 and writes it to the write-combining SRAM, from which the write
+master reads it back as zeros. Every written word and every burst address is
+the same. Each extra SRAM write takes the port before a write-master read,
+which can move a write beat by a cycle. Burst order and timing are free in
+the interface specification (section 4.2), so this mutant is performance
+only.
