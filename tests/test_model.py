@@ -505,6 +505,23 @@ def test_tall_case_skips_all_but_a_few_codeblocks():
     assert 4 <= coded[-1] <= 40
 
 
+def test_odd_case_reaches_lane_2_with_odd_chroma_level4_rows():
+    _, _, results = top_case_pictures("odd")
+    (result,) = results
+    assert (result.width, result.height) == (288, 160)
+
+    # Slices go to the lowest free stream, so the fifth runs on stream 0 of
+    # lane 2 while the first four are still busy
+    assert [s.rows for s in result.slices] == [32] * 5
+    fifth = result.slices[4]
+    band_width, band_height = model.band_size(288 // 2, 32, 1)
+    assert band_width % 2 and band_height == 2
+    for component in (1, 2):
+        for band in range(4):
+            values = fifth.bands[component][band]
+            assert sum(1 for value in values[:band_width] if value) >= band_width // 2
+
+
 @pytest.mark.parametrize("name", [name for name, _, _ in generate_cases.LANE_CASES])
 def test_lane_case_files_read_back(name):
     directory = os.path.join(ROOT, "tests", "cases", name)
