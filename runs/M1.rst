@@ -56,11 +56,21 @@ Top    108   control  packer.sv:150, packer 0, ``asm_zero[3]`` stuck     perform
                       at 0                                               3.11
 =====  ====  =======  ================================================  =============================
 
-Equivalent means that no input sequence that keeps to the interface
-specification (a slice command only to an idle stream, input words only
-against credits) makes any port of the lane or the top differ in any cycle.
-Only the multiplier claim of section 3.5 is proved. Every other equivalence
-is an argument, backed by the simulations above, and not a proof.
+Equivalent means that no input sequence from reset that keeps to the
+interface specification (a slice command only to an idle stream, input words
+only against credits) makes any port of the lane or the top differ in any
+cycle. Only the multiplier claim of section 3.5 is proved. Every other
+equivalence is an argument, backed by the simulations above, and not a
+proof.
+
+The command's own proof starts from all zeros, which is not the reset
+state, with every input free and the SRAMs cut out. It gave a difference for lane mutants 92
+(frame 4) and 100 (frame 2) and ran out of effort on the others. Neither
+of those differences can occur after a reset with the real SRAMs. All zeros
+leaves the debinarization in its initialization step instead of
+``STEP_END``, so with mutant 100's positions a stream decodes without a
+slice command, and a cut-out SRAM may return another word when mutant 92
+reads the same parent word again.
 
 2 Cause
 =======
