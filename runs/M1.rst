@@ -126,9 +126,9 @@ the distance is a multiple of S and the read bit lies in band 0 (tags 0 to
 3). In bands 4 to 6 it is at least 3S - 6, so S is at most 44 and the read
 bit lies below 4S (tags 0 to 2). In bands 7 to 9 it is at least 12S - 6,
 so S is 8 or 9 and the read bit lies below 16S (tags 0 to 2). In bands 10
-to 12 writing has stopped at bit
-64S, and the pending word is the last of band 9, tag S - 1, written to the
-SRAM at least 32S positions before band 12 reads it.
+to 12 writing has stopped at bit 64S, and the pending word is the last of
+band 9, tag S - 1, written to the SRAM at least 32S positions before band 12
+reads it.
 
 So a load whose tag has bit 2 set either reads neither the live nor the
 pending word, or reads the pending word in bands 10 to 12, whose SRAM copy
