@@ -903,31 +903,31 @@ marked performance only changes no value but may move a transfer by a cycle,
 which no rule of this specification fixes, so no check written from it can
 catch the mutant.
 
-=====  ====  =======  ==================================================  ==================================
-Level  No.   Draw     Mutant                                              Outcome
-=====  ====  =======  ==================================================  ==================================
-Lane   16    all      stream 0 ``stage2_parent_tag[2]`` stuck at 0        equivalent, argued (M1, 3.2)
-Lane   25    all      stream 1 ``~window_load`` stuck at 1 in             equivalent, argued (M1, 3.3)
-                      ``window_copy``
-Lane   29    all      stream 1 ``qindex_luma`` never reset                equivalent, argued (M1, 3.4)
-Lane   31    all      multiplier ``digit_one[8]`` stuck at 1              equivalent, product proved equal
-                                                                          for a normalized range
-                                                                          (``make formal-mutants``), range
-                                                                          argued (M1, 3.5)
-Lane   90    control  stream 0 ``left_clip`` loads between its ticks      equivalent, argued (M1, 3.6)
-Lane   92    control  stream 1 ``need_parent`` tag compare stuck at 1     performance only (M1, 3.10)
-Lane   97    control  stream 0 position FIFO entry 0 shifts on every      equivalent, argued (M1, 3.7)
-                      retire
-Lane   100   control  stream 0 ``active`` stuck at 1                     equivalent, argued (M1, 3.8)
-Top    1     all      lane 2 stream 1 ``need_parent`` stuck at 1          performance only (M1, 3.10)
-Top    31    all      lane 0 stream 0 issue without the parent read       equivalent, argued (M1, 3.9)
-                      grant
-Top    92    control  lane 3 stream 1 ``window_live`` never reset        equivalent, argued (M1, 3.4)
-Top    97    control  lane 1 stream 0 input entry 7 loads on every pop    equivalent, argued (M1, 3.7)
-Top    102   control  lane 2 stream 0 ``row_free`` with ``~need_row``     caught by run ``odd``
-                      inverted
-Top    108   control  packer 0 ``asm_zero[3]`` stuck at 0                performance only (M1, 3.11)
-=====  ====  =======  ==================================================  ==================================
+=====  ===  =======  ================================================  ================================
+Level  No.  Draw     Mutant                                            Outcome
+=====  ===  =======  ================================================  ================================
+Lane   16   all      stream 0 ``stage2_parent_tag[2]`` stuck at 0      equivalent, argued (M1, 3.2)
+Lane   25   all      stream 1 ``~window_load`` stuck at 1 in           equivalent, argued (M1, 3.3)
+                     ``window_copy``
+Lane   29   all      stream 1 ``qindex_luma`` never reset              equivalent, argued (M1, 3.4)
+Lane   31   all      multiplier ``digit_one[8]`` stuck at 1            equivalent, product proved equal
+                                                                       for a normalized range
+                                                                       (``make formal-mutants``), range
+                                                                       argued (M1, 3.5)
+Lane   90   control  stream 0 ``left_clip`` loads between its ticks    equivalent, argued (M1, 3.6)
+Lane   92   control  stream 1 ``need_parent`` tag compare stuck at 1   performance only (M1, 3.10)
+Lane   97   control  stream 0 position FIFO entry 0 shifts on every    equivalent, argued (M1, 3.7)
+                     retire
+Lane   100  control  stream 0 ``active`` stuck at 1                    equivalent, argued (M1, 3.8)
+Top    1    all      lane 2 stream 1 ``need_parent`` stuck at 1        performance only (M1, 3.10)
+Top    31   all      lane 0 stream 0 issue without the parent read     equivalent, argued (M1, 3.9)
+                     grant
+Top    92   control  lane 3 stream 1 ``window_live`` never reset       equivalent, argued (M1, 3.4)
+Top    97   control  lane 1 stream 0 input entry 7 loads on every pop  equivalent, argued (M1, 3.7)
+Top    102  control  lane 2 stream 0 ``row_free`` with ``~need_row``   caught by run ``odd``
+                     inverted
+Top    108  control  packer 0 ``asm_zero[3]`` stuck at 0               performance only (M1, 3.11)
+=====  ===  =======  ================================================  ================================
 
 10.3 Project checks
 -------------------

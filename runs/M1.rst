@@ -13,48 +13,52 @@ M1: mutant survivors of closing run T16
 The sign-off command's mutant check passed at both levels in closing run T16,
 but left survivors. The lane (configuration ``signoff/fulnek_lane.toml``)
 caught 26 of 30 mutants of its ``all`` draw and 16 of 20 of its ``control``
-draw, and the top caught 28 of 30 and 16 of 20. Every survivor was simulated
-again against the benches of this commit with the command's own mutated
-netlist, over all twelve lane runs and over further lane runs at every luma
-width from 256 to 2048 with dense parent bands, with stalls, holds, resets
-and paired starts. None of them changed a coefficient there except top
-mutant 102.
+draw, and the top caught 28 of 30 and 16 of 20.
+
+Every survivor was simulated again with the command's own mutated netlist
+against the benches of this commit. The lane survivors ran on the twelve
+lane runs and on further lane runs at every luma width from 256 to 2048 with
+dense parent bands, with stalls, holds, resets and paired starts. The top
+survivors ran on the top runs ``workload``, ``mixed``, ``odd`` and
+``last_short``. Top mutants 1, 31 and 102, whose lines are in the lane's
+RTL, were also applied by hand to both streams of a lane in a copy of the
+RTL and run on the lane bench. A print added there showed that no parent
+read ever found its grant refused. No survivor changed a coefficient or a written word except
+top mutant 102, which the lane bench also catches on case ``lane_odd``.
 
 The outcome of each survivor is given below. The numbers are those of the
 command's draw, which depends only on the RTL, so they are the same in the
 runs of section 5.
 
-=====  ====  =======  ================================================  =============================
-Level  No.   Draw     Mutant                                            Outcome
-=====  ====  =======  ================================================  =============================
-Lane   16    all      neighbour.sv:247, stream 0, ``stage2_parent_tag``  equivalent, section 3.2
-                      bit 2 stuck at 0
-Lane   25    all      neighbour.sv:478, stream 1, ``~window_load``       equivalent, section 3.3
-                      stuck at 1 in ``window_copy``
-Lane   29    all      stream_input.sv:130, stream 1, ``qindex_luma``     equivalent, section 3.4
-                      never reset
-Lane   31    all      multiplier.sv:43, ``digit_one[8]`` stuck at 1      equivalent, section 3.5
-Lane   90    control  debinarizer.sv:363, stream 0, ``left_clip``        equivalent, section 3.6
-                      loaded with the tick condition stuck at 0
-Lane   92    control  neighbour.sv:141, stream 1, tag compare of         performance only, section
-                      ``need_parent`` stuck at 1                         3.10
-Lane   97    control  neighbour.sv:555, stream 0, FIFO entry 0           equivalent, section 3.7
-                      shifted on every retire
-Lane   100   control  neighbour.sv:149, stream 0, ``active`` stuck       equivalent, section 3.8
-                      at 1
-Top    1     all      neighbour.sv:141, lane 2 stream 1,                 performance only, section
-                      ``need_parent`` stuck at 1                         3.10
-Top    31    all      neighbour.sv:147, lane 0 stream 0, issue without   equivalent, section 3.9
-                      the parent read grant
-Top    92    control  neighbour.sv:503, lane 3 stream 1,                 equivalent, section 3.4
-                      ``window_live`` never reset
-Top    97    control  stream_input.sv:94, lane 1 stream 0, input entry   equivalent, section 3.7
-                      7 loaded on every pop
-Top    102   control  neighbour.sv:142, lane 2 stream 0, ``~need_row``   caught by run ``odd``,
-                      inverted in ``row_free``                           section 4
-Top    108   control  packer.sv:150, packer 0, ``asm_zero[3]`` stuck     performance only, section
-                      at 0                                               3.11
-=====  ====  =======  ================================================  =============================
+=====  ===  =======  ===================================================  ================================
+Level  No.  Draw     Mutant                                               Outcome
+=====  ===  =======  ===================================================  ================================
+Lane   16   all      neighbour.sv:247, stream 0, ``stage2_parent_tag``    equivalent, section 3.2
+                     bit 2 stuck at 0
+Lane   25   all      neighbour.sv:478, stream 1, ``~window_load``         equivalent, section 3.3
+                     stuck at 1 in ``window_copy``
+Lane   29   all      stream_input.sv:130, stream 1, ``qindex_luma``       equivalent, section 3.4
+                     never reset
+Lane   31   all      multiplier.sv:43, ``digit_one[8]`` stuck at 1        equivalent, section 3.5
+Lane   90   control  debinarizer.sv:363, stream 0, ``left_clip``          equivalent, section 3.6
+                     loaded with the tick condition stuck at 0
+Lane   92   control  neighbour.sv:141, stream 1, tag compare of           performance only, section 3.10
+                     ``need_parent`` stuck at 1
+Lane   97   control  neighbour.sv:555, stream 0, FIFO entry 0             equivalent, section 3.7
+                     shifted on every retire
+Lane   100  control  neighbour.sv:149, stream 0, ``active`` stuck at 1    equivalent, section 3.8
+Top    1    all      neighbour.sv:141, lane 2 stream 1,                   performance only, section 3.10
+                     ``need_parent`` stuck at 1
+Top    31   all      neighbour.sv:147, lane 0 stream 0, issue without     equivalent, section 3.9
+                     the parent read grant
+Top    92   control  neighbour.sv:503, lane 3 stream 1,                   equivalent, section 3.4
+                     ``window_live`` never reset
+Top    97   control  stream_input.sv:94, lane 1 stream 0, input entry 7   equivalent, section 3.7
+                     loaded on every pop
+Top    102  control  neighbour.sv:142, lane 2 stream 0, ``~need_row``     caught by run ``odd``, section 4
+                     inverted in ``row_free``
+Top    108  control  packer.sv:150, packer 0, ``asm_zero[3]`` stuck at 0  performance only, section 3.11
+=====  ===  =======  ===================================================  ================================
 
 Equivalent means that no input sequence from reset that keeps to the
 interface specification (a slice command only to an idle stream, input words
@@ -240,8 +244,7 @@ only at a row end of odd width, in chroma bands 1 to 3 with Wc / 16 odd.
 The moved position is at column x of 0, 2 or 4 in row 1, and its band-0
 parent bit Wc / 16 + x follows the previous position's in the same word,
 because Wc / 16 + x is odd and so not a multiple of 64. It needs no parent
-read. The grant is therefore never
-refused, as in every simulated run.
+read. The grant is therefore never refused, as in every simulated run.
 
 3.10 Lane 92 and top 1, parent reads repeated
 ---------------------------------------------
@@ -253,7 +256,9 @@ already holds, from the live word, the pending word or the SRAM, so no value
 changes. The extra reads meet the stream's own parent writes, and such an
 issue waits one cycle. The lane bench with both streams of a lane changed
 this way decoded every run with the same coefficients, and each run without
-resets took 0 to 10 more cycles. The specification fixes no cycle of a transfer, so no check
+resets took 0 to 10 more cycles. Top mutant 1 itself left the cycle counts
+of the top runs ``workload``, ``mixed``, ``odd`` and ``last_short``
+unchanged. The specification fixes no cycle of a transfer, so no check
 written from it tells these mutants apart.
 
 3.11 Top 108, packer zero flag
@@ -263,6 +268,78 @@ With ``asm_zero[3]`` at 0, packer 0 never flags an all-zero word of lane 1
 stream 1 and writes it to the write-combining SRAM, from which the write
 master reads it back as zeros. Every written word and every burst address is
 the same. Each extra SRAM write takes the port before a write-master read,
-which can move a write beat by a cycle. Burst order and timing are free in
-the interface specification (section 4.2), so this mutant is performance
-only.
+which can move a write beat by a cycle. In the top bench the workload run
+took 229,633 clk cycles instead of 229,630 and gave 3905 bins per 1000
+cycles instead of 3906, and run ``mixed`` took 5 cycles more, with every
+word and completion checked. Burst order and timing are free in the
+interface specification (section 4.2), so this mutant is performance only.
+
+4 Run odd
+=========
+
+Case ``odd`` is one 288x160 picture of five 32-row slices. The dispatcher
+hands each slice to the lowest free stream, so the fifth slice runs on
+stream 0 of lane 2 while the first four keep lanes 0 and 1 busy. The chroma
+level-4 bands are 9 wide and 2 rows high, with small magnitudes in every LL
+and level-4 band, so a wrong above neighbour at the start of row 1 changes
+the context. All other bands are zero, which keeps the run to 39,633 clk
+cycles. With mutant 102 on, the run reported the lines below.
+
+.. code-block:: text
+
+   BENCH FAIL: picture tag 155 slice 4 word 2306 (0x01028810): written 1 times,
+               0x0003000000000003, expected 0x0000000500000003
+   BENCH FAIL: picture tag 155: 34 of 23040 output words wrong or not written once
+   BENCH FAIL: run odd, 7 errors
+
+The case is written by ``make cases`` and held to its geometry by the model
+test ``test_odd_case_reaches_lane_2_with_odd_chroma_level4_rows``.
+
+5 Results
+=========
+
+The mutant check ran on this commit with ``signoff run CONFIG --only mutants
+-j 4``, the lane into build/signoff/mut-lane and the top into
+build/signoff/mut-top. The lane bench is unchanged and gave the same verdict
+for every mutant as T16. The top caught mutant 102 with run ``odd``. The new
+run also caught 8 other mutants first, and ran into its watchdog for
+mutants 101 and 105, which other runs had caught in T16. The figures are
+given below.
+
+==========================  ================  ================
+Check                       T16               This commit
+==========================  ================  ================
+Lane mutants, all           26 of 30          26 of 30
+Lane mutants, control       16 of 20          16 of 20
+Top mutants, all            28 of 30          28 of 30
+Top mutants, control        16 of 20          17 of 20
+Lane mutant check           1582 s            343 s
+Top mutant check            2719 s            839 s
+==========================  ================  ================
+
+The bench checks (``--only bench -j 4``) passed at both levels. The top
+bench now simulates 1,558,863 clk cycles instead of 1,519,230 (2.6% more),
+and run ``odd`` took 1.2 to 1.8 s. The machine carried a load of 6 to 7
+from other work, so the sum of the runs moved between 36 and 59 s for the
+same commit. The table gives each measurement, in the order in which they
+ran.
+
+===================================  ===========  ===============  ========
+Top bench check                      Runs, sum    Run ``odd``      Cycles
+===================================  ===========  ===============  ========
+Before (main at ``6fbbf81``)         36.4 s                        1519230
+After                                54.9 s       1.8 s            1558863
+Before (main at ``6fbbf81``)         58.7 s                        1519230
+After                                42.0 s       1.2 s            1558863
+===================================  ===========  ===============  ========
+
+On the quiet machine of T16 (42 s) the new run adds about 1.2 s. The lane
+bench took 31.9 s of runs and gave 995 bins per 1000 cycles, as before.
+
+6 Not checked
+=============
+
+Only the multiplier product of section 3.5 is proved. The other
+equivalences are arguments, and the simulations behind them cover the
+benches' runs and the extra lane runs of section 1, not every input. The
+top bench time was not measured on a quiet machine.
