@@ -7,8 +7,12 @@ FORMAL_DIR := $(BUILD)/formal
 
 .PHONY: formal-mutants
 
-## formal-mutants    prove the multiplier digit 8 mutant equivalent for a normalized range
-formal-mutants:
+## formal-mutants    prove the multiplier digit 8 and the early left clip mutants equivalent
+formal-mutants: formal-multiplier formal-left-clip
+
+.PHONY: formal-multiplier formal-left-clip
+
+formal-multiplier:
 	@mkdir -p $(FORMAL_DIR)
 	sed -e 's/module fulnek_lane_multiplier/module multiplier_digit8_forced/' \
 		-e "s/((digit_one\[i\] & probability_shifted/((((i == 8) ? 1'b1 : digit_one[i]) \& probability_shifted/" \
@@ -30,3 +34,28 @@ formal-mutants:
 	@grep -q 'SAT proof finished - no model found: SUCCESS' $(FORMAL_DIR)/multiplier_proof.log \
 		|| { echo "formal-mutants: proof did not finish with SUCCESS"; exit 1; }
 	@echo "formal-mutants: multiplier digit 8 proved equal for range[15] = 1 or probability 0"
+
+# Debinarization with stream 0's left clip also loaded between its ticks
+LEFT_CLIP_DIR := $(FORMAL_DIR)/left_clip
+
+formal-left-clip:
+	@rm -rf $(LEFT_CLIP_DIR)
+	@mkdir -p $(LEFT_CLIP_DIR)
+	cp rtl/lane/fulnek_lane_pkg.sv rtl/lane/fulnek_lane_debinarizer.sv \
+		tb/formal/debinarizer_left_clip.sv tb/formal/debinarizer_left_clip.sby $(LEFT_CLIP_DIR)
+	perl -0pe 's/module fulnek_lane_debinarizer/module debinarizer_left_clip_early/; \
+		s/( {8}end\n {4}end\n\nendmodule)/        end else if (complete) begin\n            left_clip <= completed_clip;\n$$1/' \
+		rtl/lane/fulnek_lane_debinarizer.sv > $(LEFT_CLIP_DIR)/debinarizer_left_clip_early.sv
+	@grep -q 'end else if (complete) begin' $(LEFT_CLIP_DIR)/debinarizer_left_clip_early.sv \
+		|| { echo "formal-left-clip: the end of the state register block was not found"; exit 1; }
+
+	# Fault run: a bin outside the stream's tick must break the equivalence
+	cd $(LEFT_CLIP_DIR) && sby -f debinarizer_left_clip.sby fault > fault.log 2>&1; \
+	grep -q 'DONE (FAIL' fault.log \
+		|| { echo "formal-left-clip: fault run did not fail, so the proof below would prove nothing"; exit 1; }
+
+	# Proof by k-induction
+	cd $(LEFT_CLIP_DIR) && sby -f debinarizer_left_clip.sby proof > proof.log 2>&1; \
+	grep -q 'DONE (PASS' proof.log \
+		|| { tail -n 20 $(LEFT_CLIP_DIR)/proof.log; echo "formal-left-clip: proof failed"; exit 1; }
+	@echo "formal-left-clip: early left clip proved equal in every output and register"
