@@ -33,7 +33,7 @@ formal-multiplier:
 		proc; flatten; opt; sat -prove holds 1 -verify"
 	@grep -q 'SAT proof finished - no model found: SUCCESS' $(FORMAL_DIR)/multiplier_proof.log \
 		|| { echo "formal-mutants: proof did not finish with SUCCESS"; exit 1; }
-	@echo "formal-mutants: multiplier digit 8 proved equal for range[15] = 1 or probability 0"
+	@echo "formal-multiplier: PASS, digit 8 proved not to change the product for range[15] = 1 or probability 0"
 
 # Debinarization with stream 0's left clip also loaded between its ticks
 LEFT_CLIP_DIR := $(FORMAL_DIR)/left_clip
@@ -58,4 +58,4 @@ formal-left-clip:
 	cd $(LEFT_CLIP_DIR) && sby -f debinarizer_left_clip.sby proof > proof.log 2>&1; \
 	grep -q 'DONE (PASS' proof.log \
 		|| { tail -n 20 $(LEFT_CLIP_DIR)/proof.log; echo "formal-left-clip: proof failed"; exit 1; }
-	@echo "formal-left-clip: early left clip proved equal in every output and register"
+	@echo "formal-left-clip: PASS, the early left clip proved to change no output or other register"

@@ -270,7 +270,7 @@ space := $(subst ,, )
 # lane's sign-off and the RC agreement need only the lane; the own checks
 # need both levels and run beside the top's sign-off.
 SIGNOFF_OWN_STEPS   := flat-timing flat-clock floorplan-routed ir-hierarchy scan-sim xcheck sim-top-long \
-                       stage-margins
+                       stage-margins formal-mutants
 SIGNOFF_FAULT_STEPS := flat-timing-fault flat-clock-fault floorplan-routed-fault ir-hierarchy-fault \
                        scan-sim-fault xcheck-fault stage-margins-fault
 SIGNOFF_PHASE_1     := lane-final
