@@ -925,7 +925,9 @@ Top    1    all      lane 2 stream 1 ``need_parent`` stuck at 1        performan
 Top    31   all      lane 0 stream 0 issue without the parent read     equivalent, argued (M1, 3.9)
                      grant
 Top    92   control  lane 3 stream 1 ``window_live`` never reset       equivalent, argued (M1, 3.4)
-Top    97   control  lane 1 stream 0 input entry 7 loads on every pop  equivalent, argued (M1, 3.7)
+Top    97   control  lane 1 stream 0 input entry 7 loads on every pop  equivalent, proved by k-induction
+                                                                       (``make formal-mutants``) under
+                                                                       argued premises (M1, 3.7)
 Top    102  control  lane 2 stream 0 ``row_free`` with ``~need_row``   caught by run ``odd``
                      inverted
 Top    108  control  packer 0 ``asm_zero[3]`` stuck at 0               performance only (M1, 3.11)
@@ -943,11 +945,13 @@ The project's own scripts cover what the sign-off command does not measure:
 * flat timing across the hierarchy, from each level's routed netlist and
   parasitics, which also measures the clock insertion delay and skew of
   section 7.4;
-* proofs behind two equivalent mutants (``make formal-mutants``): by SAT,
+* proofs behind three equivalent mutants (``make formal-mutants``): by SAT,
   that the multiplier's top recoding digit leaves the product unchanged for
   a range of 0x8000 or more or a probability of 0, and by k-induction, that
   the debinarization gives the same outputs when stream 0's left clip is
-  also loaded between its ticks, each with a fault run that must fail;
+  also loaded between its ticks and the stream input gives the same outputs
+  when its entry 7 is loaded on every pop, each with a fault run that must
+  fail;
 * a floorplan check in CI that holds the placed design and the flow settings to
   the floorplan and scan targets (utilization, keep-outs, pin sides, macro
   orientation, chains, routing layers and the distance of the SRAM capture

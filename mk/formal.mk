@@ -7,10 +7,10 @@ FORMAL_DIR := $(BUILD)/formal
 
 .PHONY: formal-mutants
 
-## formal-mutants    prove the multiplier digit 8 and the early left clip mutants equivalent
-formal-mutants: formal-multiplier formal-left-clip
+## formal-mutants    prove the multiplier digit 8, early left clip and input entry 7 mutants equivalent
+formal-mutants: formal-multiplier formal-left-clip formal-entry7
 
-.PHONY: formal-multiplier formal-left-clip
+.PHONY: formal-multiplier formal-left-clip formal-entry7
 
 formal-multiplier:
 	@mkdir -p $(FORMAL_DIR)
@@ -59,3 +59,29 @@ formal-left-clip:
 	grep -q 'DONE (PASS' proof.log \
 		|| { tail -n 20 $(LEFT_CLIP_DIR)/proof.log; echo "formal-left-clip: proof failed"; exit 1; }
 	@echo "formal-left-clip: PASS, the early left clip proved to change no output or other register"
+
+# Stream input with entry 7 loaded on every pop. The clock gates' latches
+# are kept, so the proof runs with multiclock on.
+ENTRY7_DIR := $(FORMAL_DIR)/entry7
+
+formal-entry7:
+	@rm -rf $(ENTRY7_DIR)
+	@mkdir -p $(ENTRY7_DIR)
+	cp tb/models/sg13g2_slgcp_1.v rtl/common/fulnek_clock_gate.sv rtl/lane/fulnek_lane_stream_input.sv \
+		tb/formal/stream_input_entry7.sv tb/formal/stream_input_entry7.sby $(ENTRY7_DIR)
+	perl -0pe "s/module fulnek_lane_stream_input/module stream_input_entry7_pop/; \
+		s/assign shift_here = pop & \(count > 4'\(i \+ 1\)\);/assign shift_here = pop & ((i == DEPTH - 1) ? (count <= 4'(i + 1)) : (count > 4'(i + 1)));/" \
+		rtl/lane/fulnek_lane_stream_input.sv > $(ENTRY7_DIR)/stream_input_entry7_pop.sv
+	@grep -q 'i == DEPTH - 1' $(ENTRY7_DIR)/stream_input_entry7_pop.sv \
+		|| { echo "formal-entry7: the shift enable of the entries was not found"; exit 1; }
+
+	# Fault run: entry 7 differs once it is empty
+	cd $(ENTRY7_DIR) && sby -f stream_input_entry7.sby fault > fault.log 2>&1; \
+	grep -q 'DONE (FAIL' fault.log \
+		|| { echo "formal-entry7: fault run did not fail, so the proof below would prove nothing"; exit 1; }
+
+	# Proof by k-induction
+	cd $(ENTRY7_DIR) && sby -f stream_input_entry7.sby proof > proof.log 2>&1; \
+	grep -q 'DONE (PASS' proof.log \
+		|| { tail -n 20 $(ENTRY7_DIR)/proof.log; echo "formal-entry7: proof failed"; exit 1; }
+	@echo "formal-entry7: PASS, input entry 7 loaded on every pop proved to change no output"

@@ -39,8 +39,8 @@ Lane   25   all      neighbour.sv:478, stream 1, ``~window_load``         equiva
                      stuck at 1 in ``window_copy``
 Lane   29   all      stream_input.sv:130, stream 1, ``qindex_luma``       equivalent, section 3.4
                      never reset
-Lane   31   all      multiplier.sv:43, ``digit_one[8]`` stuck at 1        equivalent, section 3.5
-Lane   90   control  debinarizer.sv:363, stream 0, ``left_clip``          equivalent, section 3.6
+Lane   31   all      multiplier.sv:43, ``digit_one[8]`` stuck at 1        equivalent, proof, section 3.5
+Lane   90   control  debinarizer.sv:363, stream 0, ``left_clip``          equivalent, proof, section 3.6
                      loaded with the tick condition stuck at 0
 Lane   92   control  neighbour.sv:141, stream 1, tag compare of           performance only, section 3.10
                      ``need_parent`` stuck at 1
@@ -53,7 +53,7 @@ Top    31   all      neighbour.sv:147, lane 0 stream 0, issue without     equiva
                      the parent read grant
 Top    92   control  neighbour.sv:503, lane 3 stream 1,                   equivalent, section 3.4
                      ``window_live`` never reset
-Top    97   control  stream_input.sv:94, lane 1 stream 0, input entry 7   equivalent, section 3.7
+Top    97   control  stream_input.sv:94, lane 1 stream 0, input entry 7   equivalent, proof, section 3.7
                      loaded on every pop
 Top    102  control  neighbour.sv:142, lane 2 stream 0, ``~need_row``     caught by run ``odd``, section 4
                      inverted in ``row_free``
@@ -63,9 +63,10 @@ Top    108  control  packer.sv:150, packer 0, ``asm_zero[3]`` stuck at 0  perfor
 Equivalent means that no input sequence from reset that keeps to the
 interface specification (a slice command only to an idle stream, input words
 only against credits) makes any port of the lane or the top differ in any
-cycle. Only the multiplier claim of section 3.5 is proved. Every other
-equivalence is an argument, backed by the simulations above, and not a
-proof.
+cycle. The multiplier product of section 3.5, the left clip of section 3.6
+and the stream-input entry 7 of section 3.7 are proved, each under premises
+that are argued. Every other equivalence is an argument, backed by the
+simulations above, and not a proof.
 
 The command's own proof starts from all zeros, which is not the reset
 state, with every input free and the SRAMs cut out. It gave a difference for lane mutants 92
@@ -194,6 +195,16 @@ because at the tick ``left_clip_now`` takes ``completed_clip``. Only a start
 in that tick could skip the second load, and a slice command goes only to an
 idle stream, whose ``inflight_go`` is 0.
 
+``make formal-mutants`` proves this by k-induction on the debinarization
+alone, with its mutated copy beside it. Under three premises every output
+and every state register but ``left_clip`` are equal in every cycle, and
+``left_clip`` differs only in a tick that loads the mutant's value. The
+premises are that stream 0 ticks in every other cycle from reset, that its
+bin is 0 outside its tick (``result_bin`` is registered with the phase of
+stage 2), and that a start comes only while ``inflight_go`` is 0. The
+position, ready and queue inputs are free. The last premise is the argument
+above, and the fault run, which drops the second premise, fails at step 17.
+
 3.7 Lane 97 and top 97, FIFO entries that are empty
 ---------------------------------------------------
 
@@ -210,6 +221,17 @@ edge in both versions, and after that pop it is empty unless a word arrives
 in the same cycle, which the original then writes with the same data.
 Entry 7 is read only by entry 6 at a count of 8, and the credits keep the
 count at 8 or less.
+
+``make formal-mutants`` proves the stream-input part by k-induction on the
+stream input alone, with its mutated copy beside it and the clock gates'
+latches kept (multiclock). From one start state, every output and register,
+entries 0 to 6 and the gates' latches are equal in every cycle, and entry 7
+is equal whenever the count is 8. The premises are that a word arrives only
+when the count is below 8 or a word leaves in the same cycle, that no word
+leaves an empty FIFO, and that at most 12 bits are consumed at a time
+(specification, section 2.7). The first two are the credit and bit-ready
+rules of the lane, which are argued. The fault run, which asks for entry 7
+at every count, fails at step 5. The position FIFO part is an argument.
 
 3.8 Lane 100, scan position always active
 -----------------------------------------
@@ -339,7 +361,8 @@ bench took 31.9 s of runs and gave 995 bins per 1000 cycles, as before.
 6 Not checked
 =============
 
-Only the multiplier product of section 3.5 is proved. The other
-equivalences are arguments, and the simulations behind them cover the
+Only the multiplier product of section 3.5, the left clip of section 3.6 and
+the stream-input entry 7 of section 3.7 are proved, and their premises are
+argued. The other equivalences are arguments, and the simulations behind them cover the
 benches' runs and the extra lane runs of section 1, not every input. The
 top bench time was not measured on a quiet machine.
