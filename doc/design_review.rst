@@ -363,7 +363,7 @@ its fix and the run that covers it.
      - medium
      - Top run ``odd`` added, a 288x160 picture whose fifth slice runs on
        stream 0 of lane 2, and it catches mutant 102. Of the others, 10
-       change no value at any port by the arguments of runs/M1.rst, three
+       change no value at any port by the arguments of runs/M1.rst, four
        of them backed by proofs (``make formal-mutants``), and 3 can only move
        a transfer by a cycle, which the specification leaves free.
      - Run ``odd``, the mutant checks of runs/M1.rst, the survivor table of

@@ -903,13 +903,15 @@ marked performance only changes no value but may move a transfer by a cycle,
 which no rule of this specification fixes, so no check written from it can
 catch the mutant.
 
-=====  ===  =======  ================================================  =================================
+=====  ===  =======  ================================================  ======================================
 Level  No.  Draw     Mutant                                            Outcome
-=====  ===  =======  ================================================  =================================
+=====  ===  =======  ================================================  ======================================
 Lane   16   all      stream 0 ``stage2_parent_tag[2]`` stuck at 0      equivalent, argued (M1, 3.2)
 Lane   25   all      stream 1 ``~window_load`` stuck at 1 in           equivalent, argued (M1, 3.3)
                      ``window_copy``
-Lane   29   all      stream 1 ``qindex_luma`` never reset              equivalent, argued (M1, 3.4)
+Lane   29   all      stream 1 ``qindex_luma`` never reset              equivalent, stream input proved by
+                                                                       k-induction (``make formal-mutants``),
+                                                                       dequantizer argued (M1, 3.4)
 Lane   31   all      multiplier ``digit_one[8]`` stuck at 1            equivalent, product proved equal
                                                                        for a normalized range
                                                                        (``make formal-mutants``), range
@@ -931,7 +933,7 @@ Top    97   control  lane 1 stream 0 input entry 7 loads on every pop  equivalen
 Top    102  control  lane 2 stream 0 ``row_free`` with ``~need_row``   caught by run ``odd``
                      inverted
 Top    108  control  packer 0 ``asm_zero[3]`` stuck at 0               performance only (M1, 3.11)
-=====  ===  =======  ================================================  =================================
+=====  ===  =======  ================================================  ======================================
 
 10.3 Project checks
 -------------------
@@ -945,13 +947,14 @@ The project's own scripts cover what the sign-off command does not measure:
 * flat timing across the hierarchy, from each level's routed netlist and
   parasitics, which also measures the clock insertion delay and skew of
   section 7.4;
-* proofs behind three equivalent mutants (``make formal-mutants``): by SAT,
+* proofs behind four equivalent mutants (``make formal-mutants``): by SAT,
   that the multiplier's top recoding digit leaves the product unchanged for
   a range of 0x8000 or more or a probability of 0, and by k-induction, that
   the debinarization gives the same outputs when stream 0's left clip is
-  also loaded between its ticks and the stream input gives the same outputs
-  when its entry 7 is loaded on every pop, each with a fault run that must
-  fail;
+  also loaded between its ticks, and that the stream input gives the same
+  outputs when its entry 7 is loaded on every pop, and from the first slice
+  command on when its luma quantizer index is not reset, each with a fault
+  run that must fail;
 * a floorplan check in CI that holds the placed design and the flow settings to
   the floorplan and scan targets (utilization, keep-outs, pin sides, macro
   orientation, chains, routing layers and the distance of the SRAM capture

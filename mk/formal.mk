@@ -7,10 +7,10 @@ FORMAL_DIR := $(BUILD)/formal
 
 .PHONY: formal-mutants
 
-## formal-mutants    prove the multiplier digit 8, early left clip and input entry 7 mutants equivalent
-formal-mutants: formal-multiplier formal-left-clip formal-entry7
+## formal-mutants    prove four mutants equivalent: multiplier digit 8, early left clip, input entry 7, luma index reset
+formal-mutants: formal-multiplier formal-left-clip formal-entry7 formal-qindex
 
-.PHONY: formal-multiplier formal-left-clip formal-entry7
+.PHONY: formal-multiplier formal-left-clip formal-entry7 formal-qindex
 
 formal-multiplier:
 	@mkdir -p $(FORMAL_DIR)
@@ -85,3 +85,28 @@ formal-entry7:
 	grep -q 'DONE (PASS' proof.log \
 		|| { tail -n 20 $(ENTRY7_DIR)/proof.log; echo "formal-entry7: proof failed"; exit 1; }
 	@echo "formal-entry7: PASS, input entry 7 loaded on every pop proved to change no output"
+
+# Stream input whose luma quantizer index keeps its value through a reset
+QINDEX_DIR := $(FORMAL_DIR)/qindex
+
+formal-qindex:
+	@rm -rf $(QINDEX_DIR)
+	@mkdir -p $(QINDEX_DIR)
+	cp tb/models/sg13g2_slgcp_1.v rtl/common/fulnek_clock_gate.sv rtl/lane/fulnek_lane_stream_input.sv \
+		tb/formal/stream_input_qindex.sv tb/formal/stream_input_qindex.sby $(QINDEX_DIR)
+	perl -0pe "s/module fulnek_lane_stream_input/module stream_input_qindex_kept/; \
+		s/(header_pending <= 1'b0;\n) {12}qindex_luma    <= '0;\n/\$$1/" \
+		rtl/lane/fulnek_lane_stream_input.sv > $(QINDEX_DIR)/stream_input_qindex_kept.sv
+	@[ $$(grep -c "qindex_luma    <= '0;" $(QINDEX_DIR)/stream_input_qindex_kept.sv) -eq 1 ] \
+		|| { echo "formal-qindex: the reset of qindex_luma was not found"; exit 1; }
+
+	# Fault run: the index differs before the first slice command
+	cd $(QINDEX_DIR) && sby -f stream_input_qindex.sby fault > fault.log 2>&1; \
+	grep -q 'DONE (FAIL' fault.log \
+		|| { echo "formal-qindex: fault run did not fail, so the proof below would prove nothing"; exit 1; }
+
+	# Proof by k-induction
+	cd $(QINDEX_DIR) && sby -f stream_input_qindex.sby proof > proof.log 2>&1; \
+	grep -q 'DONE (PASS' proof.log \
+		|| { tail -n 20 $(QINDEX_DIR)/proof.log; echo "formal-qindex: proof failed"; exit 1; }
+	@echo "formal-qindex: PASS, the luma index without reset proved equal from the first slice command on"

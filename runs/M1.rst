@@ -37,7 +37,7 @@ Lane   16   all      neighbour.sv:247, stream 0, ``stage2_parent_tag``    equiva
                      bit 2 stuck at 0
 Lane   25   all      neighbour.sv:478, stream 1, ``~window_load``         equivalent, section 3.3
                      stuck at 1 in ``window_copy``
-Lane   29   all      stream_input.sv:130, stream 1, ``qindex_luma``       equivalent, section 3.4
+Lane   29   all      stream_input.sv:130, stream 1, ``qindex_luma``       equivalent, proof, section 3.4
                      never reset
 Lane   31   all      multiplier.sv:43, ``digit_one[8]`` stuck at 1        equivalent, proof, section 3.5
 Lane   90   control  debinarizer.sv:363, stream 0, ``left_clip``          equivalent, proof, section 3.6
@@ -63,9 +63,9 @@ Top    108  control  packer.sv:150, packer 0, ``asm_zero[3]`` stuck at 0  perfor
 Equivalent means that no input sequence from reset that keeps to the
 interface specification (a slice command only to an idle stream, input words
 only against credits) makes any port of the lane or the top differ in any
-cycle. The multiplier product of section 3.5, the left clip of section 3.6
-and the stream-input entry 7 of section 3.7 are proved, each under premises
-that are argued. Every other equivalence is an argument, backed by the
+cycle. The stream-input part of section 3.4, the multiplier product of
+section 3.5, the left clip of section 3.6 and the stream-input entry 7 of
+section 3.7 are proved, each under premises that are argued. Every other equivalence is an argument, backed by the
 simulations above, and not a proof.
 
 The command's own proof starts from all zeros, which is not the reset
@@ -164,6 +164,13 @@ it. ``window_live`` is read only for a position that is generated, which
 needs ``active``, and through ``window_copy``, which needs a retire. Both
 need a slice command after the reset, and its start cycle clears
 ``window_live``. Neither value is read between the reset and that command.
+
+``make formal-mutants`` proves the stream-input part of lane mutant 29 by
+k-induction, with the premises of section 3.7. Every output and register of
+the stream input is equal in every cycle, and ``qindex_luma`` is equal from
+the first slice command after each reset. That the dequantizer reads the
+index only for a retired coefficient is the argument above. The fault run,
+which asks for the index before the first command, fails at step 1.
 
 3.5 Lane 31, multiplier digit 8
 -------------------------------
@@ -361,8 +368,8 @@ bench took 31.9 s of runs and gave 995 bins per 1000 cycles, as before.
 6 Not checked
 =============
 
-Only the multiplier product of section 3.5, the left clip of section 3.6 and
-the stream-input entry 7 of section 3.7 are proved, and their premises are
-argued. The other equivalences are arguments, and the simulations behind them cover the
+Only the stream-input part of section 3.4, the multiplier product of
+section 3.5, the left clip of section 3.6 and the stream-input entry 7 of
+section 3.7 are proved, and their premises are argued. The other equivalences are arguments, and the simulations behind them cover the
 benches' runs and the extra lane runs of section 1, not every input. The
 top bench time was not measured on a quiet machine.
