@@ -16,15 +16,15 @@ caught 26 of 30 mutants of its ``all`` draw and 16 of 20 of its ``control``
 draw, and the top caught 28 of 30 and 16 of 20.
 
 Every survivor was simulated again with the command's own mutated netlist
-against the benches of this commit. The lane survivors ran on the twelve
-lane runs and on further lane runs at every luma width from 256 to 2048 with
-dense parent bands, with stalls, holds, resets and paired starts. The top
-survivors ran on the top runs ``workload``, ``mixed``, ``odd`` and
-``last_short``. Top mutants 1, 31 and 102, whose lines are in the lane's
-RTL, were also applied by hand to both streams of a lane in a copy of the
-RTL and run on the lane bench. A print added there showed that no parent
-read ever found its grant refused. No survivor changed a coefficient or a written word except
-top mutant 102, which the lane bench also catches on case ``lane_odd``.
+against the benches of this commit. The lane survivors ran on the twelve lane
+runs and on further lane runs at every luma width from 256 to 2048 with dense
+parent bands, with stalls, holds, resets and paired starts. The top survivors
+ran on the top runs ``workload``, ``mixed``, ``odd`` and ``last_short``. Top
+mutants 1, 31 and 102, whose lines are in the lane's RTL, were also applied
+by hand to both streams of a lane in a copy of the RTL and run on the lane
+bench. A print added there showed that no parent read ever found its grant
+refused. No survivor changed a coefficient or a written word except top
+mutant 102, which the lane bench also catches on case ``lane_odd``.
 
 The outcome of each survivor is given below. The numbers are those of the
 command's draw, which depends only on the RTL, so they are the same in the
@@ -65,17 +65,17 @@ interface specification (a slice command only to an idle stream, input words
 only against credits) makes any port of the lane or the top differ in any
 cycle. The stream-input part of section 3.4, the multiplier product of
 section 3.5, the left clip of section 3.6 and the stream-input entry 7 of
-section 3.7 are proved, each under premises that are argued. Every other equivalence is an argument, backed by the
-simulations above, and not a proof.
+section 3.7 are proved, each under premises that are argued. Every other
+equivalence is an argument, backed by the simulations above, and not a proof.
 
-The command's own proof starts from all zeros, which is not the reset
-state, with every input free and the SRAMs cut out. It gave a difference for lane mutants 92
-(frame 4) and 100 (frame 2) and ran out of effort on the others. Neither
-of those differences can occur after a reset with the real SRAMs. All zeros
-leaves the debinarization in its initialization step instead of
-``STEP_END``, so with mutant 100's positions a stream decodes without a
-slice command, and a cut-out SRAM may return another word when mutant 92
-reads the same parent word again.
+The command's own proof starts from all zeros, which is not the reset state,
+with every input free and the SRAMs cut out. It gave a difference for lane
+mutants 92 (frame 4) and 100 (frame 2) and ran out of effort on the others.
+Neither of those differences can occur after a reset with the real SRAMs. All
+zeros leaves the debinarization in its initialization step instead of
+``STEP_END``, so with mutant 100's positions a stream decodes without a slice
+command, and a cut-out SRAM may return another word when mutant 92 reads the
+same parent word again.
 
 2 Cause
 =======
@@ -368,8 +368,11 @@ bench took 31.9 s of runs and gave 995 bins per 1000 cycles, as before.
 6 Not checked
 =============
 
-Only the stream-input part of section 3.4, the multiplier product of
-section 3.5, the left clip of section 3.6 and the stream-input entry 7 of
-section 3.7 are proved, and their premises are argued. The other equivalences are arguments, and the simulations behind them cover the
-benches' runs and the extra lane runs of section 1, not every input. The
-top bench time was not measured on a quiet machine.
+Only the stream-input part of section 3.4, the multiplier product of section
+3.5, the left clip of section 3.6 and the stream-input entry 7 of section 3.7
+are proved, and their premises are argued. The other equivalences are
+arguments, and the simulations behind them cover the benches' runs and the
+extra lane runs of section 1, not every input. The top bench time was not
+measured on a quiet machine. The coverage and gate-level checks were not
+run on this commit, so run ``odd`` has not yet been simulated on the
+netlists.
