@@ -355,9 +355,40 @@ its fix and the run that covers it.
        shortest path (``irq``).
      - ``make views-accuracy`` and its fault run on T14's views
        (runs/V1.rst) and in the closing run (runs/T16.rst).
-   * - C8
+
+5 Findings of the release-1.0 review
+====================================
+
+The review of release 1.0 (commit ``f3b78e8``, closing run T16) found the
+items below. Each is given with its fix and the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Only 68.0% of the lane's nets over 200 um agreed with extraction
+       within 10% (T16), against 90%. Extracted capacitance per routed
+       micron spreads from 0.106 to 0.190 fF/um with each net's coupling to
+       its neighbours, which three per-layer tables could not follow.
+     - medium
+     - The estimate after global routing adds a coupling term to long
+       nets, from the occupancy of through routes along each route segment,
+       with values fitted on L9 and bounded by the extraction rules. The
+       stage margin after global routing is judged on it. On L15 and T16,
+       which the fit never saw, 84.8% and 82.2% of the long nets agree. The
+       90% target stays open: the largest misses are pairs of long nets that
+       detailed routing lays side by side, which global routing cannot show.
+     - ``make rc-agreement`` at both levels and its fault run
+       (runs/RC2.rst), closing run of release 1.1, signoff/pending.
+   * - R2
      - The mutant check of closing run T16 left 8 survivors at the lane and
-       6 at the top. At the top, a row-store read of lane 2 issued beside a
+       6 at the top, and no record named them. At the top, a row-store read of lane 2 issued beside a
        pending row write (mutant 102) went unseen, because no top case had a
        chroma level-4 band of odd width (W / 32 odd).
      - medium
@@ -368,3 +399,35 @@ its fix and the run that covers it.
        a transfer by a cycle, which the specification leaves free.
      - Run ``odd``, the mutant checks of runs/M1.rst, the survivor table of
        the specification, section 10.2.
+   * - R3
+     - ``make ir-hierarchy`` took its power from the timer's default
+       activity (100.5 mW a lane), although the bench's sustained workload
+       is the activity for power.
+     - medium
+     - A window of 4,000 clk cycles of the workload run, with all eight
+       streams busy, is dumped and read as SAIF by the power analysis of
+       each lane and of the top, each on its own netlist. The drop is judged
+       at that activity (0.417% on VSS on T16's databases), and the default
+       activity's 1.408% is kept as a stated bound. The block's power is
+       given as top plus four lanes (165.4 mW at the workload).
+     - ``make ir-hierarchy`` and its two fault runs (runs/IR2.rst),
+       doc/integration.rst section 9, closing run of release 1.1.
+   * - R4
+     - The views of T16 named commit ``f3b78e8e1891-modified``, because the
+       run had written runs/signoff.csv and the pictures into its checkout
+       before ``make views``.
+     - medium
+     - The pictures are written into the build, a recording sign-off run
+       keeps its figures in the build and restores the committed file, the
+       views are written right after the top's build, and a last step,
+       ``make records``, copies the pictures and figures into runs/.
+     - The views manifest of the release-1.1 closing run.
+   * - R5
+     - Flow comments named internal variants (``E2`` in
+       flow/common/post_place.tcl, ``X2`` in flow/top/post_cts.tcl), and
+       runs/T14.rst and runs/T16.rst gave checksums of the same lane files
+       without naming their hash.
+     - low
+     - The comments name runs L11 and T12 of runs/runs.rst, and the records
+       name SHA-1 and MD5.
+     - The files at commit ``2b7adea``.
