@@ -282,17 +282,20 @@ signoff-top:
 
 space := $(subst ,, )
 
-# The whole run goes in three phases. The steps of a phase run side by
-# side, and a step written as a+b runs a, then b. The top's build, the
-# lane's sign-off and the RC agreement need only the lane; the own checks
-# need both levels and run beside the top's sign-off.
+# The whole run goes in four phases. The steps of a phase run side by
+# side, and a step written as a+b runs a, then b. The top's build and the
+# lane's sign-off need only the lane. The views are written right after the
+# top's build, before any record enters the checkout. The RC agreement and
+# the own checks need both levels and run beside the top's sign-off, and
+# the records are copied into runs/ last.
 SIGNOFF_OWN_STEPS   := flat-timing flat-clock floorplan-routed ir-hierarchy scan-sim xcheck sim-top-long \
                        stage-margins formal-mutants
 SIGNOFF_FAULT_STEPS := flat-timing-fault flat-clock-fault floorplan-routed-fault ir-hierarchy-fault \
                        scan-sim-fault xcheck-fault stage-margins-fault
 SIGNOFF_PHASE_1     := lane-final
-SIGNOFF_PHASE_2     := top-final+views+views-accuracy+views-accuracy-fault signoff-lane rc-agreement+rc-agreement-fault
-SIGNOFF_PHASE_3     := signoff-top $(subst $(space),+,$(strip $(SIGNOFF_OWN_STEPS) $(SIGNOFF_FAULT_STEPS)))
+SIGNOFF_PHASE_2     := top-final+views+views-accuracy+views-accuracy-fault signoff-lane
+SIGNOFF_PHASE_3     := signoff-top rc-agreement+rc-agreement-fault \
+                       $(subst $(space),+,$(strip $(SIGNOFF_OWN_STEPS) $(SIGNOFF_FAULT_STEPS)))
 SIGNOFF_PHASE_4     := records
 
 # One step: $$step, with its log, wall time and result line in the summary

@@ -165,9 +165,9 @@ level, the RC agreement at both levels and its fault run, then the project's
 own checks: flat timing across the hierarchy, clock insertion delay and
 skew, the routed floorplan figures, IR drop across the hierarchy, the scan
 shift simulation, the four-state simulation, the long 1920x1088 run and the
-recorded stage margins, each with its fault run. The top's build and views,
-the lane's sign-off and the RC agreement run side by side, and so do the
-top's sign-off and the own checks. It takes about two hours on 15 cores and
+recorded stage margins, each with its fault run. The top's build and views
+run beside the lane's sign-off, and the RC agreement and the own checks
+beside the top's sign-off. It takes about two hours on 15 cores and
 fails unless every step passes. The layout pictures are written into
 build/pictures, and the views are written before anything is copied into
 the checkout, so that their manifest names a clean commit. The last step,
