@@ -233,14 +233,15 @@ out_*       out  +4.377    +4.392    +14.7     +0.139    +0.127    -12.2
 rst_n       in   +2.059    +2.046    -12.5     +0.213    +0.226    +12.7
 ==========  ===  ========  ========  ========  ========  ========  ========
 
-The top's model agrees within 3.5 ps. The lane's shows one shift of the
-clock, 12 to 15 ps: every input reads less setup slack and every output
-more, with the signs reversed at hold. The model's ``clk`` pin is a lumped
-capacitance, where the netlist has the 0.11 pF clock net with its
-resistance, and the driving cell's delay into the two differs by that
-much. A chip that times the lane from its model should keep 15 ps of
-margin at the lane's ports; the top's own sign-off, which reads the lane's
-model, and the flat timing of the closing run both passed.
+The top's model agrees within 3.5 ps in functional mode and 3.7 ps in
+shift mode. The lane's shows one shift of the clock, 12 to 15 ps: every
+input reads less setup slack and every output more, with the signs
+reversed at hold. The model's ``clk`` pin is a lumped capacitance, where
+the netlist has the 0.11 pF clock net with its resistance, and the
+driving cell's delay into the two differs by that much. A chip that times
+the lane from its model should keep 15 ps of margin at the lane's ports;
+the top's own sign-off, which reads the lane's model, and the flat timing
+of the closing run both passed.
 
 Before the fix of runs/V1.rst, the models had been written with an ideal
 ramp at each port in place of the driving cell, and the outputs differed
@@ -459,8 +460,8 @@ The chip must provide the following:
 11 Figures of the closing run
 =============================
 
-The figures below were measured on the closing run T16 with lane run L15
-(runs/T16.rst). Figures of the top that rest on the lane's abstract and
+The figures below were measured on the closing run T17 with lane run L16
+(runs/T17.rst). Figures of the top that rest on the lane's abstract and
 timing models, or on the SRAMs' views, are estimates in that sense; the
 flat figures read both levels' netlists and SPEF.
 
@@ -472,27 +473,36 @@ Clock insertion delay       at most 5.1 ns          4.430 ns (clk), 1.155 ns
                                                     (section 3)
 Clock skew                  at most 0.7 ns          0.510 ns (clk), 0.164 ns
                                                     (pclk), slow corner, flat
-Static IR drop              at most 3% per rail     1.408% (VSS), default
-                                                    activity, lane plus top
+Static IR drop              at most 3% per rail     0.417% (VSS) and 0.384%
+                                                    (VDD) at the workload's
+                                                    activity, lane plus top;
+                                                    1.408% (VSS) at the default
+                                                    activity, a stated bound
                                                     (section 9)
 Outline                     2:1, fixed at RTL       4127.04 um x 2063.88 um
                             freeze
 Cell count                  78,000 planned          24,754 placed at the top and
                                                     28,460 in each lane
-Power at the workload       none                    124.1 mW for the block and
-                                                    25.7 mW for a lane alone, by
-                                                    the sign-off command's power
-                                                    check from the bench's
-                                                    workload; the block's figure
-                                                    counts the lanes only as
-                                                    their Liberty states them
-                                                    (estimates)
+Power at the workload       none                    165.4 mW for the block, the
+                                                    top's 22.6 mW plus four lanes
+                                                    of 35.6 to 35.8 mW, each from
+                                                    its own netlist at the
+                                                    typical corner (section 9);
+                                                    an upper bound, since logic
+                                                    without an RTL name takes
+                                                    propagated activity. The
+                                                    sign-off command's power
+                                                    check gives 124.1 mW for the
+                                                    top with the lanes as their
+                                                    Liberty states them, and
+                                                    25.7 mW for a lane alone
 Pin positions                                       section 8
-Timing-model accuracy       within 20 ps            top 3.5 ps, lane 14.8 ps
+Timing-model accuracy       within 20 ps            top 3.7 ps, lane 14.8 ps
                                                     (section 5)
 ==========================  ======================  ==============================
 
 Open items of the block are listed in signoff/pending and in the README:
-the RC agreement of the global-route estimate on nets over 200 um (68.0%
-within 10%, against 90%) and the top bench's run time (42 s against
-40 s). Neither changes the block's interface or timing.
+the RC agreement of the global-route estimate on nets over 200 um (84.8%
+at the lane and 82.2% at the top within 10%, against 90%) and the top
+bench's run time (49 s against 40 s). Neither changes the block's
+interface or timing.

@@ -105,7 +105,9 @@ build, lines from its log).
   RC AGREEMENT top FAIL net delay: 2819 of 3431 nets longer than 200 um within 10% (82.2%), limit 90%
 
 With the table alone the top had put 53.8% of its long nets within 10% (WNS
-0.035 ns apart). The specification's 90% is still missed at both levels.
+0.035 ns apart). The closing run T17 (``make signoff`` of ``8dc0acf``, lane
+L16 and top T17, whose final DEFs equal L15's and T16's) gave the same four
+lines. The specification's 90% is still missed at both levels.
 
 The nets that miss by most are long nets that detailed routing laid side by
 side. On L15, ``_03324_`` (985 um, mostly Metal4 and Metal5) extracts

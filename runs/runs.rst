@@ -116,6 +116,14 @@ T16    L15     placed     +1.059    0.000     +3.213    -0.529     n/a       n/a
 T16    L15     cts        +0.644    0.000     +3.065    +0.052     n/a       n/a    n/a     n/a        n/a
 T16    L15     grt        +0.509    0.000     +2.983    +0.075     0         n/a    n/a     n/a        n/a
 T16    L15     routed     +0.603    0.000     +3.008    +0.037     0         0      24,754  554,807    84.8%
+L16    own     placed     +0.948    0.000     +3.405    -0.508     n/a       n/a    n/a     n/a        n/a
+L16    own     cts        +0.529    0.000     +3.305    +0.081     n/a       n/a    n/a     n/a        n/a
+L16    own     grt        +0.309    0.000     +3.297    +0.071     0         n/a    n/a     n/a        n/a
+L16    own     eco        +0.359    0.000     +3.773    +0.030     0         0      28,460  503,563    52.6%
+T17    L16     placed     +1.059    0.000     +3.213    -0.529     n/a       n/a    n/a     n/a        n/a
+T17    L16     cts        +0.644    0.000     +3.065    +0.052     n/a       n/a    n/a     n/a        n/a
+T17    L16     grt        +0.522    0.000     +2.997    +0.059     0         n/a    n/a     n/a        n/a
+T17    L16     routed     +0.603    0.000     +3.008    +0.037      0         0      24,754  554,807    84.8%
 =====  ======  =========  ========  ========  ========  =========  ========  =====  ======  =========  =====
 
 Cells and area are the standard cells of the level itself. Utilization
@@ -162,11 +170,20 @@ The runs that decided something have a record of their own:
 - T16.rst: ``make signoff`` of commit ``f3b78e8`` from a clean checkout
   (L15 and T16), both levels signed off, and the release runs.
 - M1.rst: the mutant survivors of T16, the top run that catches one of
-  them and the arguments for the others.
+  them and the arguments for the others;
+- RC2.rst: the coupling-aware global-route estimate, the fourth attempt at
+  the long-net agreement;
+- IR2.rst: IR drop and power across the hierarchy at the workload's
+  activity;
+- T17.rst: ``make signoff`` of commit ``8dc0acf`` from a clean checkout
+  (L16 and T17), the closing run of release 1.1, and the release runs.
 
 L12 (the tree builder's level balancing) wrote L11's database again and
 has no row of its own. L15 is L14 built again in the closing run T16,
-with equal final databases. T13 started from T12's placement, and T15 from
+and L16 is L15 built again in T17, with equal final databases; T17's final
+DEF equals T16's. From L16 and T17 on, the global-route row is taken on the
+coupling-aware estimate of runs/RC2.rst; the per-layer table gave +0.238
+and +0.509 ns there, as in L15 and T16. T13 started from T12's placement, and T15 from
 T14's floorplan.
 
 T9's routed row gives sign-off's extraction (build/signoff/top-T9); the
