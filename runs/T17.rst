@@ -187,7 +187,13 @@ after the recording runs had ended.
 
 ::
 
-  RELEASELINES
+  SIGNOFF PASS fulnek_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults      (1067 s)
+  SIGNOFF PASS fulnek: 31 passed; not applicable: frozen, rebuilt, faults                   (1074 s)
+
+The record checks compared 16 lane figures and 17 top figures with
+runs/signoff.csv and passed; the recorded figures of T17 equal T16's, so
+the file did not change. The top's mutant check caught 28 of 30 and 17 of
+20 again.
 
 Release 1.1 is commit ``8dc0acf``, built and signed off by T17 and these
 two runs.

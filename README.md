@@ -23,7 +23,7 @@ followed on the same build.
   **SIGNOFF PASS** (29 checks passed), and its `--release` run too
   (30 passed).
 - `fulnek` (top run T17) ends its whole `signoff run` in **SIGNOFF PASS**
-  (30 checks passed), and its `--release` run too (TOPREL passed).
+  (30 checks passed), and its `--release` run too (31 passed).
 - Every own check but the RC agreement on long nets passed, each with its
   fault run caught.
 - The views' manifest names the clean commit `8dc0acf`.
@@ -146,7 +146,8 @@ off both levels in T17. Open, each in signoff/pending:
   the run `odd`, added for a mutant survivor, lengthened them by 1.2 to
   1.8 s (runs/M1.rst).
 
-CI took CITIME s on a clean clone of `CICOMMIT` with an empty HOME.
+CI passed in 600 s on a clean clone of `ee9c240` with an empty HOME, and in
+696 s on the release commit `8dc0acf`.
 
 ## RTL freeze
 
