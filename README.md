@@ -47,14 +47,18 @@ closing run T16, which stays buildable from its commit):
   (SAIF of 4,000 cycles with all streams busy), and keeps the default
   activity as a stated bound; the block's power is given as top plus four
   lanes (runs/IR2.rst, doc/integration.rst, section 9).
-- Every surviving mutant has a new test (top run `odd`), a proof
-  (`make formal-mutants`, four proofs with fault runs) or a written
-  argument (runs/M1.rst, doc/plan.rst, section 10.2).
+- Every surviving mutant of release 1.0 was read. One is now caught by
+  the new top run `odd`, four are proved equivalent (`make
+  formal-mutants`, each proof with a fault run, on stated premises) and
+  six are argued equivalent in writing. Three change only cycle timing,
+  which the specification leaves free, so no test from it can catch them,
+  and they remain survivors (runs/M1.rst, doc/plan.rst, section 10.2).
 - The views are written before any record enters the checkout, so their
   manifest names a clean commit (`make records` then copies the pictures
   and recorded figures into runs/).
 - The RTL, the outline and the limits are those of release 1.0. The lane
-  is bit-identical to release 1.0's (final DEF and database).
+  is bit-identical to release 1.0's (final DEF and database), and so is
+  the top's final DEF, so the sign-off figures are release 1.0's.
 
 ## Release 1.0
 
