@@ -396,7 +396,10 @@ items below. Each is given with its fix and the run or test that covers it.
        stream 0 of lane 2, and it catches mutant 102. Of the others, 10
        change no value at any port by the arguments of runs/M1.rst, four
        of them backed by proofs (``make formal-mutants``), and 3 can only move
-       a transfer by a cycle, which the specification leaves free.
+       a transfer by a cycle, which the specification leaves free at the
+       ports. For one of them (top 108) a bench check on the packer's SRAM
+       writes would follow from the specification's unit table; it is not
+       written yet (runs/M1.rst, section 3.11).
      - Run ``odd``, the mutant checks of runs/M1.rst, the survivor table of
        the specification, section 10.2.
    * - R3

@@ -301,7 +301,15 @@ which can move a write beat by a cycle. In the top bench the workload run
 took 229,633 clk cycles instead of 229,630 and gave 3905 bins per 1000
 cycles instead of 3906, and run ``mixed`` took 5 cycles more, with every
 word and completion checked. Burst order and timing are free in the
-interface specification (section 4.2), so this mutant is performance only.
+interface specification (section 4.2), so this mutant is performance only
+at the ports.
+
+Found after the closing run T17 had ended: the unit table of the
+specification (doc/plan.rst, section 3) states that the output packer flags
+all-zero words in flops instead of writing them. A bench check on the
+write-combining SRAMs' write ports, that no all-zero word is written, would
+therefore follow from the specification and would catch this mutant. It is
+not in release 1.1 and stays open for the next release.
 
 4 Run odd
 =========
