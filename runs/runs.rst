@@ -123,7 +123,7 @@ L16    own     eco        +0.359    0.000     +3.773    +0.030     0         0  
 T17    L16     placed     +1.059    0.000     +3.213    -0.529     n/a       n/a    n/a     n/a        n/a
 T17    L16     cts        +0.644    0.000     +3.065    +0.052     n/a       n/a    n/a     n/a        n/a
 T17    L16     grt        +0.522    0.000     +2.997    +0.059     0         n/a    n/a     n/a        n/a
-T17    L16     routed     +0.603    0.000     +3.008    +0.037      0         0      24,754  554,807    84.8%
+T17    L16     routed     +0.603    0.000     +3.008    +0.037     0         0      24,754  554,807    84.8%
 =====  ======  =========  ========  ========  ========  =========  ========  =====  ======  =========  =====
 
 Cells and area are the standard cells of the level itself. Utilization
