@@ -95,7 +95,7 @@ global-route stage's own repair acted on, gave +0.238 ns at the lane and
 =====  ===========  ===========  ============  =============
 Level  Placement    Tree         Global route  Hold from tree
 =====  ===========  ===========  ============  =============
-lane   +0.948 ns    +0.529 ns    +0.309 ns     +0.071 ns
+lane   +0.948 ns    +0.529 ns    +0.309 ns     +0.081 ns
 top    +1.059 ns    +0.644 ns    +0.522 ns     +0.052 ns
 =====  ===========  ===========  ============  =============
 
