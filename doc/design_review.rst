@@ -395,13 +395,15 @@ items below. Each is given with its fix and the run or test that covers it.
      - Top run ``odd`` added, a 288x160 picture whose fifth slice runs on
        stream 0 of lane 2, and it catches mutant 102. Of the others, 10
        change no value at any port by the arguments of runs/M1.rst, four
-       of them backed by proofs (``make formal-mutants``), and 3 can only move
-       a transfer by a cycle, which the specification leaves free at the
-       ports. For one of them (top 108) a bench check on the packer's SRAM
-       writes would follow from the specification's unit table; it is not
-       written yet (runs/M1.rst, section 3.11).
-     - Run ``odd``, the mutant checks of runs/M1.rst, the survivor table of
-       the specification, section 10.2.
+       of them backed by proofs (``make formal-mutants``). The last 3 only
+       move a transfer by a cycle, which the specification leaves free at
+       the ports, and are caught inside the design by two checks of the
+       specification's unit rules: no packer writes an all-zero word (top
+       108), and no stream reads a parent word again before its next slice
+       start (lane 92, top 1).
+     - Run ``odd``, ``make sim-top-internal`` and its fault run, the mutant
+       checks of runs/M1.rst, the survivor table of the specification,
+       section 10.2.
    * - R3
      - ``make ir-hierarchy`` took its power from the timer's default
        activity (100.5 mW a lane), although the bench's sustained workload

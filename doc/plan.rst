@@ -477,6 +477,10 @@ of the 512x64 store. Parents lie in the component being decoded, so the store
 holds one component at a time, and a chroma component needs half of this.
 The store is therefore split in halves, one per stream.
 
+A stream reads a parent word into its window once. It reads the store again
+only for another word, or for any word after its next slice start. Band 0
+has no parent and reads nothing.
+
 5.4 Read capture
 ----------------
 
@@ -897,11 +901,13 @@ The workload run prints the throughput figure ``FIGURE bins_per_kcycle N``,
 which is defined with its target in the interface specification, section 6.
 
 The sign-off command's mutant check of closing run T16 left the survivors
-listed below. Each was either caught by a new run or shown to change no value
-at any port, and the arguments are given in full in run record M1. A mutant
-marked performance only changes no value but may move a transfer by a cycle,
-which no rule of this specification fixes, so no check written from it can
-catch the mutant.
+listed below. Each was either caught by a new run or check, or shown to
+change no value at any port, and the arguments are given in full in run
+record M1. Three of them change no value at a port and only move a transfer
+by a cycle. They are caught inside the design by the checks of
+``make sim-top-internal`` (section 10.3), which the sign-off command's bench
+cannot hold, since that bench may not reach inside the design. The command's
+own mutant check therefore still counts them as survivors.
 
 =====  ===  =======  ================================================  ======================================
 Level  No.  Draw     Mutant                                            Outcome
@@ -919,11 +925,13 @@ Lane   31   all      multiplier ``digit_one[8]`` stuck at 1            equivalen
 Lane   90   control  stream 0 ``left_clip`` loads between its ticks    equivalent, proved by k-induction
                                                                        (``make formal-mutants``) under
                                                                        argued premises (M1, 3.6)
-Lane   92   control  stream 1 ``need_parent`` tag compare stuck at 1   performance only (M1, 3.10)
+Lane   92   control  stream 1 ``need_parent`` tag compare stuck at 1   caught inside the design by the
+                                                                       parent-read check (M1, 3.10)
 Lane   97   control  stream 0 position FIFO entry 0 shifts on every    equivalent, argued (M1, 3.7)
                      retire
 Lane   100  control  stream 0 ``active`` stuck at 1                    equivalent, argued (M1, 3.8)
-Top    1    all      lane 2 stream 1 ``need_parent`` stuck at 1        performance only (M1, 3.10)
+Top    1    all      lane 2 stream 1 ``need_parent`` stuck at 1        caught inside the design by the
+                                                                       parent-read check (M1, 3.10)
 Top    31   all      lane 0 stream 0 issue without the parent read     equivalent, argued (M1, 3.9)
                      grant
 Top    92   control  lane 3 stream 1 ``window_live`` never reset       equivalent, argued (M1, 3.4)
@@ -932,7 +940,8 @@ Top    97   control  lane 1 stream 0 input entry 7 loads on every pop  equivalen
                                                                        argued premises (M1, 3.7)
 Top    102  control  lane 2 stream 0 ``row_free`` with ``~need_row``   caught by run ``odd``
                      inverted
-Top    108  control  packer 0 ``asm_zero[3]`` stuck at 0               performance only (M1, 3.11)
+Top    108  control  packer 0 ``asm_zero[3]`` stuck at 0               caught inside the design by the
+                                                                       zero-write check (M1, 3.11)
 =====  ===  =======  ================================================  ======================================
 
 10.3 Project checks
@@ -955,6 +964,10 @@ The project's own scripts cover what the sign-off command does not measure:
   outputs when its entry 7 is loaded on every pop, and from the first slice
   command on when its luma quantizer index is not reset, each with a fault
   run that must fail;
+* the top bench's runs with two checks bound inside the design
+  (``make sim-top-internal``): no output packer writes an all-zero word to
+  its SRAM (section 3.1), and no stream reads a parent word again before its
+  next slice start (section 5.3), with a fault run that must fail on both;
 * a floorplan check in CI that holds the placed design and the flow settings to
   the floorplan and scan targets (utilization, keep-outs, pin sides, macro
   orientation, chains, routing layers and the distance of the SRAM capture

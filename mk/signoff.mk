@@ -289,9 +289,9 @@ space := $(subst ,, )
 # the own checks need both levels and run beside the top's sign-off, and
 # the records are copied into runs/ last.
 SIGNOFF_OWN_STEPS   := flat-timing flat-clock floorplan-routed ir-hierarchy scan-sim xcheck sim-top-long \
-                       stage-margins formal-mutants
+                       sim-top-internal stage-margins formal-mutants
 SIGNOFF_FAULT_STEPS := flat-timing-fault flat-clock-fault floorplan-routed-fault ir-hierarchy-fault \
-                       scan-sim-fault xcheck-fault stage-margins-fault
+                       scan-sim-fault xcheck-fault sim-top-internal-fault stage-margins-fault
 SIGNOFF_PHASE_1     := lane-final
 SIGNOFF_PHASE_2     := top-final+views+views-accuracy+views-accuracy-fault signoff-lane
 SIGNOFF_PHASE_3     := signoff-top rc-agreement+rc-agreement-fault \

@@ -54,22 +54,24 @@ TOP_SIM_VERILATOR := verilator --binary --timing -DFUNCTIONAL -Wno-fatal -Wno-li
 	-j $(TOP_SIM_THREADS) --threads 1 --top-module fulnek_tb -Mdir $(TOP_SIM_DIR)/obj -o fulnek_tb
 
 # Judge one run from its log: last line BENCH PASS before the simulator's own
-# closing report, and no failure or simulator error anywhere
+# closing report and the internal checks' summaries, and no failure or
+# simulator error anywhere
 define TOP_SIM_JUDGE
 status=0; \
-[ "$$(grep -v -E '^- |^FIGURE |^\s*$$' "$$log" | tail -n 1)" = "BENCH PASS" ] || status=1; \
+[ "$$(grep -v -E '^- |^FIGURE |^CHECK |^\s*$$' "$$log" | tail -n 1)" = "BENCH PASS" ] || status=1; \
 ! grep -q -E 'BENCH FAIL|%Error|%Fatal|Assertion failed|\$$readmem file not found' "$$log" || status=1
 endef
 
-# Run every line of the exported list $(1) and print one summary line each
+# Run every line of the exported list $(1) with the bench $(3) (default
+# the top bench), logs in $(4), and print one summary line each
 define TOP_SIM_EACH
 passed=0; failed=0; total_start=$$(date +%s%N); \
 while read -r run; do \
 	[ -n "$$run" ] || continue; \
 	name=$$(echo "$$run" | sed -e 's/^+//' -e 's/ +/,/g'); \
-	log="$(TOP_SIM_DIR)/$$name.log"; \
+	log="$(or $(4),$(TOP_SIM_DIR))/$$name.log"; \
 	start=$$(date +%s%N); \
-	$(TOP_SIM_EXE) $$run +period_ns=$(TOP_SIM_PERIOD) > "$$log" 2>&1; \
+	$(or $(3),$(TOP_SIM_EXE)) $$run +period_ns=$(TOP_SIM_PERIOD) > "$$log" 2>&1; \
 	code=$$?; \
 	seconds=$$(awk -v a=$$start -v b=$$(date +%s%N) 'BEGIN { printf "%.2f", (b - a) / 1e9 }'); \
 	$(TOP_SIM_JUDGE); \
@@ -118,3 +120,89 @@ sim-top-one: $(TOP_SIM_EXE)
 	$(TOP_SIM_JUDGE); \
 	[ $$code -eq 0 ] || status=1; \
 	exit $$status
+
+# ------------------------------------------------------------------
+# Checks inside the design
+# ------------------------------------------------------------------
+
+# The top bench with checks bound inside the design, which the sign-off
+# command's bench may not reach. The output packers write no all-zero
+# word to their SRAMs (doc/plan.rst, section 3.1), and a stream reads a
+# parent word again only after its next slice start (section 5.3). The
+# fault build takes the packer with the zero flag of word slot 3 never
+# set and the neighbour store with its parent tag compare stuck at 1,
+# the changes of the sign-off command's top mutant 108 and lane mutant 92
+# (runs/M1.rst).
+INTERNAL_SIM_DIR         := $(BUILD)/sim_internal
+INTERNAL_SIM_EXE         := $(INTERNAL_SIM_DIR)/obj/fulnek_tb
+INTERNAL_SIM_SOURCES     := $(TOP_SIM_SOURCES) tb/fulnek_tb_zero_write.sv tb/fulnek_tb_parent_read.sv
+INTERNAL_FAULT_DIR       := $(BUILD)/sim_internal_fault
+INTERNAL_FAULT_EXE       := $(INTERNAL_FAULT_DIR)/obj/fulnek_tb
+INTERNAL_FAULT_PACKER    := $(INTERNAL_FAULT_DIR)/rtl/fulnek_packer.sv
+INTERNAL_FAULT_NEIGHBOUR := $(INTERNAL_FAULT_DIR)/rtl/fulnek_lane_neighbour.sv
+INTERNAL_FAULT_SOURCES   := $(patsubst rtl/top/fulnek_packer.sv,$(INTERNAL_FAULT_PACKER), \
+                              $(patsubst rtl/lane/fulnek_lane_neighbour.sv,$(INTERNAL_FAULT_NEIGHBOUR),$(INTERNAL_SIM_SOURCES)))
+
+INTERNAL_SIM_VERILATOR = verilator --binary --timing -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
+	-j $(TOP_SIM_THREADS) --threads 1 --top-module fulnek_tb -Mdir $(1)/obj -o fulnek_tb
+
+# The checks' summary lines of one log: $(1) tag, $(2) count wanted,
+# $(3) pattern of a line that passes
+INTERNAL_ZERO_PASS   := [1-9][0-9]* writes, 0 all-zero
+INTERNAL_PARENT_PASS := [1-9][0-9]* reads, 0 repeated
+
+define INTERNAL_SIM_COUNT
+[ $$(grep -c '^CHECK $(1) ' $$log) -eq $(2) ] && [ $$(grep -c -E '^CHECK $(1) .*: $(3)$$' $$log) -eq $(2) ]
+endef
+
+.PHONY: sim-top-internal sim-top-internal-fault
+
+$(INTERNAL_SIM_EXE): $(INTERNAL_SIM_SOURCES) mk/sim.mk
+	@[ -n "$(PDK_ROOT)" ] || { echo "sim-top-internal: PDK_ROOT is not set"; exit 1; }
+	@mkdir -p $(INTERNAL_SIM_DIR)
+	@echo "verilator: building $@"
+	@$(call INTERNAL_SIM_VERILATOR,$(INTERNAL_SIM_DIR)) $(INTERNAL_SIM_SOURCES) > $(INTERNAL_SIM_DIR)/build.log 2>&1 \
+		|| { tail -n 40 $(INTERNAL_SIM_DIR)/build.log; exit 1; }
+
+## sim-top-internal  the top runs with checks inside the design (packer writes, parent reads)
+sim-top-internal: $(INTERNAL_SIM_EXE)
+	@$(call TOP_SIM_EACH,TOP_SIM_RUNS,sim-top-internal,$(INTERNAL_SIM_EXE),$(INTERNAL_SIM_DIR))
+	@log=$(INTERNAL_SIM_DIR)/test=workload.log; \
+	grep '^CHECK ' $$log; \
+	$(call INTERNAL_SIM_COUNT,zero-write,2,$(INTERNAL_ZERO_PASS)) \
+	    && $(call INTERNAL_SIM_COUNT,parent-read,8,$(INTERNAL_PARENT_PASS)) \
+	    || { echo "sim-top-internal: FAIL, the workload run did not check two packers and eight streams at work"; exit 1; }
+
+$(INTERNAL_FAULT_PACKER): rtl/top/fulnek_packer.sv mk/sim.mk
+	@mkdir -p $(@D)
+	@sed -e "s/asm_zero\[j\]  <= 1'b1;/asm_zero[j]  <= (j != 3);/" \
+	    -e 's/asm_zero\[j\]  <= ((asm_count/asm_zero[j]  <= (j != 3) \&\& ((asm_count/' $< > $@
+	@[ $$(diff $< $@ | grep -c '^>') -eq 2 ] \
+	    || { echo "sim-top-internal-fault: the fault could not be placed in fulnek_packer.sv"; rm -f $@; exit 1; }
+
+$(INTERNAL_FAULT_NEIGHBOUR): rtl/lane/fulnek_lane_neighbour.sv mk/sim.mk
+	@mkdir -p $(@D)
+	@sed -e 's/(parent_bit\[13:6\] != parent_tag)/1'"'"'b1/' $< > $@
+	@[ $$(diff $< $@ | grep -c '^>') -eq 1 ] \
+	    || { echo "sim-top-internal-fault: the fault could not be placed in fulnek_lane_neighbour.sv"; rm -f $@; exit 1; }
+
+$(INTERNAL_FAULT_EXE): $(INTERNAL_FAULT_SOURCES) mk/sim.mk
+	@[ -n "$(PDK_ROOT)" ] || { echo "sim-top-internal-fault: PDK_ROOT is not set"; exit 1; }
+	@mkdir -p $(INTERNAL_FAULT_DIR)
+	@echo "verilator: building $@"
+	@$(call INTERNAL_SIM_VERILATOR,$(INTERNAL_FAULT_DIR)) $(INTERNAL_FAULT_SOURCES) \
+	    > $(INTERNAL_FAULT_DIR)/build.log 2>&1 || { tail -n 40 $(INTERNAL_FAULT_DIR)/build.log; exit 1; }
+
+# Both faults leave every value at the ports as it was, so the bench's
+# own checks pass the run and only the internal checks may fail it
+## sim-top-internal-fault  the checks must catch all-zero packer writes and repeated parent reads
+sim-top-internal-fault: $(INTERNAL_FAULT_EXE)
+	@log=$(INTERNAL_FAULT_DIR)/test=workload.log; \
+	$(INTERNAL_FAULT_EXE) +test=workload +period_ns=$(TOP_SIM_PERIOD) > $$log 2>&1; \
+	grep -m 1 'BENCH FAIL: all-zero' $$log; grep -m 1 'BENCH FAIL: parent word' $$log; grep '^CHECK ' $$log; \
+	failures=$$(grep -c 'BENCH FAIL' $$log); \
+	zero=$$(grep -c 'BENCH FAIL: all-zero word written' $$log); \
+	parent=$$(grep -c 'BENCH FAIL: parent word .* read again' $$log); \
+	if [ $$zero -gt 0 ] && [ $$parent -gt 0 ] && [ $$failures -eq $$((zero + parent)) ] && grep -q '^BENCH PASS$$' $$log; then \
+	    echo "sim-top-internal-fault: PASS, both faults were caught, and the bench alone passed the run"; \
+	else echo "sim-top-internal-fault: FAIL, the faults were not caught alone, see $$log"; exit 1; fi

@@ -28,7 +28,7 @@ mutant 102, which the lane bench also catches on case ``lane_odd``.
 
 The outcome of each survivor is given below. The numbers are those of the
 command's draw, which depends only on the RTL, so they are the same in the
-runs of section 5.
+runs of section 6.
 
 =====  ===  =======  ===================================================  ================================
 Level  No.  Draw     Mutant                                               Outcome
@@ -42,12 +42,12 @@ Lane   29   all      stream_input.sv:130, stream 1, ``qindex_luma``       equiva
 Lane   31   all      multiplier.sv:43, ``digit_one[8]`` stuck at 1        equivalent, proof, section 3.5
 Lane   90   control  debinarizer.sv:363, stream 0, ``left_clip``          equivalent, proof, section 3.6
                      loaded with the tick condition stuck at 0
-Lane   92   control  neighbour.sv:141, stream 1, tag compare of           performance only, section 3.10
+Lane   92   control  neighbour.sv:141, stream 1, tag compare of           caught inside, section 5
                      ``need_parent`` stuck at 1
 Lane   97   control  neighbour.sv:555, stream 0, FIFO entry 0             equivalent, section 3.7
                      shifted on every retire
 Lane   100  control  neighbour.sv:149, stream 0, ``active`` stuck at 1    equivalent, section 3.8
-Top    1    all      neighbour.sv:141, lane 2 stream 1,                   performance only, section 3.10
+Top    1    all      neighbour.sv:141, lane 2 stream 1,                   caught inside, section 5
                      ``need_parent`` stuck at 1
 Top    31   all      neighbour.sv:147, lane 0 stream 0, issue without     equivalent, section 3.9
                      the parent read grant
@@ -57,7 +57,7 @@ Top    97   control  stream_input.sv:94, lane 1 stream 0, input entry 7   equiva
                      loaded on every pop
 Top    102  control  neighbour.sv:142, lane 2 stream 0, ``~need_row``     caught by run ``odd``, section 4
                      inverted in ``row_free``
-Top    108  control  packer.sv:150, packer 0, ``asm_zero[3]`` stuck at 0  performance only, section 3.11
+Top    108  control  packer.sv:150, packer 0, ``asm_zero[3]`` stuck at 0  caught inside, section 5
 =====  ===  =======  ===================================================  ================================
 
 Equivalent means that no input sequence from reset that keeps to the
@@ -287,8 +287,9 @@ issue waits one cycle. The lane bench with both streams of a lane changed
 this way decoded every run with the same coefficients, and each run without
 resets took 0 to 10 more cycles. Top mutant 1 itself left the cycle counts
 of the top runs ``workload``, ``mixed``, ``odd`` and ``last_short``
-unchanged. The specification fixes no cycle of a transfer, so no check
-written from it tells these mutants apart.
+unchanged. The specification fixes no cycle of a transfer, so no check at
+the ports tells these mutants apart. The parent-read check of section 5
+catches both inside the design.
 
 3.11 Top 108, packer zero flag
 ------------------------------
@@ -302,14 +303,8 @@ took 229,633 clk cycles instead of 229,630 and gave 3905 bins per 1000
 cycles instead of 3906, and run ``mixed`` took 5 cycles more, with every
 word and completion checked. Burst order and timing are free in the
 interface specification (section 4.2), so this mutant is performance only
-at the ports.
-
-Found after the closing run T17 had ended: the unit table of the
-specification (doc/plan.rst, section 3) states that the output packer flags
-all-zero words in flops instead of writing them. A bench check on the
-write-combining SRAMs' write ports, that no all-zero word is written, would
-therefore follow from the specification and would catch this mutant. It is
-not in release 1.1 and stays open for the next release.
+at the ports. The zero-write check of section 5 catches it inside the
+design.
 
 4 Run odd
 =========
@@ -332,7 +327,57 @@ cycles. With mutant 102 on, the run reported the lines below.
 The case is written by ``make cases`` and held to its geometry by the model
 test ``test_odd_case_reaches_lane_2_with_odd_chroma_level4_rows``.
 
-5 Results
+5 Checks inside the design
+==========================
+
+The three mutants of sections 3.10 and 3.11 change no value at a port, but
+each breaks a rule that the specification states for a unit. The unit table
+(doc/plan.rst, section 3.1) has the output packer flag all-zero words in
+flops instead of writing them to its SRAM. Section 5.3 of the specification
+has a stream read a parent word into its window once, and read the parent
+store again only for another word or after its next slice start. Two checks
+hold these rules in the top bench's runs:
+
+* ``tb/fulnek_tb_zero_write.sv``, bound to the 256x64 SRAM model, which only
+  the two packers use, fails a run on any write of an all-zero word;
+* ``tb/fulnek_tb_parent_read.sv``, bound to each stream's neighbour store,
+  fails a run on a granted parent read of the word that the stream read last,
+  with no slice start between.
+
+Both reach inside the design, which the sign-off command's bench may not do,
+so they run in the project's own target ``make sim-top-internal``, which
+builds the top bench with them and runs its twelve runs. Each check prints
+one line an instance, and the target fails unless the workload run shows
+both packers writing words and all eight streams reading parent words, with
+no failure. The command's own mutant check does not see these checks and
+still counts the three mutants as survivors.
+
+``make sim-top-internal-fault`` builds the RTL with the packer's zero flag of
+word slot 3 never set and the neighbour store's tag compare stuck at 1, the
+changes of mutants 108 and lane 92 applied to every instance. It passes only
+when both checks fail the workload run while the bench's own checks pass it.
+The results on this commit are given below, from the workload run.
+
+==========================  ======================  =========================
+Build                       Packer 0 writes         Lane 0 stream 0 reads
+==========================  ======================  =========================
+RTL                         38,506, none all-zero   192, none repeated
+Fault build                 41,126, 2,620 all-zero  48,960, 48,768 repeated
+==========================  ======================  =========================
+
+Two probes outside make applied the mutants themselves. The sign-off
+command's mutated top netlist from the mutant check of T17's top sign-off
+run, built with the zero-write check, passed the workload run with no
+mutant and failed it with mutant 108 on (2,620 all-zero writes in packer 0,
+none in packer 1). A copy of the RTL with ``need_parent`` stuck at 1 in
+every stream, the change of top mutant 1, failed the workload run on the
+parent-read check (48,948 of 49,152 reads repeated in lane 0 stream 0). The
+flattened netlist keeps no neighbour-store module, so the parent-read check
+was not run on the command's own mutants 1 and 92. In all of these runs the
+bench's own checks passed, with 229,463 clk cycles for the workload without
+a mutant and 229,465 with mutant 108.
+
+6 Results
 =========
 
 The mutant check ran on this commit with ``signoff run CONFIG --only mutants
@@ -373,7 +418,7 @@ After                                42.0 s       1.2 s            1558863
 On the quiet machine of T16 (42 s) the new run adds about 1.2 s. The lane
 bench took 31.9 s of runs and gave 995 bins per 1000 cycles, as before.
 
-6 Not checked
+7 Not checked
 =============
 
 Only the stream-input part of section 3.4, the multiplier product of section
@@ -383,4 +428,5 @@ arguments, and the simulations behind them cover the benches' runs and the
 extra lane runs of section 1, not every input. The top bench time was not
 measured on a quiet machine. The coverage and gate-level checks were not
 run on this commit, so run ``odd`` has not yet been simulated on the
-netlists.
+netlists. The checks of section 5 run on the RTL only, and the parent-read
+check was not applied to the command's own mutants 1 and 92.

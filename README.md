@@ -188,7 +188,8 @@ The test command, which CI runs:
     make ci
 
 It checks the locked limits, runs the model tests, the sign-off command's
-design, bench, coverage and mutant checks at both levels, the lane's flow
+design, bench, coverage and mutant checks at both levels, the top runs with
+the checks bound inside the design and their fault run, the lane's flow
 through global placement with its constraint, macro and supply checks, the
 floorplan and scan check with its bad-input test, and `signoff run --early` at
 both levels.
@@ -202,8 +203,9 @@ rebuilds both levels from synthesis to GDS (the lane through its routed ECO,
 level, the RC agreement at both levels and its fault run, then the project's
 own checks: flat timing across the hierarchy, clock insertion delay and
 skew, the routed floorplan figures, IR drop across the hierarchy, the scan
-shift simulation, the four-state simulation, the long 1920x1088 run and the
-recorded stage margins, each with its fault run. The top's build and views
+shift simulation, the four-state simulation, the long 1920x1088 run, the
+top runs with the checks inside the design and the recorded stage margins,
+each with its fault run. The top's build and views
 run beside the lane's sign-off, and the RC agreement and the own checks
 beside the top's sign-off. It takes about two hours on 15 cores and
 fails unless every step passes. The layout pictures are written into
