@@ -460,10 +460,11 @@ The chip must provide the following:
 11 Figures of the closing run
 =============================
 
-The figures below were measured on the closing run T17 with lane run L16
-(runs/T17.rst). Figures of the top that rest on the lane's abstract and
-timing models, or on the SRAMs' views, are estimates in that sense; the
-flat figures read both levels' netlists and SPEF.
+The figures below were measured on the closing run T18 with lane run L17
+(runs/T18.rst), whose databases equal those of T17 and L16. Figures of the
+top that rest on the lane's abstract and timing models, or on the SRAMs'
+views, are estimates in that sense; the flat figures read both levels'
+netlists and SPEF.
 
 ==========================  ======================  ==============================
 Figure                      Limit or plan           Measured
@@ -504,5 +505,5 @@ Timing-model accuracy       within 20 ps            top 3.7 ps, lane 14.8 ps
 Open items of the block are listed in signoff/pending and in the README:
 the RC agreement of the global-route estimate on nets over 200 um (84.8%
 at the lane and 82.2% at the top within 10%, against 90%) and the top
-bench's run time (49 s against 40 s). Neither changes the block's
+bench's run time (45 s against 40 s). Neither changes the block's
 interface or timing.

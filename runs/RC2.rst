@@ -107,7 +107,7 @@ build, lines from its log).
 With the table alone the top had put 53.8% of its long nets within 10% (WNS
 0.035 ns apart). The closing run T17 (``make signoff`` of ``8dc0acf``, lane
 L16 and top T17, whose final DEFs equal L15's and T16's) gave the same four
-lines. The specification's 90% is still missed at both levels.
+lines, and so did the closing run T18 of ``18ff32a``. The specification's 90% is still missed at both levels.
 
 The nets that miss by most are long nets that detailed routing laid side by
 side. On L15, ``_03324_`` (985 um, mostly Metal4 and Metal5) extracts

@@ -124,6 +124,14 @@ T17    L16     placed     +1.059    0.000     +3.213    -0.529     n/a       n/a
 T17    L16     cts        +0.644    0.000     +3.065    +0.052     n/a       n/a    n/a     n/a        n/a
 T17    L16     grt        +0.522    0.000     +2.997    +0.059     0         n/a    n/a     n/a        n/a
 T17    L16     routed     +0.603    0.000     +3.008    +0.037     0         0      24,754  554,807    84.8%
+L17    own     placed     +0.948    0.000     +3.405    -0.508     n/a       n/a    n/a     n/a        n/a
+L17    own     cts        +0.529    0.000     +3.305    +0.081     n/a       n/a    n/a     n/a        n/a
+L17    own     grt        +0.309    0.000     +3.297    +0.071     0         n/a    n/a     n/a        n/a
+L17    own     eco        +0.359    0.000     +3.773    +0.030     0         0      28,460  503,563    52.6%
+T18    L17     placed     +1.059    0.000     +3.213    -0.529     n/a       n/a    n/a     n/a        n/a
+T18    L17     cts        +0.644    0.000     +3.065    +0.052     n/a       n/a    n/a     n/a        n/a
+T18    L17     grt        +0.522    0.000     +2.997    +0.059     0         n/a    n/a     n/a        n/a
+T18    L17     routed     +0.603    0.000     +3.008    +0.037     0         0      24,754  554,807    84.8%
 =====  ======  =========  ========  ========  ========  =========  ========  =====  ======  =========  =====
 
 Cells and area are the standard cells of the level itself. Utilization
@@ -176,12 +184,16 @@ The runs that decided something have a record of their own:
 - IR2.rst: IR drop and power across the hierarchy at the workload's
   activity;
 - T17.rst: ``make signoff`` of commit ``8dc0acf`` from a clean checkout
-  (L16 and T17), the closing run of release 1.1, and the release runs.
+  (L16 and T17), the first closing run of release 1.1, and its release runs.
+- T18.rst: ``make signoff`` of commit ``18ff32a`` from a clean checkout
+  (L17 and T18), the closing run of release 1.1 with the checks inside the
+  design, and the release runs.
 
 L12 (the tree builder's level balancing) wrote L11's database again and
 has no row of its own. L15 is L14 built again in the closing run T16,
 and L16 is L15 built again in T17, with equal final databases; T17's final
-DEF equals T16's. From L16 and T17 on, the global-route row is taken on the
+DEF equals T16's. L17 and T18 are L16 and T17 built again in T18, with
+equal final databases at both levels. From L16 and T17 on, the global-route row is taken on the
 coupling-aware estimate of runs/RC2.rst; the per-layer table gave +0.238
 and +0.509 ns there, as in L15 and T16. T13 started from T12's placement, and T15 from
 T14's floorplan.
