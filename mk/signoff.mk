@@ -294,7 +294,7 @@ SIGNOFF_FAULT_STEPS := flat-timing-fault flat-clock-fault floorplan-routed-fault
                        scan-sim-fault xcheck-fault sim-top-internal-fault stage-margins-fault
 SIGNOFF_PHASE_1     := lane-final
 SIGNOFF_PHASE_2     := top-final+views+views-accuracy+views-accuracy-fault signoff-lane
-SIGNOFF_PHASE_3     := signoff-top rc-agreement+rc-agreement-fault \
+SIGNOFF_PHASE_3     := signoff-top rc-agreement+rc-agreement-fault+long-nets+long-nets-fault \
                        $(subst $(space),+,$(strip $(SIGNOFF_OWN_STEPS) $(SIGNOFF_FAULT_STEPS)))
 SIGNOFF_PHASE_4     := records
 
@@ -324,7 +324,7 @@ for step in $(3); do \
     result=$(SIGNOFF_WORK)/steps/$$step.result; log=$(SIGNOFF_WORK)/steps/$$step.log; \
     if [ -f $$result ]; then cat $$result | tee -a $$summary; else echo "FAIL      - s  $$step no result" | tee -a $$summary; fi; \
     grep -q '^PASS' $$result 2>/dev/null || failed="$$failed $$step"; \
-    grep -E '^(SIGNOFF (PASS|OPEN|FAIL|PARTIAL|ERROR)|FLAT |CLOCK |ROUTED |IR |RC |MARGIN |VIEWS? |chain |[a-z-]+( [a-z]+)?: (PASS|FAIL|[0-9]+ passed))' $$log 2>/dev/null \
+    grep -E '^(SIGNOFF (PASS|OPEN|FAIL|PARTIAL|ERROR)|FLAT |CLOCK |ROUTED |IR |RC |LONG NET |MARGIN |VIEWS? |chain |[a-z-]+( [a-z]+)?: (PASS|FAIL|[0-9]+ passed))' $$log 2>/dev/null \
         | sed 's/^/      /' >> $$summary; \
 done; \
 echo; cat $$summary; echo; \

@@ -18,7 +18,7 @@ RC_INPUTS = $(TECHSETUP)/rc_layers.py $(RC_FIT) \
 	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 	$(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/*.rules)
 
-.PHONY: techsetup techsetup-check rc-fit rc-agreement rc-agreement-fault
+.PHONY: techsetup techsetup-check rc-fit rc-agreement rc-agreement-fault long-nets long-nets-fault
 
 ## techsetup           regenerate the don't-use list and the layer RC from the kit
 techsetup: $(TECHSETUP)/dont_use.tcl $(TECHSETUP)/rc_layers.tcl
@@ -82,3 +82,32 @@ rc-agreement-fault:
 	    > $(RC_WORK)/agreement_fault.log 2>&1 || status=$$?; \
 	cat $(RC_WORK)/agreement_fault.log; \
 	test $$status -eq 2 && grep -q "^RC AGREEMENT FAIL net delay" $(RC_WORK)/agreement_fault.log
+
+# ------------------------------------------------------------------
+# Long nets
+# ------------------------------------------------------------------
+
+# The probe reads the agreement's work folders, so it runs after
+# rc-agreement. Drivers and layers come from each level's final database
+# (the lane's after its ECO); the delay errors from the agreement.
+LONG_NETS      = $(PYTHON) $(TECHSETUP)/long_net_probe.py --threads $(RC_THREADS)
+LONG_NETS_lane = --routed $(LANE_FINAL_RESULTS)/6_final.odb --netlist $(LANE_RESULTS)/1_2_yosys.v
+LONG_NETS_top  = --routed $(TOP_RESULTS)/6_final.odb --netlist $(TOP_RESULTS)/1_2_yosys.v
+
+## long-nets           long nets' delay errors by driver, length, layer and coupling; no x1 driver on a net over 200 um
+long-nets:
+	mkdir -p $(RC_WORK)
+	status=0; set -o pipefail; $(foreach level,lane top,\
+	$(LONG_NETS) $(LONG_NETS_$(level)) --agreement $(RC_WORK)/agreement_$(level) \
+	    --out $(RC_WORK)/long_nets_$(level).tsv --check-drivers 2>&1 \
+	    | sed "s/^LONG NET DRIVERS/LONG NET DRIVERS $(level)/" | tee $(RC_WORK)/long_nets_$(level).log || status=1;) \
+	exit $$status
+
+## long-nets-fault     the driver rule must fail on the lane when every drive strength below 8 counts as weak
+long-nets-fault:
+	mkdir -p $(RC_WORK)
+	status=0; $(LONG_NETS) $(LONG_NETS_lane) --agreement $(RC_WORK)/agreement_lane \
+	    --out $(RC_WORK)/long_nets_fault.tsv --check-drivers --fault weak_below_8 \
+	    > $(RC_WORK)/long_nets_fault.log 2>&1 || status=$$?; \
+	cat $(RC_WORK)/long_nets_fault.log; \
+	test $$status -eq 2 && grep -q "^LONG NET DRIVERS FAIL" $(RC_WORK)/long_nets_fault.log

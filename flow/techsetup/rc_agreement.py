@@ -44,6 +44,22 @@ def slow_spef(nominal, slow):
     return divider
 
 
+def read_delays(delays):
+    """{net: (length, {load: (driver ns or None, wire ns)})} from a table of rc_timing.tcl."""
+    nets = {}
+    with open(delays) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header != ["net", "length_um", "driver", "load", "driver_ns", "wire_ns"]:
+            sys.exit(f"rc_agreement.py: {delays} has an unknown header {header}")
+        for line in handle:
+            name, length, _, load, driver, wire = line.rstrip("\n").split("\t")
+            entry = nets.setdefault(name, (float(length), {}))
+            entry[1][load] = (float(driver) if driver else None, float(wire))
+    if not nets:
+        sys.exit(f"rc_agreement.py: {delays} holds no net")
+    return nets
+
+
 def timing(odb, parasitics, options, work, label, **variables):
     """WNS and {net: (length, {load: (driver ns or None, wire ns)})} from one timing session."""
     delays = work / f"delays_{label}.tsv"
@@ -56,18 +72,37 @@ def timing(odb, parasitics, options, work, label, **variables):
     unseen = re.findall(r"^RC_TIMING net (\S+) is not in the timing graph$", log, re.M)
     if unseen:
         sys.exit(f"rc_agreement.py: {len(unseen)} nets of {odb} are not in the timing graph, for example {unseen[0]}")
-    nets = {}
-    with open(delays) as handle:
-        header = handle.readline().rstrip("\n").split("\t")
-        if header != ["net", "length_um", "driver", "load", "driver_ns", "wire_ns"]:
-            sys.exit(f"rc_agreement.py: {delays} has an unknown header {header}")
-        for line in handle:
-            name, length, _, load, driver, wire = line.rstrip("\n").split("\t")
-            entry = nets.setdefault(name, (float(length), {}))
-            entry[1][load] = (float(driver) if driver else None, float(wire))
-    if not nets:
-        sys.exit(f"rc_agreement.py: {delays} holds no net")
-    return float(found[1]), float(found[2]), nets
+    return float(found[1]), float(found[2]), read_delays(delays)
+
+
+def compare_stages(extracted, estimated):
+    """Long nets and their stage delays, extracted against estimated.
+
+    The stage delay of a net is its driver's worst arc plus the wire delay
+    to a load. The worst load is taken from the extraction, among the loads
+    that both databases share. Returns the long nets, the compared rows
+    (name, length, worst load, estimated stage, extracted stage, estimated
+    wire, extracted wire), the nets with no comparable load, and the nets
+    whose driver has no arc.
+    """
+    long_nets = sorted(name for name, (length, _) in extracted.items() if length > LONG_UM)
+    compared, missing, unarced = [], [], []
+    for name in long_nets:
+        length, loads = extracted[name]
+        other = estimated.get(name, (0.0, {}))[1]
+        shared = [load for load in loads if load in other]
+        if any(loads[load][0] is None for load in loads):
+            unarced.append(name)
+            continue
+        if not shared or any(other[load][0] is None for load in shared):
+            missing.append(name)
+            continue
+        worst = max(shared, key=lambda load: loads[load][0] + loads[load][1])
+        stage_extracted = loads[worst][0] + loads[worst][1]
+        stage_estimated = other[worst][0] + other[worst][1]
+        compared.append((name, length, worst, stage_estimated, stage_extracted,
+                         other[worst][1], loads[worst][1]))
+    return long_nets, compared, missing, unarced
 
 
 def main():
@@ -119,26 +154,7 @@ def main():
     # ------------------------------------------------------------------
     # Long nets
     # ------------------------------------------------------------------
-    # The stage delay of a net is its driver's worst arc plus the wire delay
-    # to a load. The worst load is taken from the extraction, among the loads
-    # that both databases share.
-    long_nets = sorted(name for name, (length, _) in extracted.items() if length > LONG_UM)
-    compared, missing, unarced = [], [], []
-    for name in long_nets:
-        length, loads = extracted[name]
-        other = estimated.get(name, (0.0, {}))[1]
-        shared = [load for load in loads if load in other]
-        if any(loads[load][0] is None for load in loads):
-            unarced.append(name)
-            continue
-        if not shared or any(other[load][0] is None for load in shared):
-            missing.append(name)
-            continue
-        worst = max(shared, key=lambda load: loads[load][0] + loads[load][1])
-        stage_extracted = loads[worst][0] + loads[worst][1]
-        stage_estimated = other[worst][0] + other[worst][1]
-        compared.append((name, length, worst, stage_estimated, stage_extracted,
-                         other[worst][1], loads[worst][1]))
+    long_nets, compared, missing, unarced = compare_stages(extracted, estimated)
     if not long_nets:
         sys.exit(f"rc_agreement.py: no net of {options.routed.name} is longer than {LONG_UM:g} um, "
                  "so the delay agreement cannot be judged")
