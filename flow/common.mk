@@ -56,6 +56,7 @@ export POST_CTS_TCL           = $(FLOW_DIR)/common/post_cts.tcl
 # ------------------------------------------------------------------
 
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/post_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/common/pre_detail_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # ------------------------------------------------------------------

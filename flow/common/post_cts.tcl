@@ -51,6 +51,9 @@ estimate_parasitics -placement
 source $::env(FULNEK_TECHSETUP)/margins.tcl
 repair_timing_helper \
   -setup_margin [expr { [lindex [dict get $::stage_margins cts] 0] + $::stage_repair_allowance }]
+# Repair buffers on long nets are held to the same drive rule as at placement
+source $::env(FULNEK_FLOW_DIR)/common/long_nets.tcl
+fulnek_long_net_drivers cts
 detailed_placement
 check_placement -verbose
 

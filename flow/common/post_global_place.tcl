@@ -8,6 +8,10 @@ set hook_dir [file dirname [info script]]
 source [file join $hook_dir .. dft scan_stitch.tcl]
 fulnek_scan_stitch
 
+# Reset pins of flops without an RTL reset share their tie cells
+source [file join $hook_dir long_nets.tcl]
+fulnek_share_reset_ties
+
 # Cells fixed before global placement, such as the lane's SRAM interface
 # cells, are freed here for legalization and repair
 set freed 0

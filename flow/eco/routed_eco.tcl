@@ -155,6 +155,11 @@ foreach line [split $violators "\n"] {
   }
   dict set upsized $name $target
 }
+# The long-net driver rule, on the routed length (lane run L18: one
+# placement buffer of drive strength 1 on a net of 120 um span routed
+# over 200 um)
+source $::env(FULNEK_FLOW_DIR)/common/long_nets.tcl
+fulnek_long_net_drivers eco routed
 repair_timing -setup -setup_margin 0.3 -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 worst_slacks repaired

@@ -52,6 +52,32 @@ export CTS_BUF_DISTANCE  = 100
 export HOLD_SLACK_MARGIN = 0.08
 
 # ------------------------------------------------------------------
+# Long nets and ties (doc/techsetup.rst, section 3.7)
+# ------------------------------------------------------------------
+
+# Repeaters at most this far apart: with a sg13g2_buf_4 driving the wire,
+# the wire then holds at most 35% of the stage delay at the slow corner
+export FULNEK_MAX_WIRE_UM ?= 500
+# A net whose pins span this much may route over 200 um (routed length up
+# to 1.47 times the span on lane run L17, 90th percentile). Its driver is
+# at least a sg13g2_buf_4.
+export FULNEK_LONG_NET_UM     ?= 120
+# Before detailed routing the rule takes each net's global route: the
+# routed length was at most 1.10 times it for 99% of the long nets of lane
+# run L18 and top run T19, and 160 um of global route covered all but one
+# of their nets routed over 200 um. The lane's routed ECO applies it once
+# more to the nets routed over 200 um, the specification's long nets.
+export FULNEK_LONG_GUIDE_UM   ?= 160
+export FULNEK_LONG_ROUTED_UM  ?= 200
+export FULNEK_LONG_NET_BUFFER ?= sg13g2_buf_4
+# A shared reset tie serves at most the kit's fanout limit of 8. Its pins
+# lie in a square of half the reach on a side, so the tie net spans at most
+# the reach: half the span of a long net, so it stays local.
+export FULNEK_TIE_CELL     ?= sg13g2_tiehi
+export FULNEK_TIE_FANOUT   ?= 8
+export FULNEK_TIE_REACH_UM ?= 60
+
+# ------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------
 

@@ -83,7 +83,6 @@ export PLACE_DENSITY ?= 0.60
 # long Metal2 and Metal3 wires (runs/L8.rst, section 2).
 export CAP_MARGIN  = 30
 export SLEW_MARGIN = 30
-export FULNEK_MAX_WIRE_UM = 500
 
 # SRAM read data is buffered at the pins before that repair
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/post_place.tcl
