@@ -24,6 +24,13 @@ COUPLED_MIN_UM = 200.0
 # occupancy of the gcells it crosses
 THROUGH_GCELLS = 3
 
+# The pin term: the tool's estimate takes each pin to the centre of its
+# gcell and joins gcells centre to centre, so a short net's estimate runs
+# well over its routed wire (runs/RC3.rst, section 4). Each net's estimate
+# loses the fitted capacitance per pin, but keeps at least this share of
+# the tool's own total.
+PIN_FLOOR = 0.3
+
 
 def plain(name):
     """A SPEF or Tcl name without its escapes."""
@@ -152,7 +159,10 @@ def mean_occupancy(lengths):
 
 
 def read_table(path):
-    """{layer: (ground pF/um, coupling pF/um)} from rc_coupling.csv, and the run it names."""
+    """{layer: (ground pF/um, coupling pF/um)} from rc_coupling.csv, and the run it names.
+
+    The row named ``pins`` holds the pin term in pF per pin as its first value.
+    """
     values, run = {}, None
     for line in Path(path).read_text().splitlines():
         if line.startswith("# run:"):
@@ -163,8 +173,8 @@ def read_table(path):
         if len(fields) != 3:
             sys.exit(f"rc_coupling.py: {path}: rows are name,ground_capacitance,coupling_capacitance")
         values[fields[0]] = (float(fields[1]), float(fields[2]))
-    if not values or not run:
-        sys.exit(f"rc_coupling.py: {path} holds no layer or names no run")
+    if not values or not run or "pins" not in values:
+        sys.exit(f"rc_coupling.py: {path} holds no layer or no pins row, or names no run")
     return values, run
 
 
@@ -186,6 +196,7 @@ def table_capacitance(path=HERE / "rc_layers.tcl"):
 
 def scale_spef(options):
     table, _ = read_table(options.table)
+    access = table.pop("pins")[0] * options.scale
     usage = read_usage(options.usage)
     lengths = coupling_lengths(usage, options.dbu)
     layer_table = table_capacitance()
@@ -201,7 +212,8 @@ def scale_spef(options):
     # list, though its total holds it. Read back, that made every stage 2 to
     # 5% fast (lane run L15: 0.24 ns on the worst path), so the remainder is
     # spread over the net's pins again.
-    nets, changed, added, restored = 0, 0, 0.0, 0.0
+    nets, changed, added, restored, removed, floored = 0, 0, 0.0, 0.0, 0.0, 0
+    lost = []
     out, position = [], 0
     for match in re.finditer(r"^\*D_NET (\S+) (\S+)\n(.*?)^\*END\n", text, re.M | re.S):
         name = plain(match[1])
@@ -223,10 +235,25 @@ def scale_spef(options):
             long_nets.discard(name)
             extra = sum((table[layer][0] - layer_table[layer]) * segment + table[layer][1] * weighted
                         for layer, (segment, weighted) in routed.items() if layer in table) * options.scale
+            # The tool rebuilds routes from the guides, and can lose a segment
+            # that the router laid in another gcell row than its ends (top run
+            # T19: clk_trunk_north_4_out kept 2.3 fF of its 518 um Metal5 trunk).
+            # Such a net gets its guides' segments at the table's value first.
+            segments = sum(layer_table[layer] * segment for layer, (segment, _) in routed.items()
+                           if layer in table) * options.scale
+            if total < 0.5 * segments:
+                extra += segments
+                lost.append(name)
         if total <= 0:
             continue
         if total + extra <= 0:
             sys.exit(f"rc_coupling.py: net {name} would get a negative wire capacitance")
+        pin_term = access * len(pins)
+        if total + extra - pin_term < PIN_FLOOR * total:
+            pin_term = max(total + extra - PIN_FLOOR * total, 0.0)
+            floored += 1
+        removed += pin_term
+        extra -= pin_term
         factor = 1.0 + extra / total
         scaled = "".join(f"{number} {' '.join(row[-2:-1])} {float(row[-1]) * factor:.6g}\n"
                          for number, row in enumerate(rows, start=1))
@@ -235,8 +262,8 @@ def scale_spef(options):
         out.append(f"*D_NET {match[1]} {total + extra:.6g}\n{body}*END\n")
         position = match.end()
         nets += 1
-        changed += extra != 0
-        added += extra
+        changed += extra + pin_term != 0
+        added += extra + pin_term
         restored += missing
     out.append(text[position:])
     if long_nets:
@@ -245,14 +272,28 @@ def scale_spef(options):
     if nets == 0:
         sys.exit(f"rc_coupling.py: {options.spef} holds no net with capacitance")
     options.out.write_text("".join(out))
+    if lost:
+        print(f"rc_coupling.py: {len(lost)} long nets had under half their guides' segments in the tool's estimate "
+              f"and got them at the table's value: {', '.join(lost[:6])}{' ...' if len(lost) > 6 else ''}")
     print(f"rc_coupling.py: {changed} nets of {options.spef.name} moved by {added * 1e3:+.1f} fF in all from "
           f"the per-layer table (scale {options.scale:g}), {restored * 1e3:.1f} fF put back at pins, "
-          f"written to {options.out.name}")
+          f"pin term {access * 1e3:.3f} fF a pin took {removed * 1e3:.1f} fF from {nets} nets "
+          f"({floored} held at {PIN_FLOOR:g} of their total), written to {options.out.name}")
 
 
 # ------------------------------------------------------------------
 # Fit: ground and coupling values per layer against extraction
 # ------------------------------------------------------------------
+
+def pin_counts(path):
+    """{net: number of pins} from a SPEF's *CONN sections."""
+    text = Path(path).read_text(errors="replace")
+    counts = {plain(match[1]): len(re.findall(r"^\*[IP] ", match[2], re.M))
+              for match in re.finditer(r"^\*D_NET (\S+) \S+\n(.*?)^\*(?:CAP|RES|END)", text, re.M | re.S)}
+    if not counts:
+        sys.exit(f"rc_coupling.py: {path} has no *D_NET section")
+    return counts
+
 
 def bounds():
     """{layer: ((ground low, ground high), (coupling low, coupling high))} from the extraction rules, in pF/um.
@@ -312,6 +353,21 @@ def fit(options):
     if set(kit) != set(layers):
         sys.exit(f"rc_coupling.py: rc_layers.tcl gives no capacitance for {sorted(set(layers) - set(kit))}")
 
+    # Pin term, fitted first on the short nets, which keep the per-layer table
+    pins = pin_counts(probes / f"{layers[0]}.spef")
+    grid = read_usage(options.work / "usage.txt")[0]
+    gcell = (grid[1] - grid[0]) / dbu
+    pin_high = gcell * kit["Metal2"]
+    short = sorted(name for name in extracted if extracted[name][0] > 0 and pins.get(name, 0) >= 2
+                   and sum(segment for segment, _ in coupled.get(name, {}).values()) < COUPLED_MIN_UM)
+    if len(short) < 100:
+        sys.exit(f"rc_coupling.py: only {len(short)} nets under {COUPLED_MIN_UM:g} um are in both the extraction and the route")
+    short_table = numpy.array([sum(probed[layer].get(net, (0, 0))[0] * kit[layer] for layer in layers) for net in short])
+    short_pins = numpy.array([pins[net] for net in short], dtype=float)
+    short_target = numpy.array([extracted[net][0] for net in short])
+    access = float(numpy.clip(short_pins @ (short_table - short_target) / (short_pins @ short_pins), 0.0, pin_high))
+    short_estimate = numpy.maximum(short_table - access * short_pins, PIN_FLOOR * short_table)
+
     fitted = [layer for layer in COUPLED_LAYERS if layer in layers]
     others = [layer for layer in layers if layer not in fitted]
     length = numpy.array([[probed[layer].get(net, (0, 0))[0] for layer in layers] for net in nets])
@@ -323,7 +379,7 @@ def fit(options):
     stubs = numpy.maximum(length[:, [layers.index(layer) for layer in fitted]] - segments, 0.0)
     target = numpy.array([extracted[net][0] for net in nets])
     fixed = length[:, [layers.index(layer) for layer in others]] @ numpy.array([kit[layer] for layer in others]) \
-        + stubs @ numpy.array([kit[layer] for layer in fitted])
+        + stubs @ numpy.array([kit[layer] for layer in fitted]) - access * numpy.array([pins.get(net, 0) for net in nets])
     columns = numpy.hstack([segments, coupling])
 
     # Relative error on each net, so that every long net weighs alike
@@ -337,6 +393,13 @@ def fit(options):
     print(f"Coupling fit on {len(nets)} nets over {COUPLED_MIN_UM:g} um of {options.run}")
     print(f"  extraction: {options.routed}")
     print(f"  estimate:   {options.global_route}")
+    print()
+    print(f"Pin term on {len(short)} nets under {COUPLED_MIN_UM:g} um: {access * 1e3:.4f} fF a pin "
+          f"(bounds 0 to {pin_high * 1e3:.4f}, one {gcell:g} um gcell of Metal2)")
+    for label, prediction in (("per-layer table", short_table), ("with the pin term", short_estimate)):
+        error = prediction / short_target - 1.0
+        print(f"  {label:<30} wire C within 10%: {numpy.mean(numpy.abs(error) <= 0.10) * 100:5.1f}%, "
+              f"median {numpy.median(error) * 100:+.1f}%, sum {prediction.sum() / short_target.sum() * 100 - 100:+.1f}%")
     print()
     print(f"{'Layer':<8} {'ground':>8} {'bounds':>15}   {'coupling':>8} {'bounds':>15}   {'occupancy':>9}   (fF/um)")
     count = len(fitted)
@@ -360,10 +423,13 @@ def fit(options):
              "# Nominal pF/um. A net's wire capacitance on a layer is its routed length",
              "# times the ground value, plus the length times the gcell occupancy of",
              "# the global route times the coupling value. Bounded by the extraction",
-             "# rules' isolated and minimum-spacing wires.",
+             "# rules' isolated and minimum-spacing wires. The row pins holds the",
+             "# pin term in pF a pin, taken from every net's estimate down to",
+             f"# {PIN_FLOOR:g} of the tool's total, and bounded by one gcell of Metal2.",
              "name,ground_capacitance,coupling_capacitance"]
     for index, layer in enumerate(fitted):
         lines.append(f"{layer},{values[index]:.4e},{values[count + index]:.4e}")
+    lines.append(f"pins,{access:.4e},0")
     options.out.write_text("\n".join(lines) + "\n")
     print(f"\nwrote {options.out}")
 

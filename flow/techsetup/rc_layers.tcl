@@ -7,8 +7,8 @@
 #   $PDK_ROOT/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 #   $PDK_ROOT/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.{min,nom,max}.magic.rules
 #   flow/techsetup/rc_fit.csv, written by flow/techsetup/rc_fit.py (make rc-fit)
-#   from lane run L9 (flow variant main), extraction of
-#   6_final.odb against the global-route estimate of 5_1_grt.odb
+#   from lane run L18, extraction of 6_final.odb against the
+#   global-route estimate of 5_1_grt.odb
 # Do not edit.
 
 # Wire resistance (kohm/um) and capacitance (pF/um) at nominal RC. A kit
@@ -30,10 +30,10 @@
 #                  resistance    capacitance
 set rc_layers {
     Metal1       6.8750e-04    1.3265e-04
-    Metal2       4.8400e-04    1.4327e-04
-    Metal3       4.4609e-04    1.5076e-04
-    Metal4       4.7984e-04    1.4439e-04
-    Metal5       4.4869e-04    1.3384e-04
+    Metal2       4.8400e-04    1.4504e-04
+    Metal3       4.4439e-04    1.5261e-04
+    Metal4       4.8400e-04    1.4617e-04
+    Metal5       4.4440e-04    1.3549e-04
     TopMetal1    1.0976e-05    2.1885e-04
     TopMetal2    5.5000e-06    1.1444e-04
 }
@@ -47,9 +47,9 @@ set rc_layers {
 #   TopVia1      kit
 #   TopVia2      kit
 set rc_vias {
-    Via1         1.5128e-02
+    Via1         1.5231e-02
     Via2         1.5000e-02
-    Via3         1.5739e-02
+    Via3         1.5371e-02
     Via4         2.0000e-02
     TopVia1      4.0000e-03
     TopVia2      2.2000e-03
