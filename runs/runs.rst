@@ -132,6 +132,25 @@ T18    L17     placed     +1.059    0.000     +3.213    -0.529     n/a       n/a
 T18    L17     cts        +0.644    0.000     +3.065    +0.052     n/a       n/a    n/a     n/a        n/a
 T18    L17     grt        +0.522    0.000     +2.997    +0.059     0         n/a    n/a     n/a        n/a
 T18    L17     routed     +0.603    0.000     +3.008    +0.037     0         0      24,754  554,807    84.8%
+L18    own     placed     +1.041    0.000     +3.860    -0.511     n/a       n/a    n/a     n/a        n/a
+L18    own     cts        +0.924    0.000     +3.664    +0.081     n/a       n/a    n/a     n/a        n/a
+L18    own     grt        +0.269    0.000     +3.640    +0.083     0         n/a    n/a     n/a        n/a
+L18    own     eco        +0.865    0.000     +3.768    +0.034     0         0      27,025  505,385    52.8%
+T19    L17     placed     +1.059    0.000     +3.269    -0.529     n/a       n/a    n/a     n/a        n/a
+T19    L17     cts        +0.779    0.000     +2.984    +0.052     n/a       n/a    n/a     n/a        n/a
+T19    L17     grt        +0.455    0.000     +2.879    +0.050     0         n/a    n/a     n/a        n/a
+T19    L17     routed     +0.776    n/a       n/a       n/a        0         0      26,199  584,433    n/a
+T20    L18     placed     +1.088    0.000     +3.278    -0.556     n/a       n/a    n/a     n/a        n/a
+T20    L18     cts        +0.570    0.000     +2.902    +0.057     n/a       n/a    n/a     n/a        n/a
+T20    L18     grt        +0.443    0.000     +2.864    +0.064     0         n/a    n/a     n/a        n/a
+L19    own     placed     +0.915    0.000     +3.900    -0.511     n/a       n/a    n/a     n/a        n/a
+L19    own     cts        +0.795    0.000     +3.738    +0.082     n/a       n/a    n/a     n/a        n/a
+L19    own     grt        +0.795    0.000     +3.748    +0.074     0         n/a    n/a     n/a        n/a
+L19    own     eco        +0.852    0.000     +3.918    +0.064     0         0      27,004  505,347    52.8%
+T21    L19     placed     +0.914    0.000     +3.205    -0.533     n/a       n/a    n/a     n/a        n/a
+T21    L19     cts        +0.551    0.000     +2.894    +0.065     n/a       n/a    n/a     n/a        n/a
+T21    L19     grt        +0.447    0.000     +2.865    +0.059     0         n/a    n/a     n/a        n/a
+T21    L19     routed     +0.482    0.000     +2.872    +0.038     0         0      26,092  581,160    85.1%
 =====  ======  =========  ========  ========  ========  =========  ========  =====  ======  =========  =====
 
 Cells and area are the standard cells of the level itself. Utilization
@@ -179,6 +198,12 @@ The runs that decided something have a record of their own:
   (L15 and T16), both levels signed off, and the release runs.
 - M1.rst: the mutant survivors of T16, the top run that catches one of
   them and the arguments for the others;
+- RC3.rst: release 1.1's long nets by driver, length, layer and coupling,
+  the flow changes of release 1.2 (repeaters, drivers, shared ties) on
+  runs L18 to T20, and the estimate's pin term;
+- T21.rst: ``make signoff`` of commit ``0fe3a36`` from a clean checkout
+  (L19 and T21), the closing run of release 1.2, with every own step
+  passing, and the release runs;
 - RC2.rst: the coupling-aware global-route estimate, the fourth attempt at
   the long-net agreement;
 - IR2.rst: IR drop and power across the hierarchy at the workload's
@@ -197,6 +222,21 @@ equal final databases at both levels. From L16 and T17 on, the global-route row 
 coupling-aware estimate of runs/RC2.rst; the per-layer table gave +0.238
 and +0.509 ns there, as in L15 and T16. T13 started from T12's placement, and T15 from
 T14's floorplan.
+
+L18, T19 and T20 are the first runs of release 1.2's flow (runs/RC3.rst):
+repeaters on the lane, strong drivers on long nets and shared reset ties.
+L18's global-route row is release 1.1's estimate; T19 and T20 have the
+pin term of RC3, fitted on L18. L18 and T20 had no driver rule before
+detailed routing, and L18 none in its ECO. T20 was routed, and its
+``make rc-agreement`` top check gave WNS 0.178 ns apart and 91.1% of long
+nets within 10%; its sign-off run was stopped before the end (its LVS
+check had no lane sign-off to read), so it has no routed row. L19 and T21
+are the closing run of release 1.2 (runs/T21.rst), ``make signoff`` of
+commit ``0fe3a36``. T19's routed row is the setup
+WNS of ``make rc-agreement``'s extraction, with no sign-off run, and its
+DRC column the router's count. L18's routed row is its ``signoff run``
+(build/signoff/lane-L18), which passed every check but ``record`` (its
+figures are new).
 
 T9's routed row gives sign-off's extraction (build/signoff/top-T9); the
 ORFS final report had estimated +0.717 ns setup and +0.064 ns hold.
