@@ -436,3 +436,45 @@ items below. Each is given with its fix and the run or test that covers it.
      - The comments name runs L11 and T12 of runs/runs.rst, and the records
        name SHA-1 and MD5.
      - The files at commit ``2b7adea``.
+
+6 Findings of the release-1.1 review
+====================================
+
+The review of release 1.1 (commit ``18ff32a``, closing run T18) found the
+items below. Each is given with its fix and the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R6
+     - The lane had no long-wire repair, and nothing in either flow sized
+       the driver of a long net. 691 of the lane's 933 nets routed over
+       200 um had a driver of drive strength 1 (T18). The net that missed
+       the RC agreement by most, ``_03324_`` (970 um on Metal4 and Metal5,
+       a ``sg13g2_nand2_1``), took 1.78 ns extracted against 1.41 ns
+       estimated, on the lane's worst path.
+     - medium
+     - Technology defaults derived in doc/techsetup.rst, section 3.7:
+       repeaters every 500 um at both levels, and no driver weaker than
+       ``sg13g2_buf_4`` on a net that can route over 200 um (pin span at
+       placement and after the tree, global route before detailed routing,
+       routed length in the lane's ECO). The estimate gained a pin term,
+       fitted on lane run L18 (runs/RC3.rst, section 4).
+     - ``make long-nets`` and its fault run, ``make rc-agreement``
+       (runs/RC3.rst), closing run of release 1.2.
+   * - R7
+     - 3,133 of the lane's 3,431 tie cells were ``sg13g2_tiehi`` (L17),
+       3,002 of them one for each reset pin of a flop with no reset in the
+       RTL: 22,738 um2 of a lane at 52.65% against 53%.
+     - low
+     - After global placement, reset pins are tied through shared ties of
+       at most 8 pins within 60 um (the kit's fanout limit; half the span
+       of a long net). The SRAMs' constant pins keep their own ties.
+     - Lane runs L18 and the closing run of release 1.2 (runs/RC3.rst,
+       section 3), CI's placed lane (``make check-floorplan``).

@@ -89,31 +89,33 @@ The NoC and the wavelet synthesis block must be balanced to the same insertion
 delay, because the port budgets of section 4 count from the mean clock arrival
 on either side.
 
-The arrivals below were measured on the closing run T16 (lane L15), flat
-across the hierarchy from both levels' netlists and SPEF, with a
-``sg13g2_buf_4`` driving the clock port (``make flat-clock`` at the slow
-corner, ``make flat-clock-corners`` at the typical and fast ones). Latest,
-earliest and mean are late arrivals with the 5% derate at every flop and
-SRAM clock pin, as the specification's limits count them; the mean is
-taken over all of them. The skew column is the spread, latest less
-earliest.
+The arrivals below were measured on the closing run T21 of release 1.2
+(lane L19), flat across the hierarchy from both levels' netlists and SPEF,
+with a ``sg13g2_buf_4`` driving the clock port (``make flat-clock`` at the
+slow corner, ``make flat-clock-corners`` at the typical and fast ones, run
+on the closing run's build after it). Latest, earliest and mean are late
+arrivals with the 5% derate at every flop and SRAM clock pin, as the
+specification's limits count them; the mean is taken over all of them. The
+skew column is the spread, latest less earliest.
 
 =======  ======  =========  =============  ===========  =========
 Clock    Corner  Mean (ns)  Earliest (ns)  Latest (ns)  Skew (ns)
 =======  ======  =========  =============  ===========  =========
-clk      slow    4.169      3.920          4.430        0.510
-clk      typ     2.667      2.510          2.844        0.334
-clk      fast    1.839      1.737          1.974        0.237
-pclk     slow    1.102      0.991          1.155        0.164
-pclk     typ     0.701      0.629          0.739        0.109
-pclk     fast    0.470      0.418          0.496        0.078
+clk      slow    4.252      4.026          4.485        0.459
+clk      typ     2.731      2.571          2.892        0.321
+clk      fast    1.890      1.781          2.012        0.231
+pclk     slow    1.109      1.000          1.166        0.166
+pclk     typ     0.705      0.635          0.743        0.108
+pclk     fast    0.472      0.422          0.497        0.075
 =======  ======  =========  =============  ===========  =========
 
 The clk figures cover 19,702 flop and SRAM clock pins and the pclk figures
-328 flops. The earliest clk sinks are lane registers in ``u_lane3``, and
-the latest are the row stores' SRAM clock pins in ``u_lane0`` and
-``u_lane1``. The port budgets count from one reference register near the
-mean, whose early and late arrivals section 4 gives.
+328 flops. The earliest clk sinks are registers of the top's output
+packers and write path (``g_packer[1]``, ``u_write``), and the latest are
+registers of the row store interface in ``u_lane0``. The port budgets count
+from one reference register near the mean, whose early and late arrivals
+section 4 gives. On T16 (release 1.0) the slow clk figures were 4.169,
+3.920, 4.430 and 0.510 ns.
 
 4 Port budgets
 ==============
@@ -144,18 +146,21 @@ the clock port and add the reference register's arrival. That arrival is
 taken late for ``-max`` and early for ``-min`` delays, as the timer does
 with a reference pin. The input delay is then the budget plus the arrival,
 and the output delay the budget less it. The arrivals on the closing run
-T16 and its lane L15 are given below, from ``make views-accuracy``, whose
-netlist sessions name the reference register.
+T21 of release 1.2 and its lane L19 are given below, from ``make
+views-accuracy``, whose netlist sessions name the reference register. (On
+T16 the top's clk reference arrived at 3.772 and 4.169 ns slow, 1.664 and
+1.839 ns fast; the lane's at 1.603 and 1.772 ns slow, 0.702 and 0.776 ns
+fast.)
 
 ===========  =======  ======  ==========  ==========  ==================================================
 Level        Clock    Corner  Early (ns)  Late (ns)   Reference register
 ===========  =======  ======  ==========  ==========  ==================================================
-fulnek       clk      slow    3.772       4.169       ``u_lane2/g_stream[1].u_neighbour.write_word[4]``
-fulnek       clk      fast    1.664       1.839       ``g_packer[0]...g_group[2].shift[10]``
-fulnek       pclk     slow    0.994       1.099       ``u_apb.done_count[7]``
-fulnek       pclk     fast    0.422       0.467       ``u_apb.done_tag[5]``
-fulnek_lane  clk      slow    1.603       1.772       ``g_stream[0].u_neighbour.fifo[55]``
-fulnek_lane  clk      fast    0.702       0.776       ``g_stream[0].u_neighbour.head[34]``
+fulnek       clk      slow    3.847       4.252       ``u_lane0/g_stream[0].u_neighbour.write_word[7]``
+fulnek       clk      fast    1.710       1.890       ``u_lane2/u_decoder.stage2_next_one[16]``
+fulnek       pclk     slow    0.994       1.098       ``u_apb.done_status[0]``
+fulnek       pclk     fast    0.424       0.468       ``u_apb.done_tag[7]``
+fulnek_lane  clk      slow    1.581       1.748       ``g_stream[0].slice_width[1]``
+fulnek_lane  clk      fast    0.692       0.764       ``g_stream[1].u_neighbour.write_word[55]``
 ===========  =======  ======  ==========  ==========  ==================================================
 
 5 Timing models
@@ -198,8 +203,8 @@ alone in a wrapper whose ports take the SDC's budgets, driving cells, loads
 and derates, with the reference register's arrival of section 4 added to
 each delay. The netlist is timed with the same SDC, the top linked flat
 with its four lanes as ``flow/signoff/flat_timing.tcl`` links them. The
-tables below give the worst slack of each interface in the closing run T16
-(lane L15), setup at the slow corner and hold at the fast one, in
+tables below give the worst slack of each interface in the closing run T21
+of release 1.2 (lane L19), setup at the slow corner and hold at the fast one, in
 functional mode. A positive difference means that the model reads more
 slack than the netlist. In shift mode every difference is the same to
 within 0.3 ps. The check allows 20 ps and passed; its fault run, a lane
@@ -209,14 +214,17 @@ model written without driving cells, was caught at up to 108 ps.
 Interface   Dir  Setup     Setup     Diff      Hold      Hold      Diff
                  netlist   model     (ps)      netlist   model     (ps)
 ==========  ===  ========  ========  ========  ========  ========  ========
-m_axi_*     in   +0.628    +0.628    +0.0      +0.107    +0.107    +0.5
-m_axi_*     out  +1.036    +1.037    +0.5      +0.148    +0.148    -0.6
-apb_*       in   +7.503    +7.499    -3.2      +0.102    +0.100    -1.8
-apb_*       out  +10.388   +10.391   +3.5      +0.178    +0.175    -3.1
-irq         out  +15.085   +15.088   +3.5      +0.323    +0.320    -3.1
-pic_done_*  in   +0.618    +0.618    -0.3      +0.461    +0.462    +0.5
-pic_done_*  out  +2.290    +2.291    +0.6      +0.650    +0.649    -0.6
+m_axi_*     in   +0.403    +0.403    -0.5      +0.118    +0.119    +0.5
+m_axi_*     out  +1.078    +1.079    +0.7      +0.107    +0.106    -0.6
+apb_*       in   +7.994    +7.991    -2.6      +0.081    +0.081    -0.7
+apb_*       out  +10.880   +10.883   +3.0      +0.140    +0.138    -2.8
+irq         out  +15.114   +15.117   +2.9      +0.341    +0.338    -2.8
+pic_done_*  in   +1.225    +1.224    -0.1      +0.463    +0.464    +0.4
+pic_done_*  out  +2.509    +2.510    +0.6      +0.605    +0.605    -0.6
 ==========  ===  ========  ========  ========  ========  ========  ========
+
+The top's ``m_axi_*`` inputs read 0.225 ns less setup slack than on T16
+(+0.628 ns), and the AXI outputs and ``pic_done_*`` more.
 
 The lane's model was compared in the same way at its own ports.
 
@@ -224,17 +232,17 @@ The lane's model was compared in the same way at its own ports.
 Interface   Dir  Setup     Setup     Diff      Hold      Hold      Diff
                  netlist   model     (ps)      netlist   model     (ps)
 ==========  ===  ========  ========  ========  ========  ========  ========
-slc_*       in   +3.331    +3.318    -13.1     +0.165    +0.178    +13.3
-slc_*       out  +4.299    +4.314    +14.8     +0.160    +0.148    -12.2
-in_*        in   +3.412    +3.400    -12.3     +0.264    +0.278    +13.3
-in_*        out  +4.247    +4.262    +14.8     +0.174    +0.162    -12.2
-out_*       in   +3.560    +3.547    -13.3     +0.273    +0.286    +13.4
-out_*       out  +4.377    +4.392    +14.7     +0.139    +0.127    -12.2
-rst_n       in   +2.059    +2.046    -12.5     +0.213    +0.226    +12.7
+slc_*       in   +3.472    +3.459    -13.2     +0.099    +0.112    +13.1
+slc_*       out  +4.324    +4.338    +14.8     +0.163    +0.151    -12.1
+in_*        in   +3.412    +3.400    -12.1     +0.267    +0.280    +13.2
+in_*        out  +4.275    +4.290    +14.8     +0.160    +0.148    -12.0
+out_*       in   +3.556    +3.542    -13.2     +0.213    +0.227    +13.2
+out_*       out  +4.227    +4.242    +14.8     +0.156    +0.144    -12.0
+rst_n       in   +2.432    +2.419    -13.1     +0.166    +0.179    +13.0
 ==========  ===  ========  ========  ========  ========  ========  ========
 
-The top's model agrees within 3.5 ps in functional mode and 3.7 ps in
-shift mode. The lane's shows one shift of the clock, 12 to 15 ps: every
+The top's model agrees within 3.0 ps in functional mode and 3.2 ps in
+shift mode (T16: 3.5 and 3.7 ps). The lane's shows one shift of the clock, 12 to 15 ps: every
 input reads less setup slack and every output more, with the signs
 reversed at hold. The model's ``clk`` pin is a lumped capacitance, where
 the netlist has the 0.11 pF clock net with its resistance, and the
@@ -287,7 +295,8 @@ its port during scan, and must be 0 in functional operation. ``scan_en``
 selects shift in every scan flop and enables every clock gate. The block
 has full scan with mux-D scan flops in 17 chains, shifted at 25 MHz. The
 chain lengths below were measured by the scan shift simulation of the
-closing run T16 with lane L15 (``make scan-sim``).
+closing run T16 with lane L15, and again of T21 with lane L19, which gave
+the same lengths (``make scan-sim``).
 
 =======  ======  =======  ======  ==============================================
 Chain    Clock   Length   Pins    Contents
@@ -460,50 +469,54 @@ The chip must provide the following:
 11 Figures of the closing run
 =============================
 
-The figures below were measured on the closing run T18 with lane run L17
-(runs/T18.rst), whose databases equal those of T17 and L16. Figures of the
-top that rest on the lane's abstract and timing models, or on the SRAMs'
-views, are estimates in that sense; the flat figures read both levels'
-netlists and SPEF.
+The figures below were measured on the closing run T21 of release 1.2 with
+lane run L19 (runs/T21.rst). Figures of the top that rest on the lane's
+abstract and timing models, or on the SRAMs' views, are estimates in that
+sense; the flat figures read both levels' netlists and SPEF. Sections 3 to
+6 give T21's figures. Sections 8 and 9 give figures of the closing run T16
+(release 1.0): release 1.2 changed the lane's and the top's netlists
+(runs/RC3.rst) but not the outline, pins or grid, and the power and IR
+figures of section 9 were not measured again there; this section gives
+T21's.
 
 ==========================  ======================  ==============================
 Figure                      Limit or plan           Measured
 ==========================  ======================  ==============================
-Clock insertion delay       at most 5.1 ns          4.430 ns (clk), 1.155 ns
+Clock insertion delay       at most 5.1 ns          4.485 ns (clk), 1.166 ns
                                                     (pclk), slow corner, flat
                                                     (section 3)
-Clock skew                  at most 0.7 ns          0.510 ns (clk), 0.164 ns
+Clock skew                  at most 0.7 ns          0.459 ns (clk), 0.166 ns
                                                     (pclk), slow corner, flat
-Static IR drop              at most 3% per rail     0.417% (VSS) and 0.384%
+Static IR drop              at most 3% per rail     0.534% (VSS) and 0.490%
                                                     (VDD) at the workload's
                                                     activity, lane plus top;
-                                                    1.408% (VSS) at the default
+                                                    2.386% (VSS) at the default
                                                     activity, a stated bound
                                                     (section 9)
 Outline                     2:1, fixed at RTL       4127.04 um x 2063.88 um
                             freeze
-Cell count                  78,000 planned          24,754 placed at the top and
-                                                    28,460 in each lane
-Power at the workload       none                    165.4 mW for the block, the
-                                                    top's 22.6 mW plus four lanes
-                                                    of 35.6 to 35.8 mW, each from
+Cell count                  78,000 planned          26,092 placed at the top and
+                                                    27,004 in each lane
+Power at the workload       none                    169.6 mW for the block, the
+                                                    top's 23.1 mW plus four lanes
+                                                    of 36.6 to 36.8 mW, each from
                                                     its own netlist at the
                                                     typical corner (section 9);
                                                     an upper bound, since logic
                                                     without an RTL name takes
                                                     propagated activity. The
                                                     sign-off command's power
-                                                    check gives 124.1 mW for the
+                                                    check gives 126.8 mW for the
                                                     top with the lanes as their
                                                     Liberty states them, and
-                                                    25.7 mW for a lane alone
+                                                    26.2 mW for a lane alone
 Pin positions                                       section 8
-Timing-model accuracy       within 20 ps            top 3.7 ps, lane 14.8 ps
+Timing-model accuracy       within 20 ps            top 3.2 ps, lane 14.8 ps
                                                     (section 5)
 ==========================  ======================  ==============================
 
 Open items of the block are listed in signoff/pending and in the README:
-the RC agreement of the global-route estimate on nets over 200 um (84.8%
-at the lane and 82.2% at the top within 10%, against 90%) and the top
-bench's run time (45 s against 40 s). Neither changes the block's
-interface or timing.
+the top bench's run time (34.9 s in T21, 44.7 s in T18 with the same
+bench, against 40 s). It does not change the block's interface or timing.
+The RC agreement, missed in release 1.1, is met in T21 (lane 95.8%, top
+91.1%).
