@@ -414,14 +414,47 @@ lane's worst path at +0.852 ns (T18: +0.359 ns), clock lines left out:
   Fanout       Cap      Slew     Delay      Time   Description
        3   30.1749    0.2066    0.4500    2.2030 ^ u_decoder.stage2_sum[12]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
        6   23.5266    0.1568    0.2065    2.4095 v _24827_/Y (sg13g2_nand2_2)
-  ...  (26 stages of one to three loads, 0.05 to 0.31 ns each)
+       1    3.8548    0.0559    0.1711    2.5806 v _24829_/Y (sg13g2_nor2b_1)
+       2    9.7608    0.1536    0.1646    2.7452 ^ _24836_/Y (sg13g2_nor2_1)
+       1    5.9571    0.0938    0.1354    2.8806 v _24842_/Y (sg13g2_nand2_1)
+       1    3.0387    0.0589    0.0854    2.9660 ^ _24843_/Y (sg13g2_nor2_2)
+       1    6.3930    0.0817    0.1031    3.0692 v _24862_/Y (sg13g2_nand2_1)
+       1   12.6639    0.0635    0.0831    3.1523 ^ _24869_/Y (sg13g2_nand2_2)
+       1    6.5298    0.0664    0.0821    3.2344 v _24883_/Y (sg13g2_nand2_2)
+       6   41.0969    0.1523    0.1477    3.3821 ^ _24885_/Y (sg13g2_nand2_2)
+       1    6.2294    0.0717    0.1128    3.4949 v _24911_/Y (sg13g2_nand2_2)
+       2   13.6659    0.0739    0.0814    3.5763 ^ _24913_/Y (sg13g2_nand2_2)
+       1    6.2610    0.0584    0.0846    3.6609 v _24937_/Y (sg13g2_nand2_2)
+       1    4.6536    0.0486    0.0530    3.7140 ^ _24939_/Y (sg13g2_nand2_2)
+       3   28.3981    0.0683    0.1687    3.8827 ^ long_place_10812063/X (sg13g2_buf_4)
+       1    6.7782    0.1461    0.1554    4.0381 v _24963_/Y (sg13g2_nand3_1)
+       3   30.6007    0.1289    0.1589    4.1970 ^ _24966_/Y (sg13g2_nand2_2)
+       2    9.2399    0.0793    0.1181    4.3151 v _24996_/Y (sg13g2_nand2_2)
+       2    8.1842    0.0689    0.0703    4.3854 ^ _24998_/Y (sg13g2_nand2_2)
+       1    6.1560    0.0812    0.1060    4.4914 v _25026_/Y (sg13g2_nand2_1)
+       2   15.0086    0.0755    0.0891    4.5806 ^ _25028_/Y (sg13g2_nand2_2)
+       1    6.6697    0.0598    0.0871    4.6677 v _25055_/Y (sg13g2_nand2_2)
+       3   14.9503    0.0742    0.0800    4.7477 ^ _25057_/Y (sg13g2_nand2_2)
+       2    7.3367    0.0623    0.0890    4.8366 v _25086_/Y (sg13g2_nand2_2)
+       2    7.6161    0.0882    0.0895    4.9262 ^ _25098_/Y (sg13g2_nand3_1)
+       3   20.2055    0.3053    0.3061    5.2323 v _25111_/Y (sg13g2_nand3_1)
+       1    6.2460    0.1121    0.1618    5.3941 ^ _25121_/Y (sg13g2_nand3_1)
+       2    8.5364    0.0666    0.1199    5.5140 v _25122_/Y (sg13g2_nand2_2)
+       3   15.3019    0.0827    0.0836    5.5975 ^ _25172_/Y (sg13g2_nand2_2)
        7   35.1967    0.1902    0.2035    5.8010 v _25174_/Y (sg13g2_nand2_2)
        6   19.9206    0.1169    0.2429    6.0440 v place9365/X (sg13g2_buf_1)
        8   38.7964    0.1175    0.2343    6.2783 v place9364/X (sg13g2_buf_2)
        6   35.0286    0.1884    0.2738    6.5521 v place9363/X (sg13g2_buf_1)
        8   37.8903    0.2031    0.3142    6.8662 v place9362/X (sg13g2_buf_1)
        8   29.9013    0.1629    0.2857    7.1520 v place9361/X (sg13g2_buf_1)
-  ...  (8 stages, 0.10 to 0.37 ns each)
+       1    9.4228    0.1035    0.1349    7.2869 ^ _26271_/Y (sg13g2_nand2_1)
+       2    9.0195    0.1072    0.1522    7.4391 v _26272_/Y (sg13g2_nand2_1)
+       2    7.7990    0.0890    0.1109    7.5500 ^ _26296_/Y (sg13g2_nand3_1)
+       1    3.9430    0.0665    0.0976    7.6476 v _26301_/Y (sg13g2_nand2_1)
+       2   10.8652    0.1203    0.1017    7.7493 ^ _26302_/Y (sg13g2_nand2_1)
+       2   13.8119    0.2327    0.2674    8.0167 v _26303_/Y (sg13g2_nand3_1)
+       1    3.6951    0.0817    0.1295    8.1462 ^ _26304_/Y (sg13g2_nand2_1)
+       1   25.5000    0.3732    0.3731    8.5194 v _26305_/Y (sg13g2_nand3_1)
        1    7.8742    0.0569    0.2739    8.7933 v _26306_/Y (sg13g2_nor2b_2)
                       0.0569    0.0005    8.7938 v u_decoder.stage1_code[5]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
                                           9.6462   data required time
@@ -429,8 +462,8 @@ lane's worst path at +0.852 ns (T18: +0.359 ns), clock lines left out:
 
 It is the arithmetic decoder's own logic, on short nets; the buffers
 ``place9361`` to ``place9365`` drive local fanout trees under 40 fF, not
-long nets. The path of T18 through ``_03324_`` is no longer among the
-worst.
+long nets. The path of T18 through ``_03324_`` is not among the ten paths
+of that report.
 
 6.2 The net ``_03324_`` after
 -----------------------------
