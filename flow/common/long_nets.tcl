@@ -6,6 +6,8 @@
 # The bounds are technology defaults from flow/techsetup/techsetup.mk,
 # derived in doc/techsetup.rst, section 3.7.
 
+source [file join [file dirname [info script]] routed_length.tcl]
+
 # Half-perimeter of a net's pins in database units
 proc fulnek_net_span { net } {
   set xs {}
@@ -27,31 +29,6 @@ proc fulnek_net_span { net } {
   }
   return [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
                  + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
-}
-
-# Routed centre-line length of a net in database units, zero without wires
-proc fulnek_routed_length { net } {
-  set wire [$net getWire]
-  if { $wire eq "NULL" } {
-    return 0
-  }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set length 0
-  set last {}
-  while { [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
-    if { $opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
-         || $opcode == $odb::dbWireDecoder_SHORT || $opcode == $odb::dbWireDecoder_VWIRE } {
-      set last {}
-    } elseif { $opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT } {
-      set point [lrange [$decoder getPoint] 0 1]
-      if { $last ne "" } {
-        incr length [expr { abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1]) }]
-      }
-      set last $point
-    }
-  }
-  return $length
 }
 
 # Length of a net's global route in database units: each guide box on a

@@ -9,6 +9,7 @@
 # in um. A net driven by a port gives the port's name and master PORT.
 
 read_db $::env(PROBE_ODB)
+source [file join [file dirname [info script]] .. common routed_length.tcl]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -17,27 +18,11 @@ foreach layer [[ord::get_db_tech] getLayers] {
   if { [$layer getType] eq "ROUTING" } { lappend layers [$layer getName] }
 }
 
-set decoder [odb::dbWireDecoder]
 proc layer_lengths { net } {
   set lengths [dict create]
   foreach name $::layers { dict set lengths $name 0 }
-  set wire [$net getWire]
-  if { $wire eq "NULL" } { return $lengths }
-  $::decoder begin $wire
-  set last {}
-  while { [set opcode [$::decoder next]] != $odb::dbWireDecoder_END_DECODE } {
-    if { $opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
-         || $opcode == $odb::dbWireDecoder_SHORT || $opcode == $odb::dbWireDecoder_VWIRE } {
-      set last {}
-    } elseif { $opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT } {
-      set point [lrange [$::decoder getPoint] 0 1]
-      if { $last ne "" } {
-        set step [expr { abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1]) }]
-        set layer [[$::decoder getLayer] getName]
-        dict incr lengths $layer $step
-      }
-      set last $point
-    }
+  dict for { layer length } [fulnek_routed_layer_lengths $net] {
+    dict incr lengths $layer $length
   }
   return $lengths
 }

@@ -5,6 +5,7 @@
 
 foreach library $::env(RC_LIBERTY) { read_liberty $library }
 read_db $::env(RC_ODB)
+source [file join [file dirname [info script]] .. common routed_length.tcl]
 
 # ------------------------------------------------------------------
 # Parasitics and constraints
@@ -36,35 +37,6 @@ set tns [sta::total_negative_slack -max]
 puts [format "RC_TIMING %s WNS %.4f TNS %.4f" $::env(RC_PARASITICS) $wns $tns]
 
 # ------------------------------------------------------------------
-# Routed length
-# ------------------------------------------------------------------
-
-# Centre-line length of the net's routed paths in um, patches left out.
-# A database without detailed routes gives zero.
-set wire_decoder [odb::dbWireDecoder]
-proc routed_length {net} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} { return 0.0 }
-    set decoder $::wire_decoder
-    $decoder begin $wire
-    set length 0
-    set last {}
-    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
-                || $opcode == $odb::dbWireDecoder_SHORT || $opcode == $odb::dbWireDecoder_VWIRE} {
-            set last {}
-        } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
-            set point [lrange [$decoder getPoint] 0 1]
-            if {$last ne ""} {
-                incr length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
-            }
-            set last $point
-        }
-    }
-    return [expr {double($length) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-}
-
-# ------------------------------------------------------------------
 # Stage delays
 # ------------------------------------------------------------------
 
@@ -82,6 +54,7 @@ proc edge_delay {edge} {
 # One row for each load of each net: the driver's worst arc into its
 # output and the wire delay to that load. A driver without arcs (an input
 # port or a tie cell) leaves the driver delay empty.
+set units_per_micron [[ord::get_db_block] getDbUnitsPerMicron]
 set table [open $::env(RC_DELAYS) w]
 puts $table [join {net length_um driver load driver_ns wire_ns} \t]
 foreach net [[ord::get_db_block] getNets] {
@@ -92,7 +65,7 @@ foreach net [[ord::get_db_block] getNets] {
         puts "RC_TIMING net $name is not in the timing graph"
         continue
     }
-    set length [format "%.2f" [routed_length $net]]
+    set length [format "%.2f" [expr {double([fulnek_routed_length $net]) / $units_per_micron}]]
     set drivers [get_pins -quiet -of_objects $sta_net -filter "direction == output"]
     foreach port [get_ports -quiet -of_objects $sta_net -filter "direction == input"] {
         lappend drivers [sta::get_port_pin $port]
