@@ -335,9 +335,10 @@ without a response. No burst crosses a 4 KB boundary.
 8 Pins
 ======
 
-The outline of ``fulnek`` is 4127.04 um by 2063.88 um on T16. Its signal pins
-lie on the edges and layers below, as the LEF view gives them. Positions
-count from the southwest corner, along the edge, at the pin's centre.
+The outline of ``fulnek`` is 4127.04 um by 2063.88 um. Its signal pins lie
+on the edges and layers below, as the LEF view of the closing run T21 gives
+them, at the same positions as on T16. Positions count from the southwest
+corner, along the edge, at the pin's centre.
 
 ====================  =====  ======  ======  ====================  ===========
 Ports                 Pins   Edge    Layer   Position (um)         Pin (um)
@@ -354,7 +355,7 @@ scan chain 16         2      west    Metal3  y 1690.50 to 2021.46  0.72 x 0.20
 scan chains 8 to 15   16     east    Metal3  y 1556.94 to 1573.74  0.72 x 0.20
 ====================  =====  ======  ======  ====================  ===========
 
-The lane, 994.08 um by 1553.58 um on L15, has every signal pin on its north
+The lane, 994.08 um by 1553.58 um on L19, has every signal pin on its north
 edge on Metal4, facing the top's strip.
 
 9 Power and layers
@@ -363,8 +364,9 @@ edge on Metal4, facing the top's strip.
 The supplies are ``VDD`` and ``VSS``, with the block's supply pins on
 TopMetal2. The block routes signals on Metal1 to TopMetal1 and carries its
 grid straps on TopMetal2 over the whole block, so chip-level wiring must not
-cross it. The supply pins are the horizontal straps below, each across the
-full width of the block (T16).
+cross it. The supply pins are the horizontal straps below, as the LEF view
+of T21 gives them. Each runs across the full width of the block, except the
+lowest VDD strap, which starts 16.7 um from the west edge.
 
 ======  =========  ======  ==========  ==========  ===========================
 Supply  Layer      Straps  Width (um)  Pitch (um)  Lower edges, y (um)
@@ -373,8 +375,8 @@ VDD     TopMetal2  28      2.2         75.6        4.9, then 50.3 to 2015.9
 VSS     TopMetal2  28      2.2         75.6        12.5, then 88.1 to 2053.7
 ======  =========  ======  ==========  ==========  ===========================
 
-The lanes' supply pins are TopMetal1 straps, 2.2 um wide at a pitch of
-75.6 um, which the top's TopMetal2 straps join.
+The lanes' supply pins are 13 vertical TopMetal1 straps per rail, 2.2 um wide
+at a pitch of 75.6 um (L19), which the top's TopMetal2 straps join.
 
 The static IR drop inside the block is at most 3% per rail, counted from
 its supply pins and shared as 2.0% inside each lane and 1.0% at the top level.
@@ -400,26 +402,26 @@ terminal of that lane are then added per rail. The timer's default activity
 on the inputs, propagated through the logic, is kept as a second bound and
 is reported but not judged. Both levels are fed at their own supply pins.
 
-The figures below are from the T16 databases (lane L15), activity run of
-commit ``9a8be0e``, at the typical corner.
+The figures below are from the databases of the closing run T21 (lane
+L19), with the activity of its own workload run, at the typical corner.
 
 =================================  ==============  ================
 Figure                             Workload        Default activity
 =================================  ==============  ================
-Lane power, ``u_lane0``            35.82 mW        100.53 mW
-Lane power, ``u_lane1``            35.77 mW        100.53 mW
-Lane power, ``u_lane2``            35.69 mW        100.53 mW
-Lane power, ``u_lane3``            35.55 mW        100.53 mW
-Top power, own cells and SRAMs     22.60 mW        114.29 mW
-Block power, top and four lanes    165.42 mW       516.43 mW
-Lane drop, VDD                     0.368%          0.639%
-Lane drop, VSS                     0.388%          1.325%
-Top drop at a lane's pins, VDD     0.016%          0.044%
-Top drop at a lane's pins, VSS     0.030%          0.083%
-Sum, VDD                           0.384%          0.683%
-Sum, VSS                           0.417%          1.408%
-Annotated pins, each lane          5,500           none
-Annotated pins, top                7,934           none
+Lane power, ``u_lane0``            36.75 mW        108.31 mW
+Lane power, ``u_lane1``            36.70 mW        108.31 mW
+Lane power, ``u_lane2``            36.61 mW        108.31 mW
+Lane power, ``u_lane3``            36.47 mW        108.31 mW
+Top power, own cells and SRAMs     23.07 mW        113.13 mW
+Block power, top and four lanes    169.60 mW       546.37 mW
+Lane drop, VDD                     0.474%          0.977%
+Lane drop, VSS                     0.503%          2.296%
+Top drop at a lane's pins, VDD     0.016%          0.048%
+Top drop at a lane's pins, VSS     0.030%          0.090%
+Sum, VDD                           0.490%          1.025%
+Sum, VSS                           0.534%          2.386%
+Annotated pins, each lane          5,713           none
+Annotated pins, top                8,748           none
 =================================  ==============  ================
 
 Of the lane's 3,833 flops, 3,541 are found by name in the simulation, and
@@ -427,27 +429,29 @@ Of the lane's 3,833 flops, 3,541 are found by name in the simulation, and
 synthesis renames, and state registers that it re-encodes. The top's count
 includes the lanes' ports.
 
-The sign-off command's ``ir`` check gives the lane 0.084% (1.006 mV, VDD) at
-25.7 mW, from a gate-level simulation of the lane's own bench. With the
-default activity, ``make ir-hierarchy`` gives 15.8 times that figure, of
-which the power explains 3.9. At the workload it gives 0.388% (VSS), 4.6
-times the sign-off figure, of which the power explains 1.4 (35.82 against
-25.7 mW). A factor of about 3.3 remains. The lane's clock, register and SRAM
-power agree with the sign-off's (12.3, 10.0 and 0.98 mW against 12.2, 9.3
-and 1.04 mW), since they are read from the workload at the clock gates,
-registers and SRAMs. The logic's power does not (12.5 against 3.2 mW),
-because most logic nets have no RTL name and take propagated activity, which
-treats the inputs of every gate as independent. The two analyses also place
-their worst terminals apart. ``make ir-hierarchy`` finds VSS worst at the
-decoder registers near (585, 1225) um (4.653 mV) and VDD worst near (901,
-442) um (4.417 mV), where the sign-off's voltage files give 0.374 mV and
-0.964 mV. The sign-off finds VDD worst at (411, 873) um, where ``make
-ir-hierarchy`` gives 4.05 mV. The mean terminal drop is about equal in both
-(0.16 to 0.18 mV here, 0.19 to 0.20 mV at sign-off). Since the means agree
-and the worst terminals do not, the remaining factor is local. It lies in
-where the current is drawn or in the two tools' grid models, and was not
-taken further apart. The judged figure, the larger, is the one given for the
-block.
+On T21 the sign-off command's ``ir`` check gives the lane 0.082% (0.987 mV,
+VDD) at 26.2 mW, from a gate-level simulation of the lane's own bench. With
+the default activity, ``make ir-hierarchy`` gives 27.9 times that figure, of
+which the power explains 4.1. At the workload it gives 0.503% (VSS), 6.1
+times the sign-off figure, of which the power explains 1.4 (36.75 against
+26.2 mW). A factor of about 4.4 remains. ``make ir-hierarchy`` does not
+report its power by group, so the split was compared on T16 only. There the
+lane's clock, register and SRAM power agreed with the sign-off's (12.3, 10.0
+and 0.98 mW against 12.2, 9.3 and 1.04 mW), since they are read from the
+workload at the clock gates, registers and SRAMs. The logic's power did not
+(12.5 against 3.2 mW), because most logic nets have no RTL name and take
+propagated activity, which treats the inputs of every gate as independent.
+T21's sign-off gives 12.5, 9.2, 1.04 and 3.5 mW for the four groups. The two
+analyses also place their worst terminals apart. On T21 ``make
+ir-hierarchy`` finds VSS worst in the arithmetic decoder's logic near (577,
+1180) um (6.040 mV) and VDD worst near (537, 1010) um (5.691 mV), where the
+sign-off's voltage files give 0.822 mV and 0.449 mV. The sign-off finds VDD
+worst at (270, 480) um, where ``make ir-hierarchy`` gives 0.538 mV. The mean
+terminal drop is close in both (0.17 to 0.18 mV here, 0.20 mV at sign-off).
+Since the means agree and the worst terminals do not, the remaining factor
+is local. It lies in where the current is drawn or in the two tools' grid
+models, and was not taken further apart. The judged figure, the larger, is
+the one given for the block.
 
 10 What the integrator provides
 ===============================
@@ -473,11 +477,7 @@ The figures below were measured on the closing run T21 of release 1.2 with
 lane run L19 (runs/T21.rst). Figures of the top that rest on the lane's
 abstract and timing models, or on the SRAMs' views, are estimates in that
 sense; the flat figures read both levels' netlists and SPEF. Sections 3 to
-6 give T21's figures. Sections 8 and 9 give figures of the closing run T16
-(release 1.0): release 1.2 changed the lane's and the top's netlists
-(runs/RC3.rst) but not the outline, pins or grid, and the power and IR
-figures of section 9 were not measured again there; this section gives
-T21's.
+9 give T21's figures, except where a figure names another run.
 
 ==========================  ======================  ==============================
 Figure                      Limit or plan           Measured
@@ -499,7 +499,7 @@ Cell count                  78,000 planned          26,092 placed at the top and
                                                     27,004 in each lane
 Power at the workload       none                    169.6 mW for the block, the
                                                     top's 23.1 mW plus four lanes
-                                                    of 36.6 to 36.8 mW, each from
+                                                    of 36.5 to 36.8 mW, each from
                                                     its own netlist at the
                                                     typical corner (section 9);
                                                     an upper bound, since logic
