@@ -517,6 +517,7 @@ Timing-model accuracy       within 20 ps            top 3.2 ps, lane 14.8 ps
 
 Open items of the block are listed in signoff/pending and in the README:
 the top bench's run time (34.9 s in T21, 44.7 s in T18 with the same
-bench, against 40 s). It does not change the block's interface or timing.
+bench), against the sign-off command's aim of 40 s, which is not a target
+of the specification. It does not change the block's interface or timing.
 The RC agreement, missed in release 1.1, is met in T21 (lane 95.8%, top
 91.1%).

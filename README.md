@@ -33,13 +33,13 @@ The `--release` runs followed on the same build.
 - No net routed over 200 um has a driver of the kit's smallest drive
   strength at either level (`make long-nets`).
 - The views' manifest names the clean commit `0fe3a36`.
-- One target measured by the project's own scripts stays open in
-  signoff/pending: the top bench's run time. It read 34.9 s in this run's
-  bench check and 37.4 s in the top's release run, under 40 s, with the
-  bench unchanged, but has read up to 49 s under load, so it is not shown
-  to hold. Because the row remains,
-  the release as a whole is **not signed off** against the requirements,
-  although both levels are signed off by the sign-off command.
+- One row stays open in signoff/pending: the top bench's run time, held
+  to the sign-off command's aim of 40 s for a bench's runs together. It is
+  not a target of the specification. It read 34.9 s in this run's bench
+  check and 37.4 s in the top's release run, with the bench unchanged, but
+  has read up to 49 s under load, so it is not shown to hold. Because the
+  row remains, the release as a whole is **not signed off**, although both
+  levels are signed off by the sign-off command.
 
 Release 1.2 changes the following from release 1.1 (commit `18ff32a`,
 closing run T18, which stays buildable from its commit). The RTL, the
@@ -110,7 +110,8 @@ figures are the flow's estimates at the slow corner with 5% derates and
 estimate with its pin term (doc/techsetup.rst, section 3.3). Routed figures
 come from the sign-off command's extraction. The top's sign-off figures rest
 on the lane's abstract and timing models, and are estimates in that sense;
-the flat figures do not.
+the flat figures do not. A row whose specification column reads none is not
+a target of the specification, and its bound, if any, names its source.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -133,17 +134,17 @@ the flat figures do not.
 | Outline | 2:1, fixed at RTL freeze | 4127.04 x 2063.88 um (lane 994.08 x 1553.58 um) | frozen, `goals` |
 | RC agreement, setup WNS | within 0.26 ns | lane 0.029 ns apart, top 0.164 ns apart | L19, T21, `make rc-agreement` |
 | RC agreement, long nets | 90% within 10% | lane 95.8%, top 91.1% | L19, T21, `make rc-agreement` |
-| Drivers of nets over 200 um | no x1 driver (release 1.2's rule) | none at either level (1,025 and 3,543 nets) | L19, T21, `make long-nets` |
-| Timing models against netlist and SPEF | within 20 ps | top 3.2 ps, lane 14.8 ps | T21, `make views-accuracy` |
+| Drivers of nets over 200 um | none (release 1.2's own rule: no x1 driver) | none at either level (1,025 and 3,543 nets) | L19, T21, `make long-nets` |
+| Timing models against netlist and SPEF | none (the project's own bound: within 20 ps) | top 3.2 ps, lane 14.8 ps | T21, `make views-accuracy` |
 | Throughput | at least 3200 bins per 1000 cycles | 3906 | bench `+test=workload` |
 | Lane throughput, both streams busy | one bin per cycle | 995 bins per 1000 cycles | lane bench `+case=lane_basic` |
 | Lane cells | 16,000 planned | 20,185 logic cells (+26.2%), 27,004 placed | L19 |
 | Top cells | 14,000 planned | 14,951 logic cells (+6.8%), 26,092 placed | T21, `signoff run` |
 | Scan shift through every chain | passes | 4 lane chains and 17 top chains | T21, `make scan-sim` |
 | No control output unknown after reset | passes | passes | T21, `make xcheck` |
-| Coverage, mutants | 90% lines and branches; 26 and 14 | lane 98.8% / 98.1%, 26 and 16; top 99.3% / 98.5%, 28 and 17 | L19, T21, `signoff run` |
+| Coverage, mutants | 90% lines and branches; 26 and 14 (the sign-off command's bars) | lane 98.8% / 98.1%, 26 and 16; top 99.3% / 98.5%, 28 and 17 | L19, T21, `signoff run` |
 | Surviving mutants | a better test or a proof | 1 caught by the run `odd`, 4 proved equivalent, 6 argued equivalent, 3 changing only cycle timing caught by the checks inside the design (runs/M1.rst) | T21, `make formal-mutants`, `make sim-top-internal` |
-| Top bench runs, together | under 40 s (the sign-off command's aim) | 34.9 s (37.4 s in the release run); 44.7 s in T18 with the same bench (open, see below) | T21, `signoff run` bench |
+| Top bench runs, together | none (the sign-off command's aim: under 40 s) | 34.9 s (37.4 s in the release run); 44.7 s in T18 with the same bench (open, see below) | T21, `signoff run` bench |
 
 ## Status
 
@@ -161,13 +162,15 @@ balance, the hand-off views and their timing models' accuracy, the
 project's own sign-off scripts with IR and power at the workload's
 activity, the RC agreement and the long-net probe, and the stage-margin
 check, all in `make signoff`, which signed off both levels in T21 with
-every own step passing. Open, in signoff/pending:
+every own step passing. No target of the specification is open. One row
+of the project's own stays open in signoff/pending:
 
-- the top bench's runs: 34.9 s together in the sign-off command's bench
-  check of T21, under the 40 s aim, but 44.7 s in T18 and up to 49 s under
-  load with the same bench and RTL, after three attempts (runs/B1.rst);
-  the run `odd`, added for a mutant survivor, lengthened them by 1.2 to
-  1.8 s (runs/M1.rst).
+- the top bench's runs, against the sign-off command's aim of 40 s for a
+  bench's runs together, which is not a target of the specification:
+  34.9 s in the command's bench check of T21, but 44.7 s in T18 and up to
+  49 s under load with the same bench and RTL, after three attempts
+  (runs/B1.rst); the run `odd`, added for a mutant survivor, lengthened
+  them by 1.2 to 1.8 s (runs/M1.rst).
 
 CI passed on a clean clone of the release commit `0fe3a36` with an empty
 HOME (runs/T21.rst, section 6).
