@@ -158,7 +158,7 @@ The flow's own counts in L19 and T21:
   The top's worst paths were not read for this record.
 * The IR drop's default-activity bound rose from 1.408% to 2.386% on VSS,
   and the drop at the workload from 0.417% to 0.534%. The lane's power at
-  default activity is 108.3 mW (T18 100.5 mW), and at the workload 36.6 to
+  default activity is 108.3 mW (T18 100.5 mW), and at the workload 36.5 to
   36.8 mW a lane (T18 35.6 to 35.8 mW). The worst terminal of the lane's
   default-activity analysis was not read for this record. Both figures
   stay under the 3% shared.

@@ -128,7 +128,7 @@ a target of the specification, and its bound, if any, names its source.
 | Clock insertion delay | at most 5.1 ns | 4.485 ns (clk), 1.166 ns (pclk) | T21, `make flat-clock` |
 | Clock skew across the hierarchy | at most 0.7 ns | 0.459 ns (clk), 0.166 ns (pclk) | T21, `make flat-clock` |
 | Static IR drop | 3% per rail, shared | lane 0.503% plus top 0.030% = 0.534% (VSS) at the workload's activity; 2.386% at the default activity, a stated bound | T21, `make ir-hierarchy` |
-| Power at the workload | none | 169.6 mW for the block: top 23.1 mW plus four lanes of 36.6 to 36.8 mW, each from its own netlist (an upper bound) | T21, `make ir-hierarchy` |
+| Power at the workload | none | 169.6 mW for the block: top 23.1 mW plus four lanes of 36.5 to 36.8 mW, each from its own netlist (an upper bound) | T21, `make ir-hierarchy` |
 | Lane utilization | 53% at the routed database | 52.76% | L19, `signoff run` |
 | Channels between partitions | at most 30 um | 29.76 um between lanes, 11.34 um to the strip | T21, `make floorplan-routed` |
 | Outline | 2:1, fixed at RTL freeze | 4127.04 x 2063.88 um (lane 994.08 x 1553.58 um) | frozen, `goals` |
