@@ -48,9 +48,25 @@ foreach net [[ord::get_db_block] getNets] {
 source $::env(FULNEK_TECHSETUP)/rc_layers.tcl
 estimate_parasitics -placement
 
+# Input ports' own nets are kept from the repair. A hold delay there sits
+# ahead of every path from the port (top run T21: 0.605 ns on all of
+# m_axi_awready's setup paths for one short hold path), so it goes on
+# the branch that needs it instead.
+set port_nets {}
+foreach port [all_inputs -no_clocks] {
+  set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+  if { $net != "NULL" && ![$net isDoNotTouch] } {
+    $net setDoNotTouch 1
+    lappend port_nets $net
+  }
+}
+
 source $::env(FULNEK_TECHSETUP)/margins.tcl
 repair_timing_helper \
   -setup_margin [expr { [lindex [dict get $::stage_margins cts] 0] + $::stage_repair_allowance }]
+foreach net $port_nets {
+  $net setDoNotTouch 0
+}
 # Repair buffers on long nets are held to the same drive rule as at placement
 source $::env(FULNEK_FLOW_DIR)/common/long_nets.tcl
 fulnek_long_net_drivers cts
