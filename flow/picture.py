@@ -42,6 +42,29 @@ for source, frame, fill, dither in styles:
     layer.dither_pattern = dither
     view.insert_layer(view.end_layers(), layer)
 
+# Spare groups as magenta boxes, widened so that they show at this scale
+try:
+    marks
+except NameError:
+    marks = ""
+if marks:
+    layout = view.active_cellview().layout()
+    top = view.active_cellview().cell
+    mark_layer = layout.layer(250, 0)
+    box = top.dbbox()
+    margin = max(box.width(), box.height()) / 400.0
+    with open(marks) as handle:
+        for line in handle:
+            name, x0, y0, x1, y1 = line.split()
+            top.shapes(mark_layer).insert(pya.DBox(float(x0) - margin, float(y0) - margin,
+                                                   float(x1) + margin, float(y1) + margin))
+    layer = pya.LayerPropertiesNode()
+    layer.source = "250/0"
+    layer.frame_color = 0xd000d0
+    layer.fill_color = 0xd000d0
+    layer.dither_pattern = 0
+    view.insert_layer(view.end_layers(), layer)
+
 view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")

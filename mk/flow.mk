@@ -72,8 +72,9 @@ LANE_PICTURE_STAGE ?= 3_place
 LANE_PICTURE       ?= $(PICTURE_DIR)/fulnek_lane_place.png
 lane-picture:
 	PICTURE_DB=$(LANE_RESULTS)/$(LANE_PICTURE_STAGE).odb PICTURE_DEF=$(LANE_RESULTS)/$(LANE_PICTURE_STAGE)_picture.def \
-	    $(OPENROAD_TCL) flow/picture.tcl
+	    PICTURE_MARKS=$(LANE_RESULTS)/$(LANE_PICTURE_STAGE)_spares.txt $(OPENROAD_TCL) flow/picture.tcl
 	$(KLAYOUT_PICTURE) -rd def_file=$(LANE_RESULTS)/$(LANE_PICTURE_STAGE)_picture.def \
+	    -rd marks=$(LANE_RESULTS)/$(LANE_PICTURE_STAGE)_spares.txt \
 	    -rd lefs="$(PICTURE_LEFS)" -rd png=$(LANE_PICTURE)
 
 ## lane-abstract       lane LEF and one timing view per corner from the placed lane

@@ -49,15 +49,15 @@ top-drc:
 ## top-picture         PNG of the placed top in build/pictures
 top-picture:
 	PICTURE_DB=$(TOP_RESULTS)/3_place.odb PICTURE_DEF=$(TOP_RESULTS)/3_place_picture.def \
-	    $(OPENROAD_TCL) flow/picture.tcl
-	$(KLAYOUT_PICTURE) -rd def_file=$(TOP_RESULTS)/3_place_picture.def \
+	    PICTURE_MARKS=$(TOP_RESULTS)/3_place_spares.txt $(OPENROAD_TCL) flow/picture.tcl
+	$(KLAYOUT_PICTURE) -rd def_file=$(TOP_RESULTS)/3_place_picture.def -rd marks=$(TOP_RESULTS)/3_place_spares.txt \
 	    -rd lefs="$(PICTURE_LEFS) $(LANE_FINAL_RESULTS)/fulnek_lane.lef" -rd png=$(PICTURE_DIR)/fulnek_place.png
 
 ## top-picture-final   PNG of the routed top in build/pictures
 top-picture-final:
 	PICTURE_DB=$(TOP_RESULTS)/6_final.odb PICTURE_DEF=$(TOP_RESULTS)/6_final_picture.def \
-	    $(OPENROAD_TCL) flow/picture.tcl
-	$(KLAYOUT_PICTURE) -rd def_file=$(TOP_RESULTS)/6_final_picture.def \
+	    PICTURE_MARKS=$(TOP_RESULTS)/6_final_spares.txt $(OPENROAD_TCL) flow/picture.tcl
+	$(KLAYOUT_PICTURE) -rd def_file=$(TOP_RESULTS)/6_final_picture.def -rd marks=$(TOP_RESULTS)/6_final_spares.txt \
 	    -rd lefs="$(PICTURE_LEFS) $(LANE_FINAL_RESULTS)/fulnek_lane.lef" -rd png=$(PICTURE_DIR)/fulnek_final.png
 
 ## check-floorplan-top placed top against the floorplan and scan targets

@@ -12,6 +12,10 @@ fulnek_scan_stitch
 source [file join $hook_dir long_nets.tcl]
 fulnek_share_reset_ties
 
+# Spare cells for metal-only changes
+source [file join $hook_dir spares.tcl]
+fulnek_place_spares
+
 # Cells fixed before global placement, such as the lane's SRAM interface
 # cells, are freed here for legalization and repair
 set freed 0
