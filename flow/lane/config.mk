@@ -62,7 +62,7 @@ export PLACE_DENSITY ?= 0.60
 export PRE_GLOBAL_PLACE_TCL = $(LANE_DIR)/sram_interface.tcl
 
 # One spare of each kind a group: the 53% limit left about 3,600 um2 at
-# run L19, and the full group of the set-up would need 7,100 um2
+# run L19, and the full group of the set-up would need 10,600 um2
 export FULNEK_SPARE_GROUP = sg13g2_buf_4 sg13g2_mux2_2 sg13g2_nand2_2 sg13g2_nor2_2 \
                             sg13g2_a21oi_1 sg13g2_inv_2 sg13g2_antennanp
 

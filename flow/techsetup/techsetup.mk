@@ -83,18 +83,20 @@ export FULNEK_TIE_REACH_UM ?= 60
 
 # A group at most the reach from any point of the standard-cell area, so
 # that a patched net routes under 200 um from an x2 spare. Each group
-# holds a register-level patch of three bits (a multiplexer or a gate a
-# bit), its decode, a sg13g2_buf_4 a side for the nets beyond 200 um, and
-# diodes for spare inputs that join long nets. Inputs go on tie cells of
-# their own group, at most the fanout limit on each.
+# holds a register-level patch of six bits (a multiplexer and a gate a
+# bit), its decode, a sg13g2_buf_4 for each of two nets beyond 200 um or
+# 8 loads, and diodes for spare inputs that join long nets. Inputs go on
+# tie cells of their own group, at most the fanout limit on each.
 export FULNEK_SPARE_REACH_UM   ?= 200
 export FULNEK_SPARE_KEEPOUT_UM ?= 20
 export FULNEK_SPARE_TIE_CELL   ?= sg13g2_tielo
 export FULNEK_SPARE_GROUP      ?= sg13g2_buf_4 sg13g2_buf_4 \
                                   sg13g2_mux2_2 sg13g2_mux2_2 sg13g2_mux2_2 \
+                                  sg13g2_mux2_2 sg13g2_mux2_2 sg13g2_mux2_2 \
+                                  sg13g2_and2_2 sg13g2_and2_2 sg13g2_and2_2 \
                                   sg13g2_and2_2 sg13g2_and2_2 sg13g2_and2_2 \
                                   sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_a21oi_1 sg13g2_o21ai_1 \
-                                  sg13g2_nand4_1 sg13g2_nor4_1 sg13g2_inv_2 \
+                                  sg13g2_nand4_1 sg13g2_nor4_1 sg13g2_inv_2 sg13g2_inv_2 \
                                   sg13g2_antennanp sg13g2_antennanp
 
 # ------------------------------------------------------------------
