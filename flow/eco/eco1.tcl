@@ -1,0 +1,484 @@
+# ==================================================================
+# eco1.tcl
+# ECO 1 on the routed top, in metal on spare cells
+# ==================================================================
+
+# A write to DONE_COUNT clears it, and DONE_LAST loads only on a
+# completion. Spare cells take the new logic and nothing is added,
+# removed or moved, so only the nets that change are routed again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set block [ord::get_db_block]
+set fault [expr { [info exists ::env(ECO_FAULT)] ? $::env(ECO_FAULT) : "" }]
+
+# ------------------------------------------------------------------
+# Netlist queries
+# ------------------------------------------------------------------
+
+proc ::eco_inst { pattern } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [regexp $pattern [$inst getName]] } {
+      lappend found $inst
+    }
+  }
+  if { [llength $found] != 1 } {
+    error "ECO: [llength $found] cells match $pattern"
+  }
+  return [lindex $found 0]
+}
+
+proc ::eco_pin { inst name } {
+  set iterm [$inst findITerm $name]
+  if { $iterm == "NULL" } {
+    error "ECO: no pin $name on [$inst getName]"
+  }
+  return $iterm
+}
+
+# The net that logic reads for an input port: behind its input buffer
+proc ::eco_port_net { name } {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if { $bterm == "NULL" } {
+    error "ECO: no port $name"
+  }
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    if { [regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]] } {
+      return [[eco_pin [$iterm getInst] X] getNet]
+    }
+  }
+  return $net
+}
+
+proc ::eco_location { iterm } {
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
+}
+
+# ------------------------------------------------------------------
+# Spares
+# ------------------------------------------------------------------
+
+set ::eco_used    [dict create]
+set ::eco_touched [dict create]
+set ::eco_plan    {}
+
+# The nearest unused spare of a kind to a point; its inputs leave their
+# tie nets, which are routed again
+proc ::eco_spare { master function x y { from_x "" } { from_y "" } } {
+  set best "NULL"
+  set best_distance 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match spare_r* [$inst getName]] || [[$inst getMaster] getName] ne $master
+         || [dict exists $::eco_used [$inst getName]] } {
+      continue
+    }
+    lassign [$inst getLocation] inst_x inst_y
+    set distance [expr { abs($inst_x - $x) + abs($inst_y - $y) }]
+    if { $best == "NULL" || $distance < $best_distance } {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if { $best == "NULL" } {
+    error "ECO: no spare $master left for $function"
+  }
+  dict set ::eco_used [$best getName] $function
+  $best setDoNotTouch 0
+  foreach iterm [$best getITerms] {
+    set net [$iterm getNet]
+    if { [$iterm isInputSignal] && $net != "NULL" } {
+      eco_touch $net
+      $net setDoNotTouch 0
+      $iterm disconnect
+      $net setDoNotTouch 1
+    }
+  }
+  lassign [$best getLocation] inst_x inst_y
+  if { $from_x ne "" } {
+    set best_distance [expr { abs($inst_x - $from_x) + abs($inst_y - $from_y) }]
+  }
+  lappend ::eco_plan [list [$best getName] $master $function \
+    [ord::dbu_to_microns $inst_x] [ord::dbu_to_microns $inst_y] [ord::dbu_to_microns $best_distance]]
+  return $best
+}
+
+# Spares of one kind for several requests {function x y}: the closest
+# pair of request and free spare is taken first, so that no request is
+# left with only a far spare because an earlier one took its neighbour
+proc ::eco_spares { master requests } {
+  set free {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match spare_r* [$inst getName]] && [[$inst getMaster] getName] eq $master
+         && ![dict exists $::eco_used [$inst getName]] } {
+      lappend free $inst
+    }
+  }
+  set chosen [dict create]
+  while { [llength $requests] > 0 } {
+    set best {}
+    foreach request $requests {
+      lassign $request function x y
+      foreach inst $free {
+        lassign [$inst getLocation] inst_x inst_y
+        set distance [expr { abs($inst_x - $x) + abs($inst_y - $y) }]
+        if { $best eq "" || $distance < [lindex $best 0] } {
+          set best [list $distance $request $inst]
+        }
+      }
+    }
+    if { $best eq "" } {
+      error "ECO: no spare $master left for [llength $requests] requests"
+    }
+    lassign $best distance request inst
+    lassign $request function x y
+    dict set chosen $function [eco_spare $master $function [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1] $x $y]
+    set requests [lsearch -all -inline -not -exact $requests $request]
+    set free [lsearch -all -inline -not -exact $free $inst]
+  }
+  return $chosen
+}
+
+proc ::eco_touch { net } {
+  dict set ::eco_touched [$net getName] $net
+}
+
+proc ::eco_connect { inst pin net } {
+  set iterm [eco_pin $inst $pin]
+  if { [$iterm getNet] != "NULL" } {
+    eco_touch [$iterm getNet]
+    $iterm disconnect
+  }
+  $iterm connect $net
+  eco_touch $net
+}
+
+proc ::eco_net { name } {
+  set net [odb::dbNet_create [ord::get_db_block] eco1_$name]
+  if { $net == "NULL" } {
+    error "ECO: net eco1_$name exists"
+  }
+  return $net
+}
+
+# A new cell's output drives a new net
+proc ::eco_gate { master function x y inputs } {
+  set inst [eco_spare $master $function $x $y]
+  set net  [eco_net $function]
+  foreach { pin input } $inputs {
+    eco_connect $inst $pin $input
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      eco_connect $inst [[$iterm getMTerm] getName] $net
+    }
+  }
+  return $net
+}
+
+proc ::eco_centre { iterms } {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [eco_location $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr { $sum_x / [llength $iterms] }] [expr { $sum_y / [llength $iterms] }]]
+}
+
+# ------------------------------------------------------------------
+# Start state
+# ------------------------------------------------------------------
+
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+set gate      [eco_inst {^u_apb\.u_done_gate\.u_cell$}]
+set gate_pin  [eco_pin $gate GATE]
+set completion [$gate_pin getNet]
+set pready    [[eco_pin [eco_inst {^u_apb\.apb_pready\$_DFF_[A-Z0-9]+_$}] Q] getNet]
+
+set count_flops {}
+for { set bit 0 } { $bit < 16 } { incr bit } {
+  lappend count_flops [eco_inst [format {^u_apb\.done_count\\\[%d\\\]\$_DFF_[A-Z0-9]+_$} $bit]]
+}
+set last_flops {}
+for { set bit 0 } { $bit < 8 } { incr bit } {
+  lappend last_flops [eco_inst [format {^u_apb\.done_tag\\\[%d\\\]\$_DFF_[A-Z0-9]+_$} $bit]]
+}
+for { set bit 0 } { $bit < 3 } { incr bit } {
+  lappend last_flops [eco_inst [format {^u_apb\.done_status\\\[%d\\\]\$_DFF_[A-Z0-9]+_$} $bit]]
+}
+
+# ------------------------------------------------------------------
+# Decode of the clearing write
+# ------------------------------------------------------------------
+
+# write_access && index == 0x008: paddr[5] set, paddr[11:6] and
+# paddr[4:2] clear
+set address {}
+foreach bit {11 10 9 8 7 6 5 4 3 2} {
+  dict set address $bit [eco_port_net "apb_paddr\[$bit\]"]
+}
+set access_pins {}
+foreach port {apb_psel apb_penable apb_pwrite} {
+  foreach iterm [[eco_port_net $port] getITerms] {
+    lappend access_pins $iterm
+  }
+}
+lassign [eco_location $gate_pin] decode_x decode_y
+
+set high_clear [eco_gate sg13g2_nor4_1 address_high $decode_x $decode_y [list \
+  A [dict get $address 11] B [dict get $address 10] C [dict get $address 9] D [dict get $address 8]]]
+set low_clear  [eco_gate sg13g2_nor4_1 address_low $decode_x $decode_y [list \
+  A [dict get $address 7] B [dict get $address 6] C [dict get $address 4] D [dict get $address 3]]]
+set bit2_low   [eco_gate sg13g2_inv_2 address_bit2_low $decode_x $decode_y [list A [dict get $address 2]]]
+set address_n  [eco_gate sg13g2_nand4_1 address_match_n $decode_x $decode_y [list \
+  A $high_clear B $low_clear C [dict get $address 5] D $bit2_low]]
+set write_n    [eco_gate sg13g2_nand4_1 write_access_n $decode_x $decode_y [list \
+  A [eco_port_net apb_psel] B [eco_port_net apb_penable] C $pready D [eco_port_net apb_pwrite]]]
+set clear      [eco_gate sg13g2_nor2_2 done_clear $decode_x $decode_y [list A $address_n B $write_n]]
+set clear_low  [eco_gate sg13g2_inv_2 done_clear_n $decode_x $decode_y [list A $clear]]
+
+# ------------------------------------------------------------------
+# Clock gate enable
+# ------------------------------------------------------------------
+
+set enable_n [eco_gate sg13g2_nor2_2 done_enable_n $decode_x $decode_y [list A $completion B $clear]]
+set enable   [eco_gate sg13g2_inv_2 done_enable $decode_x $decode_y [list A $enable_n]]
+eco_connect $gate GATE $enable
+
+# ------------------------------------------------------------------
+# DONE_COUNT: cleared, or 1 with a completion in the same cycle
+# ------------------------------------------------------------------
+
+# Bits 1 to 15 take the increment only without a clear. The inverted
+# clear reaches them through two buffers of at most 8 loads, since a
+# net of this spread routes over 200 um.
+set requests {}
+for { set bit 1 } { $bit < 16 } { incr bit } {
+  lassign [eco_location [eco_pin [lindex $count_flops $bit] D]] x y
+  lappend requests [list count_clear_$bit $x $y]
+}
+set chosen [eco_spares sg13g2_and2_2 $requests]
+set gates {}
+for { set bit 1 } { $bit < 16 } { incr bit } {
+  set flop [lindex $count_flops $bit]
+  lassign [eco_location [eco_pin $flop D]] x y
+  lappend gates [list $x [dict get $chosen count_clear_$bit] $flop]
+}
+set gates [lsort -integer -index 0 $gates]
+for { set half 0 } { $half < 2 } { incr half } {
+  set members [lrange $gates [expr { $half * 8 }] [expr { $half * 8 + 7 }]]
+  set pins {}
+  foreach member $members {
+    lappend pins [eco_pin [lindex $member 2] D]
+  }
+  lassign [eco_centre $pins] x y
+  set buffered [eco_gate sg13g2_buf_4 done_clear_n_$half $x $y [list A $clear_low]]
+  foreach member $members {
+    lassign $member x gate_inst flop
+    set increment [[eco_pin $flop D] getNet]
+    set output [eco_net "count_next_[regsub -all {[^0-9]} [lindex [split [$flop getName] {$}] 0] {}]"]
+    eco_connect $gate_inst A $increment
+    eco_connect $gate_inst B $buffered
+    eco_connect $gate_inst X $output
+    eco_connect $flop D $output
+  }
+}
+
+# ------------------------------------------------------------------
+# Completion selects: bit 0 of the count and DONE_LAST
+# ------------------------------------------------------------------
+
+set requests {}
+set targets  {}
+set flop [lindex $count_flops 0]
+lassign [eco_location [eco_pin $flop D]] x y
+lappend requests [list count_next_0 $x $y]
+lappend targets  [list $x $flop count count_next_0]
+foreach flop $last_flops {
+  lassign [eco_location [eco_pin $flop D]] x y
+  regexp {^u_apb\.(\w+)\\\[(\d+)\\\]} [$flop getName] -> register bit
+  lappend requests [list ${register}_next_$bit $x $y]
+  lappend targets  [list $x $flop last ${register}_next_$bit]
+}
+set chosen  [eco_spares sg13g2_mux2_2 $requests]
+set selects {}
+foreach target $targets {
+  lassign $target x flop kind function
+  lappend selects [list $x [dict get $chosen $function] $flop $kind $function]
+}
+set selects [lsort -integer -index 0 $selects]
+for { set half 0 } { $half < 2 } { incr half } {
+  set members [lrange $selects [expr { $half * 6 }] [expr { $half * 6 + 5 }]]
+  set pins {}
+  foreach member $members {
+    lappend pins [eco_pin [lindex $member 2] D]
+  }
+  lassign [eco_centre $pins] x y
+  set buffered [eco_gate sg13g2_buf_4 completion_$half $x $y [list A $completion]]
+  foreach member $members {
+    lassign $member x mux flop kind function
+    set data   [[eco_pin $flop D] getNet]
+    set output [eco_net $function]
+    if { $kind eq "count" } {
+      # Clear selects the completion: 0 alone, 1 with a completion
+      eco_connect $mux A0 $data
+      eco_connect $mux A1 $buffered
+      eco_connect $mux S $clear
+    } else {
+      # Hold unless a completion is counted
+      eco_connect $mux A0 [[eco_pin $flop Q] getNet]
+      eco_connect $mux A1 $data
+      eco_connect $mux S $buffered
+    }
+    eco_connect $mux X $output
+    eco_connect $flop D $output
+  }
+}
+
+if { $fault eq "moved_cell" } {
+  set moved [lindex [dict keys $::eco_used] 0]
+  puts "ECO fault: spare $moved moved by one site"
+  set inst [$block findInst $moved]
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr { $x + [[$inst getMaster] getWidth] }] $y
+}
+if { $fault eq "extra_cell" } {
+  puts "ECO fault: a buffer inserted on done_clear"
+  set extra [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] eco1_fault_buffer]
+  $extra setLocation [lindex [[eco_pin $gate GATE] getAvgXY] 1] [lindex [[eco_pin $gate GATE] getAvgXY] 2]
+  $extra setPlacementStatus PLACED
+}
+
+# ------------------------------------------------------------------
+# Plan and its checks
+# ------------------------------------------------------------------
+
+set plan [open $::env(ECO_RESULTS)/eco1_spares.txt w]
+puts $plan "# Spares used by ECO 1, written by flow/eco/eco1.tcl (make eco1-route)"
+puts $plan [format "%-36s %-16s %-34s %9s %9s %8s" spare kind function x_um y_um from_um]
+foreach row $::eco_plan {
+  puts $plan [format "%-36s %-16s %-34s %9.2f %9.2f %8.1f" {*}$row]
+}
+close $plan
+puts "ECO: [llength $::eco_plan] spares used, [dict size $::eco_touched] nets touched"
+
+set misses 0
+proc ::eco_miss { text } {
+  upvar misses misses
+  puts "ECO MISS $text"
+  incr misses
+}
+
+# Metal-only: the same cells, kinds, places and orientations
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $start_cells $name] } {
+    eco_miss "cell $name added"
+  } elseif { [dict get $start_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] } {
+    eco_miss "cell $name changed or moved"
+  }
+}
+foreach name [dict keys $start_cells] {
+  if { [$block findInst $name] == "NULL" } {
+    eco_miss "cell $name removed"
+  }
+}
+
+# Fanout limit of the kit on every touched net
+set fanout_limit [expr { $fault eq "fanout" ? 1 : 8 }]
+foreach net [dict values $::eco_touched] {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr loads
+    }
+  }
+  if { $loads > $fanout_limit } {
+    eco_miss "net [$net getName] has $loads loads"
+  }
+}
+if { $misses > 0 } {
+  error "ECO FAIL, $misses misses before routing"
+}
+
+# ------------------------------------------------------------------
+# Routing and antennas
+# ------------------------------------------------------------------
+
+global_route -start_incremental
+foreach net [dict values $::eco_touched] {
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_connect
+global_route -end_incremental
+
+set route_args [list -verbose 1 -output_drc $::env(REPORTS_DIR)/eco1_route_drc.rpt]
+detailed_route {*}$route_args
+
+# A net over the antenna ratio gets a spare diode beside its gate and is
+# routed again; no diode cell is inserted
+for { set round 0 } { $round < 3 } { incr round } {
+  set report $::env(REPORTS_DIR)/eco1_antenna_$round.rpt
+  check_antennas -report_file $report
+  set violating {}
+  set handle [open $report]
+  foreach line [split [read $handle] "\n"] {
+    if { [regexp {^\s*Net:\s*(\S+)} $line -> name] } {
+      lappend violating $name
+    }
+  }
+  close $handle
+  if { [llength $violating] == 0 } {
+    break
+  }
+  global_route -start_incremental
+  foreach name [lsort -unique $violating] {
+    set net [$block findNet $name]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend sinks $iterm
+      }
+    }
+    lassign [eco_centre $sinks] x y
+    set diode [eco_spare sg13g2_antennanp antenna_$name $x $y]
+    eco_connect $diode A $net
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "ECO antenna: spare diode [$diode getName] on $name"
+  }
+  global_route -end_incremental
+  detailed_route {*}$route_args
+}
+
+# ------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------
+
+set plan [open $::env(ECO_RESULTS)/eco1_spares.txt w]
+puts $plan "# Spares used by ECO 1, written by flow/eco/eco1.tcl (make eco1-route)"
+puts $plan [format "%-36s %-16s %-34s %9s %9s %8s" spare kind function x_um y_um from_um]
+foreach row $::eco_plan {
+  puts $plan [format "%-36s %-16s %-34s %9.2f %9.2f %8.1f" {*}$row]
+}
+close $plan
+
+set nets [open $::env(ECO_RESULTS)/eco1_nets.txt w]
+foreach name [lsort [dict keys $::eco_touched]] {
+  puts $nets $name
+}
+close $nets
+
+write_db $::env(ECO_RESULTS)/6_1_fill.odb
+write_sdc -no_timestamp $::env(ECO_RESULTS)/6_1_fill.sdc
+puts "ECO: [llength $::eco_plan] spares used, [dict size $::eco_touched] nets routed again"
