@@ -100,7 +100,7 @@ long-nets:
 	status=0; set -o pipefail; $(foreach level,lane top,\
 	$(LONG_NETS) $(LONG_NETS_$(level)) --agreement $(RC_WORK)/agreement_$(level) \
 	    --out $(RC_WORK)/long_nets_$(level).tsv --check-drivers 2>&1 \
-	    | sed "s/^LONG NET DRIVERS/LONG NET DRIVERS $(level)/" | tee $(RC_WORK)/long_nets_$(level).log || status=1;) \
+	    | sed "s/^LONG NET \(DRIVERS\|COUNT\)/LONG NET \1 $(level)/" | tee $(RC_WORK)/long_nets_$(level).log || status=1;) \
 	exit $$status
 
 ## long-nets-fault     the driver rule must fail on the lane when every drive strength below 8 counts as weak

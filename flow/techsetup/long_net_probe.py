@@ -17,8 +17,12 @@
 # is none, 1.0 or 0.0 is full).
 #
 # With --check-drivers it also judges the flow's driver rule: no net routed
-# over 200 um may be driven by the kit's smallest drive strength. Exit
-# status 2 means the rule is broken; 1 means a missing or unreadable input.
+# over 200 um may be driven by the kit's smallest drive strength. The rule
+# covers the agreement's long nets and every other net that the routed
+# database itself routes over 200 um or more (the new nets of an ECO, which
+# the base's global route lacks), and a long net without a driver fails.
+# Exit status 2 means the rule is broken; 1 means a missing or unreadable
+# input.
 
 import argparse
 import re
@@ -160,13 +164,15 @@ def main():
     if not compared:
         sys.exit("long_net_probe.py: no long net could be compared")
 
-    # Driver and layers from the routed database
+    # Driver and layers from the routed database, for the agreement's long
+    # nets and the database's own
     options.out.parent.mkdir(parents=True, exist_ok=True)
     listing = options.out.with_suffix(".nets")
     layers_table = options.out.with_suffix(".layers.tsv")
     listing.write_text("".join(f"{name}\n" for name in long_nets))
     run_openroad(HERE / "long_net_probe.tcl", options.out.with_suffix(".log"), options.threads,
-                 PROBE_ODB=options.routed.resolve(), PROBE_NETS=listing.resolve(), PROBE_OUT=layers_table.resolve())
+                 PROBE_ODB=options.routed.resolve(), PROBE_NETS=listing.resolve(), PROBE_OUT=layers_table.resolve(),
+                 PROBE_LONG_UM=LONG_UM)
     routed = {}
     with open(layers_table) as handle:
         header = handle.readline().rstrip("\n").split("\t")
@@ -266,19 +272,30 @@ def main():
     print(f"\nPROBE table {options.out}")
 
     # Driver rule: no net routed over LONG_UM driven by the smallest drive
-    # strength, over every long net, those without a driver arc included
+    # strength, over the agreement's long nets (those without a driver arc
+    # included) and the database's own
     if options.check_drivers:
         weakest = 7 if options.fault else 1
         if options.fault:
             print("FAULT: every drive strength below 8 counts as weak")
-        weak = sorted((name, routed[plain(name)][1]) for name in long_nets
-                      if 0 < strength(routed[plain(name)][1]) <= weakest)
-        verdict = "FAIL" if weak else "PASS"
-        print(f"LONG NET DRIVERS {verdict}: {len(weak)} of {len(long_nets)} nets routed over {LONG_UM:g} um "
-              f"driven by a cell of drive strength {weakest} or less")
+        agreed = [plain(name) for name in long_nets]
+        known = set(agreed)
+        database_only = sorted(set(routed) - known)
+        judged = agreed + database_only
+        print(f"LONG NET COUNT: {len(agreed)} judged from the agreement's extraction ({len(compared)} compared, "
+              f"{len(missing)} not comparable, {len(unarced)} without a driver arc), {len(database_only)} only "
+              f"from the routed database {options.routed.name}")
+        weak = sorted((name, routed[name][1]) for name in judged if 0 < strength(routed[name][1]) <= weakest)
+        undriven = sorted(name for name in judged if not routed[name][0])
+        verdict = "FAIL" if weak or undriven else "PASS"
+        print(f"LONG NET DRIVERS {verdict}: {len(weak)} of {len(judged)} nets routed over {LONG_UM:g} um "
+              f"driven by a cell of drive strength {weakest} or less"
+              + (f", {len(undriven)} without a driver and counted as misses" if undriven else ""))
         for name, master in weak[:10]:
-            print(f"    {name} {master}")
-        if weak:
+            print(f"    {name} {master}{'' if name in known else ' (database only)'}")
+        for name in undriven[:10]:
+            print(f"    {name} has no driver in {options.routed.name}")
+        if weak or undriven:
             sys.exit(2)
 
 
