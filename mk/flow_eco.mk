@@ -4,7 +4,6 @@
 # ==================================================================
 
 ECO_RUN      = $(TOP_RUN)-eco1
-ECO_RESULTS  = $(TOP_WORK)/results/$(PLATFORM_ID)/fulnek/$(ECO_RUN)
 ECO_FAULTS   = $(BUILD)/eco1-faults
 ECO_PLAN     = eco/eco1/spares.txt
 

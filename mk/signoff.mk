@@ -299,7 +299,7 @@ SIGNOFF_FAULT_STEPS := flat-timing-fault flat-clock-fault floorplan-routed-fault
                        scan-sim-fault xcheck-fault sim-top-internal-fault stage-margins-fault eco1-plan-check-fault
 SIGNOFF_PHASE_1     := lane-final eco1-sources+eco1-synth
 SIGNOFF_PHASE_2     := top-final+eco1-final+views+views-accuracy+views-accuracy-fault signoff-lane
-SIGNOFF_PHASE_3     := signoff-top signoff-eco1 rc-agreement+rc-agreement-fault+long-nets+long-nets-fault \
+SIGNOFF_PHASE_3     := signoff-top signoff-eco1 rc-agreement+rc-agreement-fault+long-nets+long-nets-fault+long-nets-fault-eco \
                        $(subst $(space),+,$(strip $(SIGNOFF_OWN_STEPS) $(SIGNOFF_FAULT_STEPS)))
 SIGNOFF_PHASE_4     := records
 
@@ -310,14 +310,15 @@ SIGNOFF_HANDOFF_STEPS := views views-accuracy views-accuracy-fault flat-timing f
                          flat-clock-fault floorplan-routed floorplan-routed-fault ir-hierarchy ir-hierarchy-fault \
                          scan-sim scan-sim-fault xcheck xcheck-fault sim-top-long sim-top-internal sim-top-internal-fault
 SIGNOFF_HANDOFF_VARS  := TOP_RUN=$(ECO_RUN) $(ECO_SIM_VARS)
-LONG_NET_LEVELS       := lane top eco1
+# The RC agreement and the driver rule also judge the top after ECO 1
+SIGNOFF_LONG_NET_LEVELS := lane top eco1
 
 # One step: $$step, with its log, wall time and result line in the summary
 define SIGNOFF_STEP
 log=$(SIGNOFF_WORK)/steps/$$step.log; start=$$(date +%s); \
 handoff=""; case " $(SIGNOFF_HANDOFF_STEPS) " in *" $$step "*) handoff="$(SIGNOFF_HANDOFF_VARS)";; esac; \
 if $(MAKE) --no-print-directory $$step SIGNOFF_STAGE=$(SIGNOFF_STAGE) SCAN_STAGE=$(SIGNOFF_STAGE) \
-    LONG_NET_LEVELS="$(LONG_NET_LEVELS)" $$handoff > $$log 2>&1; then result=PASS; else result=FAIL; fi; \
+    LONG_NET_LEVELS="$(SIGNOFF_LONG_NET_LEVELS)" $$handoff > $$log 2>&1; then result=PASS; else result=FAIL; fi; \
 printf '%-4s %6d s  %-24s %s\n' $$result $$(( $$(date +%s) - start )) $$step $$log \
     > $(SIGNOFF_WORK)/steps/$$step.result
 endef
