@@ -170,7 +170,7 @@ def main():
     listing = options.out.with_suffix(".nets")
     layers_table = options.out.with_suffix(".layers.tsv")
     listing.write_text("".join(f"{name}\n" for name in long_nets))
-    run_openroad(HERE / "long_net_probe.tcl", options.out.with_suffix(".log"), options.threads,
+    run_openroad(HERE / "long_net_probe.tcl", options.out.with_suffix(".openroad.log"), options.threads,
                  PROBE_ODB=options.routed.resolve(), PROBE_NETS=listing.resolve(), PROBE_OUT=layers_table.resolve(),
                  PROBE_LONG_UM=LONG_UM)
     routed = {}
