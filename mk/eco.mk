@@ -16,7 +16,7 @@ ECO1_STAMP   := $(ECO1_DIR)/inputs.sha256
 # Paths in design.json are taken from the repository's root
 ECO1_SRC_PATH = $(patsubst $(ROOT)/%,%,$(ECO1_SRC))
 
-.PHONY: eco1-sources eco1-synth eco1-bench-fault eco1-inputs
+.PHONY: eco1-sources eco1-synth eco1-bench-fault eco1-inputs-changed
 
 # ------------------------------------------------------------------
 # Patched copy
@@ -28,15 +28,15 @@ ECO1_SRC_PATH = $(patsubst $(ROOT)/%,%,$(ECO1_SRC))
 ECO1_INPUTS = $(sort $(shell find $(ECO1_FOLDERS) -type f -not -name '*.pyc')) \
               $(ECO1_PATCHES) design.json flow/eco/eco_design.py mk/eco.mk
 
-eco1-inputs:
+eco1-inputs-changed:
+
+$(ECO1_STAMP): eco1-inputs-changed
 	@mkdir -p $(ECO1_DIR)
 	@for file in $(ECO1_PATCHES); do \
 	    [ -f $$file ] || { echo "eco1-sources: $$file is missing"; exit 1; }; \
 	done
 	@sha256sum $(ECO1_INPUTS) > $(ECO1_STAMP).new
 	@if cmp -s $(ECO1_STAMP).new $(ECO1_STAMP); then rm $(ECO1_STAMP).new; else mv $(ECO1_STAMP).new $(ECO1_STAMP); fi
-
-$(ECO1_STAMP): eco1-inputs
 
 $(ECO1_DESIGN): $(ECO1_STAMP)
 	@rm -rf $(ECO1_SRC) $(ECO1_SRC).part $@
