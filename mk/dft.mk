@@ -10,7 +10,8 @@ DFT_THREADS := 3
 # Scan shift simulation
 # ------------------------------------------------------------------
 
-# Stitched databases of the flow; any stage after global placement
+# Stitched databases of the flow; any stage after global placement. The
+# scan simulation reads no RTL, so an ECO is run on its own databases.
 SCAN_STAGE       ?= 3_place
 # The lane's final database is its ECO variant
 SCAN_LANE_DB     ?= $(if $(filter 6_final,$(SCAN_STAGE)),$(LANE_FINAL_RESULTS),$(LANE_RESULTS))/$(SCAN_STAGE).odb
@@ -54,15 +55,18 @@ scan-sim-fault:
 # Four-state simulation
 # ------------------------------------------------------------------
 
+# RTL and bench from SIM_SOURCE when it is given (mk/sim.mk), with the
+# work folder beside that copy
 XCHECK_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-XCHECK_RTL_ALL     := $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv rtl/top/*.sv))
-XCHECK_RTL         := $(filter %_pkg.sv,$(XCHECK_RTL_ALL)) $(filter-out %_pkg.sv,$(XCHECK_RTL_ALL))
-XCHECK_MODELS      := \
+XCHECK_RTL_ALL      = $(sort $(wildcard $(addprefix $(SIM_ROOT),rtl/common/*.sv rtl/lane/*.sv rtl/top/*.sv)))
+XCHECK_RTL          = $(filter %_pkg.sv,$(XCHECK_RTL_ALL)) $(filter-out %_pkg.sv,$(XCHECK_RTL_ALL))
+XCHECK_WORK         = $(SIM_BUILD)/dft
+XCHECK_MODELS       = \
 	$(XCHECK_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(XCHECK_SRAM_MODELS)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
 	$(XCHECK_SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 	$(XCHECK_SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
-	tb/models/sg13g2_slgcp_1.v
+	$(SIM_ROOT)tb/models/sg13g2_slgcp_1.v
 
 # A run of 4,000 cycles sees every AXI channel; XCHECK_COMPLETE=1 runs
 # the first picture to its completion
@@ -76,7 +80,7 @@ XCHECK_ARGS      = +case=$(XCHECK_CASE) +traffic=$(XCHECK_TRAFFIC) $(if $(filter
 define XCHECK_RUN
 mkdir -p $$dir; \
 iverilog -g2012 -DFUNCTIONAL -s fulnek_xcheck_tb -o $$dir/xcheck.vvp $(XCHECK_MODELS) $$rtl \
-    tb/xcheck/fulnek_xcheck_tb.sv > $$dir/compile.log 2>&1 \
+    $(SIM_ROOT)tb/xcheck/fulnek_xcheck_tb.sv > $$dir/compile.log 2>&1 \
     || { grep -v 'sorry: constant selects' $$dir/compile.log | tail -n 20; echo "xcheck: FAIL, iverilog did not compile"; exit 1; }; \
 vvp -n $$dir/xcheck.vvp $(XCHECK_ARGS) > $$dir/run.log 2>&1; \
 code=$$?; \
@@ -92,14 +96,16 @@ endef
 ## xcheck              four-state run of the top RTL: no unknown control output
 xcheck:
 	@[ -d "$(XCHECK_SRAM_MODELS)" ] || { echo "xcheck: FAIL, no SRAM models under PDK_ROOT"; exit 1; }
-	@dir=$(DFT_WORK)/xcheck; rtl="$(XCHECK_RTL)"; \
+	@$(call SIM_SOURCE_CHECK,xcheck)
+	@dir=$(XCHECK_WORK)/xcheck; rtl="$(XCHECK_RTL)"; \
 	$(XCHECK_RUN); \
 	if [ $$status -eq 0 ]; then echo "xcheck: PASS"; else echo "xcheck: FAIL"; exit 1; fi
 
 ## xcheck-fault        the four-state run must fail on RTL whose pic_done_valid resets to X
 xcheck-fault:
 	@[ -d "$(XCHECK_SRAM_MODELS)" ] || { echo "xcheck-fault: FAIL, no SRAM models under PDK_ROOT"; exit 1; }
-	@dir=$(DFT_WORK)/xcheck_fault; rm -rf $$dir/rtl; mkdir -p $$dir/rtl; \
+	@$(call SIM_SOURCE_CHECK,xcheck-fault)
+	@dir=$(XCHECK_WORK)/xcheck_fault; rm -rf $$dir/rtl; mkdir -p $$dir/rtl; \
 	cp $(XCHECK_RTL) $$dir/rtl/; \
 	sed -i "0,/pic_done_valid <= 1'b0;/s//pic_done_valid <= 1'bx;/" $$dir/rtl/fulnek_picture.sv; \
 	[ "$$(grep -c "pic_done_valid <= 1'bx;" $$dir/rtl/fulnek_picture.sv)" = 1 ] \

@@ -72,3 +72,35 @@ eco1-synth: eco1-sources
 	$(TOP_ORFS) FLOW_VARIANT=$(ECO1_SYNTH_RUN) VERILOG_FILES='$(ECO1_VERILOG)' $(ECO1_SYNTH_RESULTS)/1_2_yosys.v
 	$(PYTHON) flow/synth_size.py --level top --liberty $(SLOW_LIBERTY) \
 	    --stat $(TOP_WORK)/reports/$(PLATFORM_ID)/fulnek/$(ECO1_SYNTH_RUN)/synth_stat.txt
+
+# ------------------------------------------------------------------
+# Testbench fault run
+# ------------------------------------------------------------------
+
+# The patched bench on the unpatched RTL must fail its run apb, first on
+# DONE_COUNT still counting after the clear alone
+ECO1_FAULT_DIR     = $(ECO1_DIR)/bench_fault
+ECO1_FAULT_EXE     = $(ECO1_FAULT_DIR)/obj/fulnek_tb
+ECO1_BASE_RTL      = $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv rtl/top/*.sv))
+ECO1_FAULT_SOURCES = $(filter $(TOP_SRAM_MODELS)/%,$(TOP_SIM_SOURCES)) \
+                     $(ECO1_SRC_PATH)/tb/models/sg13g2_slgcp_1.v \
+                     $(filter %_pkg.sv,$(ECO1_BASE_RTL)) $(filter-out %_pkg.sv,$(ECO1_BASE_RTL)) \
+                     $(addprefix $(ECO1_SRC_PATH)/tb/,fulnek_tb_axi_memory.sv fulnek_tb_axi_check.sv \
+                       fulnek_tb_apb.sv fulnek_tb_apb_check.sv fulnek_tb_done_check.sv fulnek_tb.sv)
+ECO1_FAULT_FIRST   = BENCH FAIL: DONE_COUNT after the clear alone: register 0x020 reads 0x0000000[1-9a-f],
+
+$(ECO1_FAULT_EXE): $(ECO1_DESIGN) $(ECO1_BASE_RTL) mk/eco.mk
+	@[ -n "$(PDK_ROOT)" ] || { echo "eco1-bench-fault: PDK_ROOT is not set"; exit 1; }
+	@mkdir -p $(ECO1_FAULT_DIR)
+	@echo "verilator: building $@"
+	@$(call INTERNAL_SIM_VERILATOR,$(ECO1_FAULT_DIR)) $(ECO1_FAULT_SOURCES) > $(ECO1_FAULT_DIR)/build.log 2>&1 \
+	    || { tail -n 40 $(ECO1_FAULT_DIR)/build.log; exit 1; }
+
+## eco1-bench-fault    ECO 1's bench must fail on the unpatched RTL, at the clear alone
+eco1-bench-fault: $(ECO1_FAULT_EXE)
+	@log=$(ECO1_FAULT_DIR)/test=apb.log; \
+	$(ECO1_FAULT_EXE) +test=apb +period_ns=$(TOP_SIM_PERIOD) > $$log 2>&1; \
+	grep -m 4 'BENCH FAIL' $$log; \
+	if ! grep -q '^BENCH PASS$$' $$log && grep -m 1 'BENCH FAIL' $$log | grep -q '^$(ECO1_FAULT_FIRST)'; then \
+	    echo "eco1-bench-fault: PASS, the bench failed the unpatched RTL at the clear alone"; \
+	else echo "eco1-bench-fault: FAIL, the bench did not fail the unpatched RTL as expected, see $$log"; exit 1; fi

@@ -3,28 +3,40 @@
 # Top-level testbench build and runs under Verilator
 # ==================================================================
 
-TOP_SIM_DIR     := $(BUILD)/sim_top
+# Sources from the repository, or from a patched copy of its rtl/ and tb/
+# (SIM_SOURCE=build/eco1/src after make eco1-sources), whose builds and
+# logs then go beside that copy
+SIM_SOURCE ?=
+SIM_ROOT   := $(if $(SIM_SOURCE),$(SIM_SOURCE)/,)
+SIM_BUILD  := $(if $(SIM_SOURCE),$(abspath $(SIM_SOURCE)/..),$(BUILD))
+
+define SIM_SOURCE_CHECK
+[ -z "$(SIM_SOURCE)" ] || [ -f $(SIM_ROOT)rtl/top/fulnek.sv ] \
+    || { echo "$(1): SIM_SOURCE=$(SIM_SOURCE) holds no rtl/top/fulnek.sv (make eco1-sources writes ECO 1's copy)"; exit 1; }
+endef
+
+TOP_SIM_DIR     := $(SIM_BUILD)/sim_top
 TOP_SIM_EXE     := $(TOP_SIM_DIR)/obj/fulnek_tb
 TOP_SIM_THREADS := 2
 TOP_SIM_PERIOD  := 8.62
 TOP_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 # Sources; packages go ahead of the modules that import them
-TOP_RTL_ALL := $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv rtl/top/*.sv))
+TOP_RTL_ALL := $(sort $(wildcard $(addprefix $(SIM_ROOT),rtl/common/*.sv rtl/lane/*.sv rtl/top/*.sv)))
 TOP_RTL     ?= $(filter %_pkg.sv,$(TOP_RTL_ALL)) $(filter-out %_pkg.sv,$(TOP_RTL_ALL))
 TOP_SIM_SOURCES := \
 	$(TOP_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(TOP_SRAM_MODELS)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
 	$(TOP_SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 	$(TOP_SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
-	tb/models/sg13g2_slgcp_1.v \
+	$(SIM_ROOT)tb/models/sg13g2_slgcp_1.v \
 	$(TOP_RTL) \
-	tb/fulnek_tb_axi_memory.sv \
-	tb/fulnek_tb_axi_check.sv \
-	tb/fulnek_tb_apb.sv \
-	tb/fulnek_tb_apb_check.sv \
-	tb/fulnek_tb_done_check.sv \
-	tb/fulnek_tb.sv
+	$(SIM_ROOT)tb/fulnek_tb_axi_memory.sv \
+	$(SIM_ROOT)tb/fulnek_tb_axi_check.sv \
+	$(SIM_ROOT)tb/fulnek_tb_apb.sv \
+	$(SIM_ROOT)tb/fulnek_tb_apb_check.sv \
+	$(SIM_ROOT)tb/fulnek_tb_done_check.sv \
+	$(SIM_ROOT)tb/fulnek_tb.sv
 
 # Runs, one line each; the clock period is appended to every run
 define TOP_SIM_RUNS
@@ -97,7 +109,8 @@ endef
 sim-top-build: $(TOP_SIM_EXE)
 
 $(TOP_SIM_EXE): $(TOP_SIM_SOURCES) mk/sim.mk
-	@[ -e rtl/top/fulnek.sv ] || { echo "sim-top: rtl/top/fulnek.sv is missing"; exit 1; }
+	@$(call SIM_SOURCE_CHECK,sim-top)
+	@[ -e $(SIM_ROOT)rtl/top/fulnek.sv ] || { echo "sim-top: $(SIM_ROOT)rtl/top/fulnek.sv is missing"; exit 1; }
 	@[ -n "$(PDK_ROOT)" ] || { echo "sim-top: PDK_ROOT is not set"; exit 1; }
 	@mkdir -p $(TOP_SIM_DIR)
 	$(TOP_SIM_VERILATOR) $(TOP_SIM_SOURCES) > $(TOP_SIM_DIR)/build.log 2>&1 \
@@ -133,15 +146,15 @@ sim-top-one: $(TOP_SIM_EXE)
 # set and the neighbour store with its parent tag compare stuck at 1,
 # the changes of the sign-off command's top mutant 108 and lane mutant 92
 # (runs/M1.rst).
-INTERNAL_SIM_DIR         := $(BUILD)/sim_internal
+INTERNAL_SIM_DIR         := $(SIM_BUILD)/sim_internal
 INTERNAL_SIM_EXE         := $(INTERNAL_SIM_DIR)/obj/fulnek_tb
-INTERNAL_SIM_SOURCES     := $(TOP_SIM_SOURCES) tb/fulnek_tb_zero_write.sv tb/fulnek_tb_parent_read.sv
-INTERNAL_FAULT_DIR       := $(BUILD)/sim_internal_fault
+INTERNAL_SIM_SOURCES     := $(TOP_SIM_SOURCES) $(SIM_ROOT)tb/fulnek_tb_zero_write.sv $(SIM_ROOT)tb/fulnek_tb_parent_read.sv
+INTERNAL_FAULT_DIR       := $(SIM_BUILD)/sim_internal_fault
 INTERNAL_FAULT_EXE       := $(INTERNAL_FAULT_DIR)/obj/fulnek_tb
 INTERNAL_FAULT_PACKER    := $(INTERNAL_FAULT_DIR)/rtl/fulnek_packer.sv
 INTERNAL_FAULT_NEIGHBOUR := $(INTERNAL_FAULT_DIR)/rtl/fulnek_lane_neighbour.sv
-INTERNAL_FAULT_SOURCES   := $(patsubst rtl/top/fulnek_packer.sv,$(INTERNAL_FAULT_PACKER), \
-                              $(patsubst rtl/lane/fulnek_lane_neighbour.sv,$(INTERNAL_FAULT_NEIGHBOUR),$(INTERNAL_SIM_SOURCES)))
+INTERNAL_FAULT_SOURCES   := $(patsubst $(SIM_ROOT)rtl/top/fulnek_packer.sv,$(INTERNAL_FAULT_PACKER), \
+                              $(patsubst $(SIM_ROOT)rtl/lane/fulnek_lane_neighbour.sv,$(INTERNAL_FAULT_NEIGHBOUR),$(INTERNAL_SIM_SOURCES)))
 
 INTERNAL_SIM_VERILATOR = verilator --binary --timing -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
 	-j $(TOP_SIM_THREADS) --threads 1 --top-module fulnek_tb -Mdir $(1)/obj -o fulnek_tb
@@ -158,6 +171,7 @@ endef
 .PHONY: sim-top-internal sim-top-internal-fault
 
 $(INTERNAL_SIM_EXE): $(INTERNAL_SIM_SOURCES) mk/sim.mk
+	@$(call SIM_SOURCE_CHECK,sim-top-internal)
 	@[ -n "$(PDK_ROOT)" ] || { echo "sim-top-internal: PDK_ROOT is not set"; exit 1; }
 	@mkdir -p $(INTERNAL_SIM_DIR)
 	@echo "verilator: building $@"
@@ -173,14 +187,14 @@ sim-top-internal: $(INTERNAL_SIM_EXE)
 	    && $(call INTERNAL_SIM_COUNT,parent-read,8,$(INTERNAL_PARENT_PASS)) \
 	    || { echo "sim-top-internal: FAIL, the workload run did not check two packers and eight streams at work"; exit 1; }
 
-$(INTERNAL_FAULT_PACKER): rtl/top/fulnek_packer.sv mk/sim.mk
+$(INTERNAL_FAULT_PACKER): $(SIM_ROOT)rtl/top/fulnek_packer.sv mk/sim.mk
 	@mkdir -p $(@D)
 	@sed -e "s/asm_zero\[j\]  <= 1'b1;/asm_zero[j]  <= (j != 3);/" \
 	    -e 's/asm_zero\[j\]  <= ((asm_count/asm_zero[j]  <= (j != 3) \&\& ((asm_count/' $< > $@
 	@[ $$(diff $< $@ | grep -c '^>') -eq 2 ] \
 	    || { echo "sim-top-internal-fault: the fault could not be placed in fulnek_packer.sv"; rm -f $@; exit 1; }
 
-$(INTERNAL_FAULT_NEIGHBOUR): rtl/lane/fulnek_lane_neighbour.sv mk/sim.mk
+$(INTERNAL_FAULT_NEIGHBOUR): $(SIM_ROOT)rtl/lane/fulnek_lane_neighbour.sv mk/sim.mk
 	@mkdir -p $(@D)
 	@sed -e 's/(parent_bit\[13:6\] != parent_tag)/1'"'"'b1/' $< > $@
 	@[ $$(diff $< $@ | grep -c '^>') -eq 1 ] \

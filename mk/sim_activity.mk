@@ -3,14 +3,14 @@
 # Workload activity for power, dumped from the top bench
 # ==================================================================
 
-ACTIVITY_SIM_DIR     := $(BUILD)/sim_activity
+ACTIVITY_SIM_DIR     := $(SIM_BUILD)/sim_activity
 ACTIVITY_SIM_EXE     := $(ACTIVITY_SIM_DIR)/obj/fulnek_tb
 ACTIVITY_SIM_THREADS := 4
 ACTIVITY_VCD         := $(ACTIVITY_SIM_DIR)/workload.vcd
 ACTIVITY_SETTLE      := 500
 ACTIVITY_CYCLES      := 4000
 
-ACTIVITY_SIM_SOURCES := tb/fulnek_tb_activity.vlt $(TOP_SIM_SOURCES) tb/fulnek_tb_activity.sv
+ACTIVITY_SIM_SOURCES  = $(SIM_ROOT)tb/fulnek_tb_activity.vlt $(TOP_SIM_SOURCES) $(SIM_ROOT)tb/fulnek_tb_activity.sv
 
 ACTIVITY_SIM_VERILATOR := verilator --binary --timing --trace -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
 	-j $(ACTIVITY_SIM_THREADS) --threads 1 --top-module fulnek_tb -Mdir $(ACTIVITY_SIM_DIR)/obj -o fulnek_tb
