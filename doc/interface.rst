@@ -168,11 +168,14 @@ Offset   Name         Access  Fields
 0x014    DESC_HEADER  RW      header address; bits 2:0 read as 0
 0x018    DESC_OUTPUT  RW      output base address; bits 6:0 read as 0
 0x01C    DESC_PUSH    WO      bits 7:0 tag; a write queues a picture
-0x020    DONE_COUNT   RO      bits 15:0 pictures completed since presetn, wrapping
+0x020    DONE_COUNT   WC      bits 15:0 pictures completed since presetn or the last write,
+                              wrapping; any write sets it to 0 (section 3.3)
 0x024    DONE_LAST    RO      bits 7:0 tag and bits 10:8 status of the last completed picture
 =======  ===========  ======  ==================================================================
 
 ``irq`` is 1 while any bit of IRQ_STATUS and IRQ_ENABLE is set in both.
+DONE_COUNT is WC (write clears) from release 1.3 on. In releases 1.0 to 1.2 it
+is RO and a write to it changes nothing.
 
 3.1 Descriptor queue
 --------------------
@@ -195,7 +198,34 @@ picture-done handshake has taken it. Completions come strictly in push order,
 even when a later picture finishes decoding first. Each completion raises
 IRQ_STATUS.DONE, raises ERROR when its status is not 0, updates DONE_COUNT and
 DONE_LAST and frees its queue entry. The pclk side sees the completion a few
-pclk cycles after the handshake.
+pclk cycles after the handshake, and counts it on one pclk edge, on which all
+of these registers change.
+
+3.3 DONE_COUNT clear
+--------------------
+
+From release 1.3 (ECO 1) a write to DONE_COUNT sets it to 0, so that software
+can restart the count without ``presetn``, which would also empty the queue and
+clear IRQ_STATUS. The written value is ignored, and the write completes without
+``apb_pslverr``, also while the core is in reset. DONE_LAST, IRQ_STATUS and the
+descriptor queue do not change on the write.
+
+The clear takes effect on the pclk edge that completes the write. When a
+completion is counted on or near that edge, DONE_COUNT reads as follows
+afterwards.
+
+=================================  ===========================================
+Completion counted                 DONE_COUNT after the write and completion
+=================================  ===========================================
+on an earlier edge                 0
+on the same edge                   1, because the completion counts after the
+                                   clear
+on a later edge                    1
+=================================  ===========================================
+
+DONE_LAST loads only when a completion is counted, never on the write. A clear
+before the first completion since ``presetn`` therefore leaves DONE_LAST at 0,
+also after ``presetn`` alone.
 
 4 Transfers
 ===========
