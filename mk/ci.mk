@@ -15,8 +15,9 @@ CI_JOBS              := 4
 CI_THREADS           := 3
 CI_TOP_THREADS       := 8
 TOP_FUNCTION_THREADS ?= $(THREADS)
+ECO1_FUNCTION_THREADS ?= $(THREADS)
 
-.PHONY: ci ci-lock ci-function-lane ci-function-top ci-early-lane ci-early-top
+.PHONY: ci ci-lock ci-function-lane ci-function-top ci-function-eco1 ci-early-lane ci-early-top
 
 ## ci                every check of a landing (the README's test command)
 ci:
@@ -25,7 +26,8 @@ ci:
 	@echo "CI: all checks passed"
 
 .PHONY: ci-checks
-ci-checks: ci-lock test-model ci-function-lane ci-function-top sim-top-internal sim-top-internal-fault \
+ci-checks: ci-lock test-model ci-function-lane ci-function-top ci-function-eco1 eco1-bench-fault \
+           sim-top-internal sim-top-internal-fault \
            ci-lane-gpl check-floorplan check-floorplan-fault ci-early-lane ci-early-top
 
 ## ci-lock           the locked limits are unchanged
@@ -39,6 +41,10 @@ ci-function-lane:
 ## ci-function-top   top design, bench and mutants by signoff
 ci-function-top:
 	signoff run signoff/fulnek.toml --only $(CI_FUNCTION_CHECKS) -j $(TOP_FUNCTION_THREADS) --out $(CI_OUT)/top-function
+
+## ci-function-eco1  ECO 1's bench, coverage and mutants on its patched copy
+ci-function-eco1: eco1-sources
+	signoff run signoff/fulnek_eco1.toml --only $(CI_FUNCTION_CHECKS) -j $(ECO1_FUNCTION_THREADS) --out $(CI_OUT)/eco1-function
 
 ## ci-early-lane     lane constraints on the placed database
 ci-early-lane: ci-lane-gpl
