@@ -309,7 +309,7 @@ SIGNOFF_PHASE_4     := records
 SIGNOFF_HANDOFF_STEPS := views views-accuracy views-accuracy-fault flat-timing flat-timing-fault flat-clock \
                          flat-clock-fault floorplan-routed floorplan-routed-fault ir-hierarchy ir-hierarchy-fault \
                          scan-sim scan-sim-fault xcheck xcheck-fault sim-top-long sim-top-internal sim-top-internal-fault
-SIGNOFF_HANDOFF_VARS  := TOP_RUN=$(ECO_RUN) $(ECO_SIM_VARS)
+SIGNOFF_HANDOFF_VARS  := TOP_RUN=$(ECO_RUN) SIM_SOURCE=$(ECO1_SRC_PATH)
 # The RC agreement and the driver rule also judge the top after ECO 1
 SIGNOFF_LONG_NET_LEVELS := lane top eco1
 
