@@ -138,3 +138,32 @@ reason = "a completion is held until the acknowledge returns and is taken into t
 # Layout of the ECO
 # ------------------------------------------------------------------
 
+# The ECO is made in metal on the base top's spare cells, so every base
+# layer, the ports, pins and outline and the clock tree stay as the base
+# top left them
+[frozen]
+start  = "build/flow/top/results/ihp-sg13g2/fulnek/$top/6_final.odb"
+keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "ECO 1 reconnects spare cells of the base top in metal only"
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+# The touched nets, the spares' tie nets that lose pins, and the nets
+# that the router moved besides them in the trial ECO (run E1)
+[[goal]]
+figure = "nets_rerouted"
+max    = 400
