@@ -428,7 +428,9 @@ detailed_route {*}$route_args
 # routed again; no diode cell is inserted
 for { set round 0 } { $round < 3 } { incr round } {
   set report $::env(REPORTS_DIR)/eco1_antenna_$round.rpt
-  check_antennas -report_file $report
+  if { [check_antennas -report_file $report] == 0 } {
+    break
+  }
   set violating {}
   set handle [open $report]
   foreach line [split [read $handle] "\n"] {
@@ -438,11 +440,17 @@ for { set round 0 } { $round < 3 } { incr round } {
   }
   close $handle
   if { [llength $violating] == 0 } {
-    break
+    error "ECO: antenna violations, but no net in $report"
   }
   global_route -start_incremental
   foreach name [lsort -unique $violating] {
     set net [$block findNet $name]
+    if { $net == "NULL" } {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if { $net == "NULL" } {
+      error "ECO: no net $name of $report"
+    }
     set sinks {}
     foreach iterm [$net getITerms] {
       if { [$iterm isInputSignal] } {
@@ -460,6 +468,8 @@ for { set round 0 } { $round < 3 } { incr round } {
   global_route -end_incremental
   detailed_route {*}$route_args
 }
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco1_antenna.rpt]
+puts "ECO antenna: $antennas nets over the ratio after routing"
 
 # ------------------------------------------------------------------
 # Results
