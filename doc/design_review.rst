@@ -478,3 +478,137 @@ items below. Each is given with its fix and the run or test that covers it.
        of a long net). The SRAMs' constant pins keep their own ties.
      - Lane runs L18 and the closing run of release 1.2 (runs/RC3.rst,
        section 3), CI's placed lane (``make check-floorplan``).
+
+7 Findings of the release-1.2 review
+====================================
+
+The review of release 1.2 (commit ``0fe3a36``, closing run T21) found the
+items below. Each is given with its fix and the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R8
+     - Neither level held a spare cell, so any change of function after
+       hand-off would need a new set of every mask.
+     - medium
+     - Spare groups at both levels after global placement, on a grid with a
+       group within 200 um of every point outside the macro bands; mix and
+       reach derived in doc/techsetup.rst, section 3.8.
+     - Runs L20 and T22 (runs/T22.rst), the closing run of release 1.3;
+       the layout pictures outline every group.
+   * - R9
+     - No functional change had been carried through the ECO path: no
+       patch, no ECO configuration, and ``frozen`` was not applicable at
+       either level.
+     - medium
+     - ECO 1 (a write clears DONE_COUNT): patches in eco/eco1/, the patched
+       RTL synthesised on its own, flow/eco/eco1.tcl on the base top's
+       routed database, and signoff/fulnek_eco1.toml with a ``[frozen]``
+       table and metal-only goals.
+     - ``signoff run signoff/fulnek_eco1.toml`` in the closing run;
+       ``make eco1-fault``, ``make eco1-plan-check`` and its fault run
+       (runs/E1.rst).
+   * - R10
+     - A write to DONE_COUNT in the same pclk cycle as a counted completion
+       had no stated outcome: the count could read 0 or 1 after it.
+     - medium
+     - The completion counts after the clear, so DONE_COUNT reads 1
+       (doc/interface.rst, section 3.3).
+     - The patched bench sweeps the clear from two pclk cycles before to two
+       after a completion and fails unless every offset is met (run apb);
+       ``make eco1-bench-fault``.
+   * - R11
+     - The top's routed setup fell from +0.603 ns (T18) to +0.482 ns (T21).
+       Nine of its ten worst paths start at ``m_axi_awready``, behind a
+       0.605 ns delay cell that the post-tree hold repair put on the port's
+       own net for one short hold path.
+     - low
+     - The post-tree repair keeps input ports' own nets, so a hold delay goes
+       on the branch that needs it (runs/P1.rst).
+     - Top run T22 and the closing run of release 1.3.
+   * - R12
+     - The lane's drop bound at default activity rose from 1.408% to 2.386%
+       on VSS, and its worst terminal had not been read.
+     - low
+     - None. The worst terminal sits on a VSS rail piece that the drop
+       solver joins to one via stack only, where two cells' ground stubs
+       meet across the rail; the grid there is complete (runs/P1.rst).
+     - ``make ir-hierarchy`` in every closing run.
+
+8 Findings on the plan of release 1.3
+=====================================
+
+The plan of release 1.3 (spare cells and ECO 1) was reviewed for faults at
+limits, errors and mode changes before its work began. The findings and
+their coverage are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13
+     - DONE_LAST (``done_tag``, ``done_status``) shares the gated clock of
+       DONE_COUNT and reloads the crossing's held data on every gated edge.
+       Opening the gate for the clearing write makes it unknown before the
+       first picture, reloads an old picture after ``presetn`` alone, and
+       samples changing data a cycle before a completion.
+     - high
+     - DONE_LAST loads only when a completion is counted: a hold
+       multiplexer on each of its 11 flops, counted in the patch plan
+       (runs/E1.rst).
+     - The patched bench: the clear before any picture, ``presetn`` alone
+       then the clear, and the clear swept across a completion, each
+       checking DONE_LAST.
+   * - R14
+     - An x1 spare driving the clear decode's 17 loads, or 11 new selects
+       on ``completion_valid``'s driver, routes well over 200 um, which the
+       long-net rule forbids and a metal-only change cannot resize.
+     - high
+     - Each group holds two ``sg13g2_buf_4`` and x2 logic. ECO 1 drives the
+       inverted clear and the completion through two spare buffers each,
+       at most 8 loads apiece, and the reach is derived from the rule
+       (doc/techsetup.rst, section 3.8).
+     - ``make long-nets`` on the ECO top, which judges every net of its
+       database over 200 um, new nets included, and ``make
+       long-nets-fault-eco``.
+   * - R15
+     - A bound on ``nets_rerouted`` taken from the patch plan alone cannot
+       hold: the router also moves neighbours and clock trunks, and the
+       spares' tie nets lose pins.
+     - medium
+     - The bound is the touched nets plus the tie nets plus what the trial
+       ECO's router moved besides them (run E1), stated with that reason in
+       signoff/fulnek_eco1.toml.
+     - The ``frozen`` and ``goals`` checks of ``fulnek_eco1`` in the closing
+       run.
+   * - R16
+     - A spare input that moves from its tie stub to a long net can break
+       the antenna rule, and the flow's answer, ``repair_antennas``, inserts
+       diodes, which breaks ``[frozen] base_layers``.
+     - medium
+     - Two antenna diodes in each spare group; ECO 1 connects them in metal
+       and inserts no cell.
+     - The ``antenna`` and ``frozen`` checks of ``fulnek_eco1``; ``make
+       eco1-fault`` (run ``extra_cell``).
+   * - R17
+     - A base-flow change after the spare commit gives the rebuilt base new
+       placement and net names, so the ECO's spare choice, bound and timing
+       no longer describe it.
+     - medium
+     - The review fixes of section 7 landed before the spares, and the spare
+       commit is the last base-flow commit. The spares that ECO 1 uses are
+       committed as eco/eco1/spares.txt.
+     - ``make eco1-plan-check`` in the closing run, which builds the base
+       and the ECO from one commit, and its fault run.

@@ -356,6 +356,32 @@ if { $fault eq "extra_cell" } {
   $extra setPlacementStatus PLACED
 }
 
+# A tie net whose every spare input was taken keeps only its tie's
+# output, which the router cannot route (DRT-0222), so the net is taken
+# away and the tie's output is left open like a spare's
+set emptied 0
+foreach name [dict keys $::eco_touched] {
+  set net [dict get $::eco_touched $name]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr loads
+    }
+  }
+  if { $loads == 0 && [regexp {^spare_r\d+_c\d+_tie\d+_net$} $name] } {
+    $net setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+      [$iterm getInst] setDoNotTouch 0
+      $iterm disconnect
+      [$iterm getInst] setDoNotTouch 1
+    }
+    odb::dbNet_destroy $net
+    dict unset ::eco_touched $name
+    incr emptied
+  }
+}
+puts "ECO: $emptied tie nets left without a load are taken away"
+
 # ------------------------------------------------------------------
 # Plan and its checks
 # ------------------------------------------------------------------
