@@ -61,7 +61,7 @@ eco1-fault: $(TOP_RESULTS)/6_final.odb
 	    status=0; $(TOP_ORFS) ECO_RESULTS=$(ECO_FAULTS)/$$fault ECO_FAULT=$$fault \
 	        RUN_SCRIPT=$(ROOT)/flow/eco/eco1.tcl RUN_LOG_NAME_STEM=eco1_fault_$$fault run \
 	        > $(ECO_FAULTS)/$$fault.log 2>&1 || status=$$?; \
-	    if [ $$status -ne 0 ] && grep -q "^ECO FAIL" $(ECO_FAULTS)/$$fault.log \
+	    if [ $$status -ne 0 ] && grep -q "ECO FAIL, [0-9]* misses" $(ECO_FAULTS)/$$fault.log \
 	        && grep -m 1 "^ECO MISS" $(ECO_FAULTS)/$$fault.log | grep -q "$$(case $$fault in \
 	            extra_cell) echo 'added';; moved_cell) echo 'moved';; fanout) echo 'loads';; esac)"; then \
 	        echo "eco1-fault $$fault: PASS, $$(grep -m 1 '^ECO MISS' $(ECO_FAULTS)/$$fault.log)"; \
