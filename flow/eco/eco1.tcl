@@ -197,6 +197,9 @@ foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# The router follows every change of a pin from here on
+global_route -start_incremental
+
 set gate      [eco_inst {^u_apb\.u_done_gate\.u_cell$}]
 set gate_pin  [eco_pin $gate GATE]
 set completion [$gate_pin getNet]
@@ -219,37 +222,50 @@ for { set bit 0 } { $bit < 3 } { incr bit } {
 # ------------------------------------------------------------------
 
 # write_access && index == 0x008: paddr[5] set, paddr[11:6] and
-# paddr[4:2] clear
+# paddr[4:2] clear. The decode sits by the APB input buffers and the
+# pready flop, whose x1 nets may only grow a short branch, and a spare
+# buffer carries the clear to the count 400 um away.
 set address {}
 foreach bit {11 10 9 8 7 6 5 4 3 2} {
   dict set address $bit [eco_port_net "apb_paddr\[$bit\]"]
 }
-set access_pins {}
-foreach port {apb_psel apb_penable apb_pwrite} {
-  foreach iterm [[eco_port_net $port] getITerms] {
-    lappend access_pins $iterm
+set drivers [list [eco_pin [eco_inst {^u_apb\.apb_pready\$_DFF_[A-Z0-9]+_$}] Q]]
+foreach net [concat [dict values $address] [eco_port_net apb_psel] [eco_port_net apb_penable] [eco_port_net apb_pwrite]] {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      lappend drivers $iterm
+    }
   }
 }
-lassign [eco_location $gate_pin] decode_x decode_y
+lassign [eco_centre $drivers] decode_x decode_y
 
-set high_clear [eco_gate sg13g2_nor4_1 address_high $decode_x $decode_y [list \
+# hi: paddr[11:8] clear; mid: paddr[7:6] clear or paddr[5] clear, which
+# the match's AND with paddr[5] then rules out; low: paddr[4:3] clear
+set high      [eco_gate sg13g2_nor4_1 address_high $decode_x $decode_y [list \
   A [dict get $address 11] B [dict get $address 10] C [dict get $address 9] D [dict get $address 8]]]
-set low_clear  [eco_gate sg13g2_nor4_1 address_low $decode_x $decode_y [list \
-  A [dict get $address 7] B [dict get $address 6] C [dict get $address 4] D [dict get $address 3]]]
-set bit2_low   [eco_gate sg13g2_inv_2 address_bit2_low $decode_x $decode_y [list A [dict get $address 2]]]
-set address_n  [eco_gate sg13g2_nand4_1 address_match_n $decode_x $decode_y [list \
-  A $high_clear B $low_clear C [dict get $address 5] D $bit2_low]]
-set write_n    [eco_gate sg13g2_nand4_1 write_access_n $decode_x $decode_y [list \
+set middle    [eco_gate sg13g2_o21ai_1 address_middle $decode_x $decode_y [list \
+  A1 [dict get $address 7] A2 [dict get $address 6] B1 [dict get $address 5]]]
+set low       [eco_gate sg13g2_a21oi_1 address_low $decode_x $decode_y [list \
+  A1 [dict get $address 4] A2 [dict get $address 4] B1 [dict get $address 3]]]
+set bit2_low  [eco_gate sg13g2_inv_2 address_bit2_low $decode_x $decode_y [list A [dict get $address 2]]]
+set upper     [eco_gate sg13g2_and2_2 address_upper $decode_x $decode_y [list A $high B $middle]]
+set lower     [eco_gate sg13g2_and2_2 address_lower $decode_x $decode_y [list A $low B $bit2_low]]
+set match     [eco_gate sg13g2_and2_2 address_match $decode_x $decode_y [list A $upper B $lower]]
+set address_n [eco_gate sg13g2_nand2_2 address_match_n $decode_x $decode_y [list A $match B [dict get $address 5]]]
+set write_n   [eco_gate sg13g2_nand4_1 write_access_n $decode_x $decode_y [list \
   A [eco_port_net apb_psel] B [eco_port_net apb_penable] C $pready D [eco_port_net apb_pwrite]]]
-set clear      [eco_gate sg13g2_nor2_2 done_clear $decode_x $decode_y [list A $address_n B $write_n]]
-set clear_low  [eco_gate sg13g2_inv_2 done_clear_n $decode_x $decode_y [list A $clear]]
+set decoded   [eco_gate sg13g2_nor2_2 done_clear_decoded $decode_x $decode_y [list A $address_n B $write_n]]
+set clear     [eco_gate sg13g2_buf_4 done_clear $decode_x $decode_y [list A $decoded]]
+
+lassign [eco_location $gate_pin] gate_x gate_y
+set clear_low [eco_gate sg13g2_inv_2 done_clear_n $gate_x $gate_y [list A $clear]]
 
 # ------------------------------------------------------------------
 # Clock gate enable
 # ------------------------------------------------------------------
 
-set enable_n [eco_gate sg13g2_nor2_2 done_enable_n $decode_x $decode_y [list A $completion B $clear]]
-set enable   [eco_gate sg13g2_inv_2 done_enable $decode_x $decode_y [list A $enable_n]]
+set enable_n [eco_gate sg13g2_nor2_2 done_enable_n $gate_x $gate_y [list A $completion B $clear]]
+set enable   [eco_gate sg13g2_inv_2 done_enable $gate_x $gate_y [list A $enable_n]]
 eco_connect $gate GATE $enable
 
 # ------------------------------------------------------------------
@@ -438,7 +454,6 @@ if { $misses > 0 } {
 # Routing and antennas
 # ------------------------------------------------------------------
 
-global_route -start_incremental
 foreach net [dict values $::eco_touched] {
   if { [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
