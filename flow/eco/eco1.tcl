@@ -373,30 +373,33 @@ if { $fault eq "extra_cell" } {
 }
 
 # A tie net whose every spare input was taken keeps only its tie's
-# output, which the router cannot route (DRT-0222), so the net is taken
-# away and the tie's output is left open like a spare's
-set emptied 0
-foreach name [dict keys $::eco_touched] {
-  set net [dict get $::eco_touched $name]
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      incr loads
-    }
-  }
-  if { $loads == 0 && [regexp {^spare_r\d+_c\d+_tie\d+_net$} $name] } {
-    $net setDoNotTouch 0
+# output. The router cannot route a net of one pin (DRT-0222, trial run
+# E1), and taking the net away leaves the tie unconnected, which counts
+# as a removed cell. The net stays, marked special, so that neither
+# router takes it.
+proc ::eco_hold_empty_ties { } {
+  set emptied 0
+  foreach name [dict keys $::eco_touched] {
+    set net [dict get $::eco_touched $name]
+    set loads 0
     foreach iterm [$net getITerms] {
-      [$iterm getInst] setDoNotTouch 0
-      $iterm disconnect
-      [$iterm getInst] setDoNotTouch 1
+      if { [$iterm isInputSignal] } {
+        incr loads
+      }
     }
-    odb::dbNet_destroy $net
-    dict unset ::eco_touched $name
-    incr emptied
+    if { $loads == 0 && [regexp {^spare_r\d+_c\d+_tie\d+_net$} $name] } {
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      $net setSpecial
+      dict unset ::eco_touched $name
+      incr emptied
+    }
   }
+  return $emptied
 }
-puts "ECO: $emptied tie nets left without a load are taken away"
+set emptied [eco_hold_empty_ties]
+puts "ECO: $emptied tie nets left without a load are kept unrouted"
 
 # ------------------------------------------------------------------
 # Plan and its checks
@@ -462,6 +465,11 @@ foreach net [dict values $::eco_touched] {
 global_connect
 global_route -end_incremental
 
+# The incremental route rewrites the guides of the nets it takes up,
+# the trunk and H-tree among them (trial run E1: six trunk nets open),
+# so their own guides go back before detailed routing
+source $::env(FULNEK_FLOW_DIR)/top/trunk_guides.tcl
+
 set route_args [list -verbose 1 -output_drc $::env(REPORTS_DIR)/eco1_route_drc.rpt]
 detailed_route {*}$route_args
 
@@ -506,6 +514,7 @@ for { set round 0 } { $round < 3 } { incr round } {
     }
     puts "ECO antenna: spare diode [$diode getName] on $name"
   }
+  eco_hold_empty_ties
   global_route -end_incremental
   detailed_route {*}$route_args
 }
