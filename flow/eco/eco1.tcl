@@ -465,10 +465,46 @@ foreach net [dict values $::eco_touched] {
 global_connect
 global_route -end_incremental
 
-# The incremental route rewrites the guides of the nets it takes up,
-# the trunk and H-tree among them (trial run E1: six trunk nets open),
-# so their own guides go back before detailed routing
-source $::env(FULNEK_FLOW_DIR)/top/trunk_guides.tcl
+# The detailed router reroutes the trunk and H-tree nets of a routed
+# top on its own and leaves them open (trial run E1: six of them open,
+# six Metal5 minimum-area errors). They are held as special nets, with
+# their shapes as special wires, while the changed nets are routed, and
+# then get their own wires back.
+proc ::eco_hold { net } {
+  set wire   [$net getWire]
+  set swire  [odb::dbSWire_create $net ROUTED]
+  set it     [odb::new_dbWirePathItr]
+  set path   [odb::new_dbWirePath]
+  set pshape [odb::new_dbWirePathShape]
+  $it begin $wire
+  while { [$it getNextPath $path] } {
+    while { [$it getNextShape $pshape] } {
+      set shape [$pshape cget -shape]
+      if { [$shape isVia] } {
+        set via [$shape getTechVia]
+        if { $via == "NULL" } {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] x y
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+          [$shape xMax] [$shape yMax] NONE
+      }
+    }
+  }
+  $wire detach
+  $net setSpecial
+  return [list $net $wire $swire]
+}
+
+set held {}
+foreach net [$block getNets] {
+  if { [string match clk_trunk_*_out [$net getName]] || [string match clk_htree_*_out [$net getName]] } {
+    lappend held [eco_hold $net]
+  }
+}
+puts "ECO: [llength $held] trunk and H-tree nets held"
 
 set route_args [list -verbose 1 -output_drc $::env(REPORTS_DIR)/eco1_route_drc.rpt]
 detailed_route {*}$route_args
@@ -518,6 +554,13 @@ for { set round 0 } { $round < 3 } { incr round } {
   global_route -end_incremental
   detailed_route {*}$route_args
 }
+foreach item $held {
+  lassign $item net wire swire
+  odb::dbSWire_destroy $swire
+  $net clearSpecial
+  $wire attach $net
+}
+
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco1_antenna.rpt]
 puts "ECO antenna: $antennas nets over the ratio after routing"
 
