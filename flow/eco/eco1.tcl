@@ -494,6 +494,9 @@ proc ::eco_hold { net } {
     }
   }
   $wire detach
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
   $net setSpecial
   return [list $net $wire $swire]
 }
