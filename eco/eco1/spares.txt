@@ -1,14 +1,19 @@
 # Spares used by ECO 1, written by flow/eco/eco1.tcl (make eco1-route)
 spare                                kind             function                                x_um      y_um  from_um
-spare_r0_c2_19_sg13g2_nor4_1         sg13g2_nor4_1    address_high                          522.24   1651.86      8.7
-spare_r1_c2_19_sg13g2_nor4_1         sg13g2_nor4_1    address_low                           522.72   1769.04    122.9
-spare_r0_c2_20_sg13g2_inv_2          sg13g2_inv_2     address_bit2_low                      523.20   1666.98     21.3
-spare_r0_c2_18_sg13g2_nand4_1        sg13g2_nand4_1   address_match_n                       511.20   1651.86      5.8
-spare_r1_c2_18_sg13g2_nand4_1        sg13g2_nand4_1   write_access_n                        516.00   1769.04    116.2
-spare_r0_c2_15_sg13g2_nor2_2         sg13g2_nor2_2    done_clear                            501.12   1655.64     16.2
-spare_r0_c2_21_sg13g2_inv_2          sg13g2_inv_2     done_clear_n                          527.52   1666.98     25.7
-spare_r1_c2_15_sg13g2_nor2_2         sg13g2_nor2_2    done_enable_n                         504.48   1765.26    122.5
-spare_r1_c2_21_sg13g2_inv_2          sg13g2_inv_2     done_enable                           529.44   1765.26    125.9
+spare_r0_c0_19_sg13g2_nor4_1         sg13g2_nor4_1    address_high                          129.12   1655.64     82.7
+spare_r0_c0_17_sg13g2_o21ai_1        sg13g2_o21ai_1   address_middle                        121.44   1655.64     75.0
+spare_r0_c0_16_sg13g2_a21oi_1        sg13g2_a21oi_1   address_low                           117.12   1655.64     70.7
+spare_r0_c0_21_sg13g2_inv_2          sg13g2_inv_2     address_bit2_low                      132.00   1655.64     85.6
+spare_r0_c0_8_sg13g2_and2_2          sg13g2_and2_2    address_upper                          96.00   1651.86     45.8
+spare_r0_c0_11_sg13g2_and2_2         sg13g2_and2_2    address_lower                         105.12   1651.86     54.9
+spare_r0_c0_13_sg13g2_and2_2         sg13g2_and2_2    address_match                         108.00   1651.86     57.8
+spare_r0_c0_14_sg13g2_nand2_2        sg13g2_nand2_2   address_match_n                       115.68   1651.86     65.5
+spare_r0_c0_18_sg13g2_nand4_1        sg13g2_nand4_1   write_access_n                        124.80   1651.86     74.6
+spare_r0_c0_15_sg13g2_nor2_2         sg13g2_nor2_2    done_clear_decoded                    111.36   1655.64     64.9
+spare_r0_c0_1_sg13g2_buf_4           sg13g2_buf_4     done_clear                             72.00   1651.86     21.8
+spare_r0_c2_20_sg13g2_inv_2          sg13g2_inv_2     done_clear_n                          523.20   1666.98     21.3
+spare_r0_c2_15_sg13g2_nor2_2         sg13g2_nor2_2    done_enable_n                         501.12   1655.64     16.2
+spare_r0_c2_21_sg13g2_inv_2          sg13g2_inv_2     done_enable                           527.52   1666.98     25.7
 spare_r0_c2_9_sg13g2_and2_2          sg13g2_and2_2    count_clear_6                         481.92   1666.98      5.9
 spare_r0_c2_10_sg13g2_and2_2         sg13g2_and2_2    count_clear_7                         508.32   1651.86     14.4
 spare_r0_c2_11_sg13g2_and2_2         sg13g2_and2_2    count_clear_8                         497.76   1655.64     19.6
@@ -40,4 +45,3 @@ spare_r0_c2_4_sg13g2_mux2_2          sg13g2_mux2_2    done_tag_next_1           
 spare_r0_c2_2_sg13g2_mux2_2          sg13g2_mux2_2    done_tag_next_2                       452.64   1663.20    171.1
 spare_r0_c3_0_sg13g2_buf_4           sg13g2_buf_4     completion_0                          637.92   1648.08     81.0
 spare_r0_c3_1_sg13g2_buf_4           sg13g2_buf_4     completion_1                          641.76   1648.08     37.5
-spare_r0_c1_22_sg13g2_antennanp      sg13g2_antennanp antenna_net938                        317.28   1655.64     89.1
