@@ -203,7 +203,6 @@ global_route -start_incremental
 set gate      [eco_inst {^u_apb\.u_done_gate\.u_cell$}]
 set gate_pin  [eco_pin $gate GATE]
 set completion [$gate_pin getNet]
-set pready    [[eco_pin [eco_inst {^u_apb\.apb_pready\$_DFF_[A-Z0-9]+_$}] Q] getNet]
 
 set count_flops {}
 for { set bit 0 } { $bit < 16 } { incr bit } {
@@ -222,40 +221,52 @@ for { set bit 0 } { $bit < 3 } { incr bit } {
 # ------------------------------------------------------------------
 
 # write_access && index == 0x008: paddr[5] set, paddr[11:6] and
-# paddr[4:2] clear. The decode sits by the APB input buffers and the
-# pready flop, whose x1 nets may only grow a short branch, and a spare
-# buffer carries the clear to the count 400 um away.
+# paddr[4:2] clear. The APB input buffers are x1 cells, and their nets
+# may only grow a short branch, so each part of the decode sits in the
+# group beside the buffers it reads: paddr[4] and paddr[5] come from
+# buffers 350 um east of the others (trial run E1). Outputs of x1 spares
+# stay in their group, and one spare buffer carries the clear to the
+# count 400 um away.
 set address {}
 foreach bit {11 10 9 8 7 6 5 4 3 2} {
   dict set address $bit [eco_port_net "apb_paddr\[$bit\]"]
 }
-set drivers [list [eco_pin [eco_inst {^u_apb\.apb_pready\$_DFF_[A-Z0-9]+_$}] Q]]
-foreach net [concat [dict values $address] [eco_port_net apb_psel] [eco_port_net apb_penable] [eco_port_net apb_pwrite]] {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      lappend drivers $iterm
+set pready_pin [eco_pin [eco_inst {^u_apb\.apb_pready\$_DFF_[A-Z0-9]+_$}] Q]
+
+proc ::eco_driver_centre { nets extra } {
+  set drivers $extra
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        lappend drivers $iterm
+      }
     }
   }
+  return [eco_centre $drivers]
 }
-lassign [eco_centre $drivers] decode_x decode_y
+lassign [eco_driver_centre [list [dict get $address 11] [dict get $address 10] [dict get $address 9] \
+  [dict get $address 8] [dict get $address 7] [dict get $address 6] [eco_port_net apb_psel] \
+  [eco_port_net apb_penable] [eco_port_net apb_pwrite]] [list $pready_pin]] west_x west_y
+lassign [eco_driver_centre [list [dict get $address 5] [dict get $address 4]] {}] east_x east_y
 
-# hi: paddr[11:8] clear; mid: paddr[7:6] clear or paddr[5] clear, which
-# the match's AND with paddr[5] then rules out; low: paddr[4:3] clear
-set high      [eco_gate sg13g2_nor4_1 address_high $decode_x $decode_y [list \
-  A [dict get $address 11] B [dict get $address 10] C [dict get $address 9] D [dict get $address 8]]]
-set middle    [eco_gate sg13g2_o21ai_1 address_middle $decode_x $decode_y [list \
-  A1 [dict get $address 7] A2 [dict get $address 6] B1 [dict get $address 5]]]
-set low       [eco_gate sg13g2_a21oi_1 address_low $decode_x $decode_y [list \
+# East: paddr[4:2] clear and paddr[5] set
+set low       [eco_gate sg13g2_a21oi_1 address_low $east_x $east_y [list \
   A1 [dict get $address 4] A2 [dict get $address 4] B1 [dict get $address 3]]]
-set bit2_low  [eco_gate sg13g2_inv_2 address_bit2_low $decode_x $decode_y [list A [dict get $address 2]]]
-set upper     [eco_gate sg13g2_and2_2 address_upper $decode_x $decode_y [list A $high B $middle]]
-set lower     [eco_gate sg13g2_and2_2 address_lower $decode_x $decode_y [list A $low B $bit2_low]]
-set match     [eco_gate sg13g2_and2_2 address_match $decode_x $decode_y [list A $upper B $lower]]
-set address_n [eco_gate sg13g2_nand2_2 address_match_n $decode_x $decode_y [list A $match B [dict get $address 5]]]
-set write_n   [eco_gate sg13g2_nand4_1 write_access_n $decode_x $decode_y [list \
-  A [eco_port_net apb_psel] B [eco_port_net apb_penable] C $pready D [eco_port_net apb_pwrite]]]
-set decoded   [eco_gate sg13g2_nor2_2 done_clear_decoded $decode_x $decode_y [list A $address_n B $write_n]]
-set clear     [eco_gate sg13g2_buf_4 done_clear $decode_x $decode_y [list A $decoded]]
+set bit2_low  [eco_gate sg13g2_inv_2 address_bit2_low $east_x $east_y [list A [dict get $address 2]]]
+set low_set   [eco_gate sg13g2_and2_2 address_low_set $east_x $east_y [list A $low B [dict get $address 5]]]
+set east      [eco_gate sg13g2_and2_2 address_east $east_x $east_y [list A $low_set B $bit2_low]]
+
+# West: paddr[11:6] clear, the access, and the clear itself
+set high      [eco_gate sg13g2_nor4_1 address_high $west_x $west_y [list \
+  A [dict get $address 11] B [dict get $address 10] C [dict get $address 9] D [dict get $address 8]]]
+set middle    [eco_gate sg13g2_a21oi_1 address_middle $west_x $west_y [list \
+  A1 [dict get $address 7] A2 [dict get $address 7] B1 [dict get $address 6]]]
+set west      [eco_gate sg13g2_and2_2 address_west $west_x $west_y [list A $high B $middle]]
+set address_n [eco_gate sg13g2_nand2_2 address_match_n $west_x $west_y [list A $west B $east]]
+set write_n   [eco_gate sg13g2_nand4_1 write_access_n $west_x $west_y [list \
+  A [eco_port_net apb_psel] B [eco_port_net apb_penable] C [$pready_pin getNet] D [eco_port_net apb_pwrite]]]
+set decoded   [eco_gate sg13g2_nor2_2 done_clear_decoded $west_x $west_y [list A $address_n B $write_n]]
+set clear     [eco_gate sg13g2_buf_4 done_clear $west_x $west_y [list A $decoded]]
 
 lassign [eco_location $gate_pin] gate_x gate_y
 set clear_low [eco_gate sg13g2_inv_2 done_clear_n $gate_x $gate_y [list A $clear]]
