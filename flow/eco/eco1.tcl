@@ -104,9 +104,28 @@ proc ::eco_spare { master function x y { from_x "" } { from_y "" } } {
   return $best
 }
 
-# Spares of one kind for several requests {function x y}: the closest
-# pair of request and free spare is taken first, so that no request is
-# left with only a far spare because an earlier one took its neighbour
+# Spares of one kind for several requests {function x y}. The longest
+# distance is kept as short as a matching allows (trial run E1: taking
+# the closest pair first left one bit 221 um from its spare, and its x1
+# driver's net over 200 um), and each request then takes the closest
+# spare of that matching.
+proc ::eco_match { request order edges limit visited_name match_name } {
+  upvar $visited_name visited
+  upvar $match_name match
+  foreach candidate [dict get $order $request] {
+    if { [dict get $edges $request $candidate] > $limit || [dict exists $visited $candidate] } {
+      continue
+    }
+    dict set visited $candidate 1
+    if { ![dict exists $match $candidate]
+         || [eco_match [dict get $match $candidate] $order $edges $limit visited match] } {
+      dict set match $candidate $request
+      return 1
+    }
+  }
+  return 0
+}
+
 proc ::eco_spares { master requests } {
   set free {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -115,27 +134,56 @@ proc ::eco_spares { master requests } {
       lappend free $inst
     }
   }
-  set chosen [dict create]
-  while { [llength $requests] > 0 } {
-    set best {}
+  set edges     [dict create]
+  set order     [dict create]
+  set distances {}
+  foreach request $requests {
+    lassign $request function x y
+    set ranked {}
+    foreach inst $free {
+      lassign [$inst getLocation] inst_x inst_y
+      set distance [expr { abs($inst_x - $x) + abs($inst_y - $y) }]
+      dict set edges $function $inst $distance
+      lappend ranked [list $distance $inst]
+      lappend distances $distance
+    }
+    dict set order $function [lmap item [lsort -integer -index 0 $ranked] { lindex $item 1 }]
+  }
+
+  # Shortest longest distance at which every request is matched
+  set distances [lsort -integer -unique $distances]
+  set low  0
+  set high [expr { [llength $distances] - 1 }]
+  set best ""
+  while { $low <= $high } {
+    set middle [expr { ($low + $high) / 2 }]
+    set limit  [lindex $distances $middle]
+    set match  [dict create]
+    set matched 0
     foreach request $requests {
-      lassign $request function x y
-      foreach inst $free {
-        lassign [$inst getLocation] inst_x inst_y
-        set distance [expr { abs($inst_x - $x) + abs($inst_y - $y) }]
-        if { $best eq "" || $distance < [lindex $best 0] } {
-          set best [list $distance $request $inst]
-        }
+      set visited [dict create]
+      incr matched [eco_match [lindex $request 0] $order $edges $limit visited match]
+    }
+    if { $matched == [llength $requests] } {
+      set best $match
+      set high [expr { $middle - 1 }]
+    } else {
+      set low [expr { $middle + 1 }]
+    }
+  }
+  if { $best eq "" } {
+    error "ECO: no spare $master left for [llength $requests] requests"
+  }
+
+  set chosen [dict create]
+  dict for { inst function } $best {
+    foreach request $requests {
+      if { [lindex $request 0] eq $function } {
+        lassign $request function x y
       }
     }
-    if { $best eq "" } {
-      error "ECO: no spare $master left for [llength $requests] requests"
-    }
-    lassign $best distance request inst
-    lassign $request function x y
-    dict set chosen $function [eco_spare $master $function [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1] $x $y]
-    set requests [lsearch -all -inline -not -exact $requests $request]
-    set free [lsearch -all -inline -not -exact $free $inst]
+    lassign [$inst getLocation] inst_x inst_y
+    dict set chosen $function [eco_spare $master $function $inst_x $inst_y $x $y]
   }
   return $chosen
 }
