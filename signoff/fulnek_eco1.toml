@@ -162,10 +162,10 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# The touched nets (108, the tie nets that lost pins among them), the 9
+# The touched nets (112, the tie nets that lost pins among them), the 7
 # tie nets left with no load, which lose their wires, and the 388 nets
-# that the router moved besides them in trial run E1: 505 in all. The
-# bound leaves 15 more.
+# that the router moved besides them in trial run E1: 507 in all. The
+# bound leaves 13 more.
 [[goal]]
 figure = "nets_rerouted"
 max    = 520
