@@ -157,12 +157,43 @@ trial). ``make eco1-fault`` stopped the script on an added cell, a moved
 cell and a net over the fanout limit, and ``make eco1-plan-check-fault``
 caught a plan with one spare moved to another group.
 
+**Patched paths.** ``make eco1-paths`` times the 28 endpoints that the
+ECO changes (the D pins of DONE_COUNT and DONE_LAST and the clock gate's
+enable) in flat sessions of the base top and of the ECO top, each with
+its own extraction and the lane's netlist and SPEF. The table gives the
+worst of them and three single endpoints (build/eco1-paths of the trial).
+
+==========================================  ================  ================
+Endpoint                                    T22 (before)      E1g (after)
+==========================================  ================  ================
+Worst setup, slow corner                    +7.711 ns         +7.359 ns
+Worst hold, fast corner                     +0.240 ns         +0.284 ns
+``u_done_gate.u_cell/GATE``, setup          +17.651 ns        +9.110 ns
+``done_count[1]/D``, setup                  +18.738 ns        +8.976 ns
+``done_tag[0]/D``, setup                    +7.781 ns         +7.559 ns
+==========================================  ================  ================
+
+The worst setup path after the ECO is the crossing's held data into
+DONE_LAST through its new hold multiplexer, timed by the crossing's
+8.62 ns bound:
+
+.. code-block:: text
+
+   0.333    0.333 v u_completion_cdc.dst_data[10]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+   0.206    0.539 v long_place_56513208/X (sg13g2_buf_4)
+   0.326    0.887 v spare_r0_c2_4_sg13g2_mux2_2/X (sg13g2_mux2_2)
+   0.004    0.891 v u_apb.done_status[2]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+            7.359   slack (MET)
+
+The clearing write's paths start at the APB inputs, 8 ns after pclk, and
+run through the decode by the input buffers and the spare buffer to the
+count; they keep about 9 ns of a 20 ns period.
+
 5 Not checked in E1
-===================
+====================
 
 DRC ran on attempt b, where it failed on the six trunk errors above, and
 on attempt e, which passed DRC (3 of 3 items) and LVS (12 of 12,
 build/signoff/eco1-E1e-decks). Attempts f and g, which moved only the
 decode and the matching of spares, were not taken through DRC or LVS;
-the closing run does that. The timing of the patched paths before and
-after is given from the closing run in runs/T23.rst.
+the closing run does that.
