@@ -151,6 +151,15 @@ T21    L19     placed     +0.914    0.000     +3.205    -0.533     n/a       n/a
 T21    L19     cts        +0.551    0.000     +2.894    +0.065     n/a       n/a    n/a     n/a        n/a
 T21    L19     grt        +0.447    0.000     +2.865    +0.059     0         n/a    n/a     n/a        n/a
 T21    L19     routed     +0.482    0.000     +2.872    +0.038     0         0      26,092  581,160    85.1%
+L20    own     placed     +0.949    0.000     +3.900    -0.506     n/a       n/a    n/a     n/a        n/a
+L20    own     cts        +0.898    0.000     +3.732    +0.080     n/a       n/a    n/a     n/a        n/a
+L20    own     grt        +0.859    0.000     +3.746    +0.075     0         n/a    n/a     n/a        n/a
+L20    own     eco        +0.864    0.000     +3.907    +0.052     0         0      27,250  507,183    52.9%
+T22    L20     placed     +1.084    0.000     +3.220    -0.526     n/a       n/a    n/a     n/a        n/a
+T22    L20     cts        +0.634    0.000     +2.938    +0.047     n/a       n/a    n/a     n/a        n/a
+T22    L20     grt        +0.682    0.000     +2.961    +0.067     0         n/a    n/a     n/a        n/a
+T22    L20     routed     +0.614    0.000     +2.935    +0.038     0         0      27,419  597,451    85.3%
+E1     L20     routed     +0.613    0.000     +2.935    +0.035     0         n/a    27,419  597,451    85.3%
 =====  ======  =========  ========  ========  ========  =========  ========  =====  ======  =========  =====
 
 Cells and area are the standard cells of the level itself. Utilization
@@ -222,6 +231,12 @@ equal final databases at both levels. From L16 and T17 on, the global-route row 
 coupling-aware estimate of runs/RC2.rst; the per-layer table gave +0.238
 and +0.509 ns there, as in L15 and T16. T13 started from T12's placement, and T15 from
 T14's floorplan.
+
+L20 and T22 are the base of release 1.3, with spare cells and the post-tree
+repair that keeps input ports' nets (runs/T22.rst); their routed rows are
+the sign-off command's on the trial build. E1 is ECO 1 on T22, attempt g of
+runs/E1.rst: the same cells in the same places, 507 nets rerouted; its DRC
+column was not run on that attempt.
 
 L18, T19 and T20 are the first runs of release 1.2's flow (runs/RC3.rst):
 repeaters on the lane, strong drivers on long nets and shared reset ties.
