@@ -17,11 +17,21 @@ control over APB3 on ``pclk``. Its ports, registers and transfer rules are
 given in the interface specification, and its floorplan and budgets in the
 specification, sections 7 and 8.
 
+The block of release 1.3 is the top after ECO 1 (sign-off configuration
+``fulnek_eco1``, flow variant ``main-eco1``), made in metal on the spare
+cells of the base top. ECO 1 makes a write to DONE_COUNT clear it (interface
+specification, section 3.3). In releases 1.0 to 1.2 DONE_COUNT is read-only
+and a write to it changes nothing, so software that writes it must expect the
+clear from release 1.3 on. The ECO adds, removes, moves and resizes no cell,
+so the outline, the pins and the lane placements are those of the base top.
+
 2 Views
 =======
 
 ``make views`` writes the views below from the final databases of both
-levels into ``build/views``. The chip uses those of ``fulnek``. The views of
+levels into ``build/views``. The top's views are written from the top after
+ECO 1 (flow variant ``main-eco1``), and the lane's from its final database
+(flow variant ``main-eco``). The chip uses those of ``fulnek``. The views of
 ``fulnek_lane`` are handed over as well, for flat analysis across the
 hierarchy. Nothing under ``build/views`` is committed. Its ``manifest.txt``
 is generated with the views and lists each file with its flow variant,
@@ -65,6 +75,26 @@ The views are made as follows.
   routed top at the slow corner and written out again. Each port budget then
   names its reference register (section 4), and the file can be read
   without the sign-off set-up's scripts.
+
+From release 1.3 both levels contain spare cells (technology set-up,
+section 3.8), which stand in the netlists and the GDS like any other cell.
+Their instance names begin with ``spare_r`` (for example
+``spare_r0_c0_1_sg13g2_mux2_2``). Every input of an unused spare is tied
+low through a ``sg13g2_tielo`` of its own group, and its output is
+unconnected. The counts below are those of the closing run's databases
+(lane L21, top E2), ties included.
+
+=====  ======  ======  ====  ======================================
+Level  Groups  Cells   Used  Cell kinds
+=====  ======  ======  ====  ======================================
+Lane   30      270     0     7 logic kinds and the diode, 60 ties
+Top    42      1,302   45    10 logic kinds and the diode, 294 ties
+=====  ======  ======  ====  ======================================
+
+The 45 spares of ECO 1 are listed in eco/eco1/spares.txt with their
+functions. A chip-level check that lists cells with an unconnected output
+will list the unused spares. They must be kept, because a later metal ECO
+is made on them.
 
 The technology set-up (scripts, don't-use list, RC tables and stage margins) is
 handed over with the views as the flow defaults for the next blocks.
@@ -336,8 +366,9 @@ without a response. No burst crosses a 4 KB boundary.
 ======
 
 The outline of ``fulnek`` is 4127.04 um by 2063.88 um. Its signal pins lie
-on the edges and layers below, as the LEF view of the closing run T21 gives
-them, at the same positions as on T16. Positions count from the southwest
+on the edges and layers below, as the LEF view of the closing run of release
+1.3 gives them (top E2, after ECO 1), at the same positions as on T16 and
+T21. Positions count from the southwest
 corner, along the edge, at the pin's centre.
 
 ====================  =====  ======  ======  ====================  ===========
@@ -355,8 +386,8 @@ scan chain 16         2      west    Metal3  y 1690.50 to 2021.46  0.72 x 0.20
 scan chains 8 to 15   16     east    Metal3  y 1556.94 to 1573.74  0.72 x 0.20
 ====================  =====  ======  ======  ====================  ===========
 
-The lane, 994.08 um by 1553.58 um on L19, has every signal pin on its north
-edge on Metal4, facing the top's strip.
+The lane, 994.08 um by 1553.58 um on L21 as on L19, has every signal pin
+on its north edge on Metal4, facing the top's strip.
 
 9 Power and layers
 ==================
@@ -365,7 +396,7 @@ The supplies are ``VDD`` and ``VSS``, with the block's supply pins on
 TopMetal2. The block routes signals on Metal1 to TopMetal1 and carries its
 grid straps on TopMetal2 over the whole block, so chip-level wiring must not
 cross it. The supply pins are the horizontal straps below, as the LEF view
-of T21 gives them. Each runs across the full width of the block, except the
+of E2 gives them, unchanged from T21. Each runs across the full width of the block, except the
 lowest VDD strap, which starts 16.7 um from the west edge.
 
 ======  =========  ======  ==========  ==========  ===========================
@@ -376,7 +407,8 @@ VSS     TopMetal2  28      2.2         75.6        12.5, then 88.1 to 2053.7
 ======  =========  ======  ==========  ==========  ===========================
 
 The lanes' supply pins are 13 vertical TopMetal1 straps per rail, 2.2 um wide
-at a pitch of 75.6 um (L19), which the top's TopMetal2 straps join.
+at a pitch of 75.6 um (L21, as on L19), which the top's TopMetal2 straps
+join.
 
 The static IR drop inside the block is at most 3% per rail, counted from
 its supply pins and shared as 2.0% inside each lane and 1.0% at the top level.
