@@ -176,22 +176,23 @@ the clock port and add the reference register's arrival. That arrival is
 taken late for ``-max`` and early for ``-min`` delays, as the timer does
 with a reference pin. The input delay is then the budget plus the arrival,
 and the output delay the budget less it. The arrivals on the closing run
-T21 of release 1.2 and its lane L19 are given below, from ``make
-views-accuracy``, whose netlist sessions name the reference register. (On
-T16 the top's clk reference arrived at 3.772 and 4.169 ns slow, 1.664 and
-1.839 ns fast; the lane's at 1.603 and 1.772 ns slow, 0.702 and 0.776 ns
-fast.)
+of release 1.3, on the top after ECO 1 (E2) and on lane L21, are given
+below, from ``make views-accuracy``, whose netlist sessions name the
+reference register. The reference register is chosen again on each run,
+so it moves between runs. (On T21 the top's clk reference arrived at 3.847
+and 4.252 ns slow, 1.710 and 1.890 ns fast; the lane's at 1.581 and 1.748
+ns slow, 0.692 and 0.764 ns fast.)
 
-===========  =======  ======  ==========  ==========  ==================================================
+===========  =======  ======  ==========  ==========  =======================================================
 Level        Clock    Corner  Early (ns)  Late (ns)   Reference register
-===========  =======  ======  ==========  ==========  ==================================================
-fulnek       clk      slow    3.847       4.252       ``u_lane0/g_stream[0].u_neighbour.write_word[7]``
-fulnek       clk      fast    1.710       1.890       ``u_lane2/u_decoder.stage2_next_one[16]``
-fulnek       pclk     slow    0.994       1.098       ``u_apb.done_status[0]``
-fulnek       pclk     fast    0.424       0.468       ``u_apb.done_tag[7]``
-fulnek_lane  clk      slow    1.581       1.748       ``g_stream[0].slice_width[1]``
-fulnek_lane  clk      fast    0.692       0.764       ``g_stream[1].u_neighbour.write_word[55]``
-===========  =======  ======  ==========  ==========  ==================================================
+===========  =======  ======  ==========  ==========  =======================================================
+fulnek       clk      slow    3.841       4.245       ``u_lane1/g_stream[0].u_neighbour.head[51]``
+fulnek       clk      fast    1.698       1.876       ``u_lane0/g_stream[0].u_neighbour.stage1_parent_tag[7]``
+fulnek       pclk     slow    1.010       1.116       ``u_apb.done_tag[6]``
+fulnek       pclk     fast    0.430       0.476       ``u_apb.done_tag[6]``
+fulnek_lane  clk      slow    1.617       1.787       ``g_stream[0].u_neighbour.parent_write_data[19]``
+fulnek_lane  clk      fast    0.707       0.782       ``g_stream[1].u_neighbour.fifo[26]``
+===========  =======  ======  ==========  ==========  =======================================================
 
 5 Timing models
 ===============
@@ -233,28 +234,33 @@ alone in a wrapper whose ports take the SDC's budgets, driving cells, loads
 and derates, with the reference register's arrival of section 4 added to
 each delay. The netlist is timed with the same SDC, the top linked flat
 with its four lanes as ``flow/signoff/flat_timing.tcl`` links them. The
-tables below give the worst slack of each interface in the closing run T21
-of release 1.2 (lane L19), setup at the slow corner and hold at the fast one, in
-functional mode. A positive difference means that the model reads more
-slack than the netlist. In shift mode every difference is the same to
-within 0.3 ps. The check allows 20 ps and passed; its fault run, a lane
-model written without driving cells, was caught at up to 108 ps.
+tables below give the worst slack of each interface in the closing run of
+release 1.3, on the top after ECO 1 (E2) with lane L21, setup at the slow
+corner and hold at the fast one, in functional mode. A positive difference
+means that the model reads more slack than the netlist. In shift mode every
+difference is the same to within 0.1 ps. The check allows 20 ps and passed
+(``ACCURACY PASS, every difference within 20 ps``); its fault run, a lane
+model written without driving cells, was caught at up to 111.0 ps.
 
 ==========  ===  ========  ========  ========  ========  ========  ========
 Interface   Dir  Setup     Setup     Diff      Hold      Hold      Diff
                  netlist   model     (ps)      netlist   model     (ps)
 ==========  ===  ========  ========  ========  ========  ========  ========
-m_axi_*     in   +0.403    +0.403    -0.5      +0.118    +0.119    +0.5
-m_axi_*     out  +1.078    +1.079    +0.7      +0.107    +0.106    -0.6
-apb_*       in   +7.994    +7.991    -2.6      +0.081    +0.081    -0.7
-apb_*       out  +10.880   +10.883   +3.0      +0.140    +0.138    -2.8
-irq         out  +15.114   +15.117   +2.9      +0.341    +0.338    -2.8
-pic_done_*  in   +1.225    +1.224    -0.1      +0.463    +0.464    +0.4
-pic_done_*  out  +2.509    +2.510    +0.6      +0.605    +0.605    -0.6
+m_axi_*     in   +0.541    +0.541    -0.2      +0.131    +0.131    +0.6
+m_axi_*     out  +1.203    +1.203    +0.6      +0.101    +0.101    -0.7
+apb_*       in   +7.746    +7.743    -2.7      +0.088    +0.087    -0.9
+apb_*       out  +10.889   +10.892   +3.1      +0.140    +0.137    -2.9
+irq         out  +15.299   +15.302   +3.1      +0.242    +0.239    -2.8
+pic_done_*  in   +1.211    +1.211    -0.1      +0.459    +0.460    +0.4
+pic_done_*  out  +2.661    +2.661    +0.5      +0.521    +0.520    -0.7
 ==========  ===  ========  ========  ========  ========  ========  ========
 
-The top's ``m_axi_*`` inputs read 0.225 ns less setup slack than on T16
-(+0.628 ns), and the AXI outputs and ``pic_done_*`` more.
+The top's ``m_axi_*`` inputs read +0.541 ns of setup slack, 0.138 ns more
+than on T21 (+0.403 ns) and 0.087 ns less than on T16 (+0.628 ns). The
+``apb_*`` inputs read 0.248 ns less than on T21 (+7.994 ns). Their worst
+path runs from ``apb_paddr[8]``, an input of the address decode that ECO 1
+extends, to the read data register ``u_apb.apb_prdata[18]``. Whether the
+decode's added load accounts for the change was not analysed.
 
 The lane's model was compared in the same way at its own ports.
 
@@ -262,17 +268,18 @@ The lane's model was compared in the same way at its own ports.
 Interface   Dir  Setup     Setup     Diff      Hold      Hold      Diff
                  netlist   model     (ps)      netlist   model     (ps)
 ==========  ===  ========  ========  ========  ========  ========  ========
-slc_*       in   +3.472    +3.459    -13.2     +0.099    +0.112    +13.1
-slc_*       out  +4.324    +4.338    +14.8     +0.163    +0.151    -12.1
-in_*        in   +3.412    +3.400    -12.1     +0.267    +0.280    +13.2
-in_*        out  +4.275    +4.290    +14.8     +0.160    +0.148    -12.0
-out_*       in   +3.556    +3.542    -13.2     +0.213    +0.227    +13.2
-out_*       out  +4.227    +4.242    +14.8     +0.156    +0.144    -12.0
-rst_n       in   +2.432    +2.419    -13.1     +0.166    +0.179    +13.0
+slc_*       in   +3.482    +3.468    -13.3     +0.125    +0.138    +13.3
+slc_*       out  +4.331    +4.346    +15.0     +0.156    +0.144    -12.1
+in_*        in   +3.460    +3.447    -13.3     +0.270    +0.283    +13.2
+in_*        out  +4.288    +4.303    +14.9     +0.151    +0.139    -12.1
+out_*       in   +3.540    +3.526    -13.4     +0.274    +0.287    +13.1
+out_*       out  +4.358    +4.373    +15.0     +0.106    +0.094    -12.2
+rst_n       in   +2.396    +2.383    -13.3     +0.175    +0.188    +13.1
 ==========  ===  ========  ========  ========  ========  ========  ========
 
-The top's model agrees within 3.0 ps in functional mode and 3.2 ps in
-shift mode (T16: 3.5 and 3.7 ps). The lane's shows one shift of the clock, 12 to 15 ps: every
+The top's model agrees within 3.1 ps in functional mode and 3.2 ps in
+shift mode (T21: 3.0 and 3.2 ps, T16: 3.5 and 3.7 ps). The lane's shows one
+shift of the clock, 12 to 15 ps: every
 input reads less setup slack and every output more, with the signs
 reversed at hold. The model's ``clk`` pin is a lumped capacitance, where
 the netlist has the 0.11 pF clock net with its resistance, and the
