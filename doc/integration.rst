@@ -119,33 +119,37 @@ The NoC and the wavelet synthesis block must be balanced to the same insertion
 delay, because the port budgets of section 4 count from the mean clock arrival
 on either side.
 
-The arrivals below were measured on the closing run T21 of release 1.2
-(lane L19), flat across the hierarchy from both levels' netlists and SPEF,
-with a ``sg13g2_buf_4`` driving the clock port (``make flat-clock`` at the
-slow corner, ``make flat-clock-corners`` at the typical and fast ones, run
-on the closing run's build after it). Latest, earliest and mean are late
-arrivals with the 5% derate at every flop and SRAM clock pin, as the
-specification's limits count them; the mean is taken over all of them. The
-skew column is the spread, latest less earliest.
+The arrivals below were measured flat across the hierarchy from both
+levels' netlists and SPEF, with a ``sg13g2_buf_4`` driving the clock port.
+The slow corner is from ``make flat-clock`` in the closing run of release
+1.3, on the top after ECO 1 (E2) with lane L21. The closing run does not
+run ``make flat-clock-corners``, so the typical and fast rows are still
+those of the closing run T21 of release 1.2 (lane L19), run on its build
+after it. Latest, earliest and mean are late arrivals with the 5% derate at
+every flop and SRAM clock pin, as the specification's limits count them;
+the mean is taken over all of them. The skew column is the spread, latest
+less earliest.
 
-=======  ======  =========  =============  ===========  =========
-Clock    Corner  Mean (ns)  Earliest (ns)  Latest (ns)  Skew (ns)
-=======  ======  =========  =============  ===========  =========
-clk      slow    4.252      4.026          4.485        0.459
-clk      typ     2.731      2.571          2.892        0.321
-clk      fast    1.890      1.781          2.012        0.231
-pclk     slow    1.109      1.000          1.166        0.166
-pclk     typ     0.705      0.635          0.743        0.108
-pclk     fast    0.472      0.422          0.497        0.075
-=======  ======  =========  =============  ===========  =========
+=======  ======  =========  =============  ===========  =========  ========
+Clock    Corner  Mean (ns)  Earliest (ns)  Latest (ns)  Skew (ns)  Run
+=======  ======  =========  =============  ===========  =========  ========
+clk      slow    4.245      4.012          4.492        0.480      E2, L21
+clk      typ     2.731      2.571          2.892        0.321      T21, L19
+clk      fast    1.890      1.781          2.012        0.231      T21, L19
+pclk     slow    1.119      1.006          1.175        0.170      E2, L21
+pclk     typ     0.705      0.635          0.743        0.108      T21, L19
+pclk     fast    0.472      0.422          0.497        0.075      T21, L19
+=======  ======  =========  =============  ===========  =========  ========
 
 The clk figures cover 19,702 flop and SRAM clock pins and the pclk figures
-328 flops. The earliest clk sinks are registers of the top's output
-packers and write path (``g_packer[1]``, ``u_write``), and the latest are
-registers of the row store interface in ``u_lane0``. The port budgets count
-from one reference register near the mean, whose early and late arrivals
-section 4 gives. On T16 (release 1.0) the slow clk figures were 4.169,
-3.920, 4.430 and 0.510 ns.
+328 flops. The earliest clk sinks are registers of the top's prefetch
+buffer (``g_prefetch[1]``), and the latest is the clock pin of a row store
+SRAM in ``u_lane0`` (``g_stream[1].u_neighbour.u_row_store``). The port
+budgets count from one reference register near the mean, whose early and
+late arrivals section 4 gives. The slow clk figures were 4.252, 4.026,
+4.485 and 0.459 ns on T21, and 4.169, 3.920, 4.430 and 0.510 ns on T16
+(release 1.0). The spare cells are not on the clock tree, and ECO 1 holds
+the tree's 17 trunk and H-tree nets as the base top routed them.
 
 4 Port budgets
 ==============
