@@ -445,56 +445,66 @@ terminal of that lane are then added per rail. The timer's default activity
 on the inputs, propagated through the logic, is kept as a second bound and
 is reported but not judged. Both levels are fed at their own supply pins.
 
-The figures below are from the databases of the closing run T21 (lane
-L19), with the activity of its own workload run, at the typical corner.
+The figures below are from the closing run of release 1.3, on the
+databases of the top after ECO 1 (E2) and lane L21, with the activity of
+the run's own workload simulation of the patched RTL, at the typical
+corner (``make ir-hierarchy``).
 
 =================================  ==============  ================
 Figure                             Workload        Default activity
 =================================  ==============  ================
-Lane power, ``u_lane0``            36.75 mW        108.31 mW
-Lane power, ``u_lane1``            36.70 mW        108.31 mW
-Lane power, ``u_lane2``            36.61 mW        108.31 mW
-Lane power, ``u_lane3``            36.47 mW        108.31 mW
-Top power, own cells and SRAMs     23.07 mW        113.13 mW
-Block power, top and four lanes    169.60 mW       546.37 mW
-Lane drop, VDD                     0.474%          0.977%
-Lane drop, VSS                     0.503%          2.296%
-Top drop at a lane's pins, VDD     0.016%          0.048%
-Top drop at a lane's pins, VSS     0.030%          0.090%
-Sum, VDD                           0.490%          1.025%
-Sum, VSS                           0.534%          2.386%
-Annotated pins, each lane          5,713           none
-Annotated pins, top                8,748           none
+Lane power, ``u_lane0``            36.51 mW        107.94 mW
+Lane power, ``u_lane1``            36.46 mW        107.94 mW
+Lane power, ``u_lane2``            36.38 mW        107.94 mW
+Lane power, ``u_lane3``            36.24 mW        107.94 mW
+Top power, own cells and SRAMs     22.94 mW        115.03 mW
+Block power, top and four lanes    168.53 mW       546.79 mW
+Lane drop, VDD                     0.430%          0.775%
+Lane drop, VSS                     0.476%          1.418%
+Top drop at a lane's pins, VDD     0.016%          0.047%
+Top drop at a lane's pins, VSS     0.030%          0.089%
+Sum, VDD                           0.446%          0.823%
+Sum, VSS                           0.506%          1.508%
+Annotated pins, each lane          5,710           none
+Annotated pins, top                8,738           none
 =================================  ==============  ================
 
-Of the lane's 3,833 flops, 3,541 are found by name in the simulation, and
-4,366 of the top's 4,682. The others are elements of unpacked arrays, which
-synthesis renames, and state registers that it re-encodes. The top's count
-includes the lanes' ports.
+The check needs 3,258 annotated pins in each lane (85% of its 3,833 flops)
+and 3,979 at the top (85% of 4,682). On T21, 3,541 of the lane's flops and
+4,366 of the top's were found by name in the simulation. The others are
+elements of unpacked arrays, which synthesis renames, and state registers
+that it re-encodes. The top's count includes the lanes' ports. These
+counts were not taken again on the closing run of release 1.3.
 
-On T21 the sign-off command's ``ir`` check gives the lane 0.082% (0.987 mV,
-VDD) at 26.2 mW, from a gate-level simulation of the lane's own bench. With
-the default activity, ``make ir-hierarchy`` gives 27.9 times that figure, of
-which the power explains 4.1. At the workload it gives 0.503% (VSS), 6.1
-times the sign-off figure, of which the power explains 1.4 (36.75 against
-26.2 mW). A factor of about 4.4 remains. ``make ir-hierarchy`` does not
-report its power by group, so the split was compared on T16 only. There the
-lane's clock, register and SRAM power agreed with the sign-off's (12.3, 10.0
-and 0.98 mW against 12.2, 9.3 and 1.04 mW), since they are read from the
-workload at the clock gates, registers and SRAMs. The logic's power did not
-(12.5 against 3.2 mW), because most logic nets have no RTL name and take
-propagated activity, which treats the inputs of every gate as independent.
-T21's sign-off gives 12.5, 9.2, 1.04 and 3.5 mW for the four groups. The two
-analyses also place their worst terminals apart. On T21 ``make
-ir-hierarchy`` finds VSS worst in the arithmetic decoder's logic near (577,
-1180) um (6.040 mV) and VDD worst near (537, 1010) um (5.691 mV), where the
-sign-off's voltage files give 0.822 mV and 0.449 mV. The sign-off finds VDD
-worst at (270, 480) um, where ``make ir-hierarchy`` gives 0.538 mV. The mean
-terminal drop is close in both (0.17 to 0.18 mV here, 0.20 mV at sign-off).
-Since the means agree and the worst terminals do not, the remaining factor
-is local. It lies in where the current is drawn or in the two tools' grid
-models, and was not taken further apart. The judged figure, the larger, is
-the one given for the block.
+On L21 the sign-off command's ``ir`` check gives the lane 0.094% (1.132 mV,
+VDD) at 25.98 mW, from a gate-level simulation of the lane's own bench.
+With the default activity, ``make ir-hierarchy`` gives 15.0 times that
+figure, of which the power explains 4.2. At the workload it gives 0.476%
+(VSS), 5.0 times the sign-off figure, of which the power explains 1.4
+(36.51 against 25.98 mW). A factor of about 3.6 remains (4.4 on T21).
+``make ir-hierarchy`` does not report its power by group, so the split was
+compared on T16 only. There the lane's clock, register and SRAM power
+agreed with the sign-off's (12.3, 10.0 and 0.98 mW against 12.2, 9.3 and
+1.04 mW), since they are read from the workload at the clock gates,
+registers and SRAMs. The logic's power did not (12.5 against 3.2 mW),
+because most logic nets have no RTL name and take propagated activity,
+which treats the inputs of every gate as independent. L21's sign-off gives
+12.26, 9.20, 1.04 and 3.48 mW for the four groups (T21: 12.5, 9.2, 1.04
+and 3.5 mW).
+
+The two analyses agree on the worst VDD terminal of L21, at the clock
+buffer ``clkbuf_6_20_0_clk_regs`` near (906, 428) um, where ``make
+ir-hierarchy`` gives 5.157 mV and the sign-off 1.132 mV. They place the
+worst VSS terminal apart. ``make ir-hierarchy`` finds it near (576, 1202)
+um (5.714 mV), close to where it lay on T21, and the sign-off's voltage
+file gives 0.496 mV there. The sign-off finds it at the clock buffer
+``clkbuf_6_16_0_clk_regs`` near (635, 477) um (0.945 mV), where ``make
+ir-hierarchy`` gives 0.339 mV. The mean
+terminal drop is close in both (0.16 to 0.17 mV here, 0.20 mV at
+sign-off). Since the means agree and the worst terminals do not, the
+remaining factor is local. It lies in where the current is drawn or in the
+two tools' grid models, and was not taken further apart. The judged
+figure, the larger, is the one given for the block.
 
 10 What the integrator provides
 ===============================
