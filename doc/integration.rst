@@ -81,8 +81,8 @@ section 3.8), which stand in the netlists and the GDS like any other cell.
 Their instance names begin with ``spare_r`` (for example
 ``spare_r0_c0_1_sg13g2_mux2_2``). Every input of an unused spare is tied
 low through a ``sg13g2_tielo`` of its own group, and its output is
-unconnected. The counts below are those of the closing run's databases
-(lane L21, top E2), ties included.
+unconnected. The counts below are those of the databases of the closing
+run T23 of release 1.3 (lane L21, top E2 after ECO 1), ties included.
 
 =====  ======  ======  ====  ======================================
 Level  Groups  Cells   Used  Cell kinds
@@ -121,9 +121,9 @@ on either side.
 
 The arrivals below were measured flat across the hierarchy from both
 levels' netlists and SPEF, with a ``sg13g2_buf_4`` driving the clock port.
-The slow corner is from ``make flat-clock`` in the closing run of release
-1.3, on the top after ECO 1 (E2) with lane L21. The closing run does not
-run ``make flat-clock-corners``, so the typical and fast rows are still
+The slow corner is from ``make flat-clock`` in the closing run T23 of
+release 1.3, on the top after ECO 1 (E2) with lane L21. T23 does not run
+``make flat-clock-corners``, so the typical and fast rows are still
 those of the closing run T21 of release 1.2 (lane L19), run on its build
 after it. Latest, earliest and mean are late arrivals with the 5% derate at
 every flop and SRAM clock pin, as the specification's limits count them;
@@ -180,7 +180,7 @@ the clock port and add the reference register's arrival. That arrival is
 taken late for ``-max`` and early for ``-min`` delays, as the timer does
 with a reference pin. The input delay is then the budget plus the arrival,
 and the output delay the budget less it. The arrivals on the closing run
-of release 1.3, on the top after ECO 1 (E2) and on lane L21, are given
+T23 of release 1.3, on the top after ECO 1 (E2) and on lane L21, are given
 below, from ``make views-accuracy``, whose netlist sessions name the
 reference register. The reference register is chosen again on each run,
 so it moves between runs. (On T21 the top's clk reference arrived at 3.847
@@ -238,11 +238,11 @@ alone in a wrapper whose ports take the SDC's budgets, driving cells, loads
 and derates, with the reference register's arrival of section 4 added to
 each delay. The netlist is timed with the same SDC, the top linked flat
 with its four lanes as ``flow/signoff/flat_timing.tcl`` links them. The
-tables below give the worst slack of each interface in the closing run of
-release 1.3, on the top after ECO 1 (E2) with lane L21, setup at the slow
-corner and hold at the fast one, in functional mode. A positive difference
-means that the model reads more slack than the netlist. In shift mode every
-difference is the same to within 0.1 ps. The check allows 20 ps and passed
+tables below give the worst slack of each interface in the closing run
+T23 of release 1.3, on the top after ECO 1 (E2) with lane L21, setup at
+the slow corner and hold at the fast one, in functional mode. A positive
+difference means that the model reads more slack than the netlist. In
+shift mode every difference is the same to within 0.1 ps. The check allows 20 ps and passed
 (``ACCURACY PASS, every difference within 20 ps``); its fault run, a lane
 model written without driving cells, was caught at up to 111.0 ps.
 
@@ -377,9 +377,9 @@ without a response. No burst crosses a 4 KB boundary.
 ======
 
 The outline of ``fulnek`` is 4127.04 um by 2063.88 um. Its signal pins lie
-on the edges and layers below, as the LEF view of the closing run of release
-1.3 gives them (top E2, after ECO 1), at the same positions as on T16 and
-T21. Positions count from the southwest
+on the edges and layers below, as the LEF view of the closing run T23 of
+release 1.3 gives them (top E2, after ECO 1), at the same positions as on
+T16 and T21. Positions count from the southwest
 corner, along the edge, at the pin's centre.
 
 ====================  =====  ======  ======  ====================  ===========
@@ -407,8 +407,9 @@ The supplies are ``VDD`` and ``VSS``, with the block's supply pins on
 TopMetal2. The block routes signals on Metal1 to TopMetal1 and carries its
 grid straps on TopMetal2 over the whole block, so chip-level wiring must not
 cross it. The supply pins are the horizontal straps below, as the LEF view
-of E2 gives them, unchanged from T21. Each runs across the full width of the block, except the
-lowest VDD strap, which starts 16.7 um from the west edge.
+of E2 gives them, unchanged from T21. Each runs across the full width of
+the block, except the lowest VDD strap, which starts 16.7 um from the west
+edge.
 
 ======  =========  ======  ==========  ==========  ===========================
 Supply  Layer      Straps  Width (um)  Pitch (um)  Lower edges, y (um)
@@ -445,7 +446,7 @@ terminal of that lane are then added per rail. The timer's default activity
 on the inputs, propagated through the logic, is kept as a second bound and
 is reported but not judged. Both levels are fed at their own supply pins.
 
-The figures below are from the closing run of release 1.3, on the
+The figures below are from the closing run T23 of release 1.3, on the
 databases of the top after ECO 1 (E2) and lane L21, with the activity of
 the run's own workload simulation of the patched RTL, at the typical
 corner (``make ir-hierarchy``).
@@ -474,7 +475,7 @@ and 3,979 at the top (85% of 4,682). On T21, 3,541 of the lane's flops and
 4,366 of the top's were found by name in the simulation. The others are
 elements of unpacked arrays, which synthesis renames, and state registers
 that it re-encodes. The top's count includes the lanes' ports. These
-counts were not taken again on the closing run of release 1.3.
+counts were not taken again on the closing run T23 of release 1.3.
 
 On L21 the sign-off command's ``ir`` check gives the lane 0.094% (1.132 mV,
 VDD) at 25.98 mW, from a gate-level simulation of the lane's own bench.
