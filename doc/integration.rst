@@ -335,9 +335,11 @@ The minimum length is the interface specification's (section 5.1).
 its port during scan, and must be 0 in functional operation. ``scan_en``
 selects shift in every scan flop and enables every clock gate. The block
 has full scan with mux-D scan flops in 17 chains, shifted at 25 MHz. The
-chain lengths below were measured by the scan shift simulation of the
-closing run T16 with lane L15, and again of T21 with lane L19, which gave
-the same lengths (``make scan-sim``).
+chain lengths below were measured by the scan shift simulation
+(``make scan-sim``) of the closing run T23 of release 1.3, on the top after
+ECO 1 (E2) with lane L21, and are the same as on T16 and T21. Every chain
+shifted with no mismatch. The spare cells hold no flop, so they add no
+scan cell, and ECO 1 changes no chain.
 
 =======  ======  =======  ======  ==============================================
 Chain    Clock   Length   Pins    Contents
@@ -527,51 +529,58 @@ The chip must provide the following:
 11 Figures of the closing run
 =============================
 
-The figures below were measured on the closing run T21 of release 1.2 with
-lane run L19 (runs/T21.rst). Figures of the top that rest on the lane's
+The figures below were measured on the closing run T23 of release 1.3
+(runs/T23.rst), on the top after ECO 1 (E2) with lane L21, except where a
+figure names another run. Figures of the top that rest on the lane's
 abstract and timing models, or on the SRAMs' views, are estimates in that
 sense; the flat figures read both levels' netlists and SPEF. Sections 3 to
-9 give T21's figures, except where a figure names another run.
+9 give T23's figures, except where a figure names another run.
 
 ==========================  ======================  ==============================
 Figure                      Limit or plan           Measured
 ==========================  ======================  ==============================
-Clock insertion delay       at most 5.1 ns          4.485 ns (clk), 1.166 ns
+Clock insertion delay       at most 5.1 ns          4.492 ns (clk), 1.175 ns
                                                     (pclk), slow corner, flat
                                                     (section 3)
-Clock skew                  at most 0.7 ns          0.459 ns (clk), 0.166 ns
+Clock skew                  at most 0.7 ns          0.480 ns (clk), 0.170 ns
                                                     (pclk), slow corner, flat
-Static IR drop              at most 3% per rail     0.534% (VSS) and 0.490%
+Static IR drop              at most 3% per rail     0.506% (VSS) and 0.446%
                                                     (VDD) at the workload's
                                                     activity, lane plus top;
-                                                    2.386% (VSS) at the default
+                                                    1.508% (VSS) at the default
                                                     activity, a stated bound
                                                     (section 9)
 Outline                     2:1, fixed at RTL       4127.04 um x 2063.88 um
                             freeze
-Cell count                  78,000 planned          26,092 placed at the top and
-                                                    27,004 in each lane
-Power at the workload       none                    169.6 mW for the block, the
-                                                    top's 23.1 mW plus four lanes
-                                                    of 36.5 to 36.8 mW, each from
+Cell count                  78,000 planned          27,250 placed in each lane
+                                                    (L21), spare cells included;
+                                                    the top's count of T23 was
+                                                    not available, T21 placed
+                                                    26,092 without spares
+Power at the workload       none                    168.5 mW for the block, the
+                                                    top's 22.9 mW plus four lanes
+                                                    of 36.2 to 36.5 mW, each from
                                                     its own netlist at the
                                                     typical corner (section 9);
                                                     an upper bound, since logic
                                                     without an RTL name takes
                                                     propagated activity. The
                                                     sign-off command's power
-                                                    check gives 126.8 mW for the
-                                                    top with the lanes as their
-                                                    Liberty states them, and
-                                                    26.2 mW for a lane alone
+                                                    check gives 26.0 mW for a
+                                                    lane alone (L21); its figure
+                                                    for the top was not
+                                                    available from T23 (T21:
+                                                    126.8 mW, with the lanes as
+                                                    their Liberty states them)
 Pin positions                                       section 8
-Timing-model accuracy       within 20 ps            top 3.2 ps, lane 14.8 ps
+Timing-model accuracy       within 20 ps            top 3.2 ps, lane 15.0 ps
                                                     (section 5)
 ==========================  ======================  ==============================
 
 Open items of the block are listed in signoff/pending and in the README:
-the top bench's run time (34.9 s in T21, 44.7 s in T18 with the same
-bench), against the sign-off command's aim of 40 s, which is not a target
-of the specification. It does not change the block's interface or timing.
-The RC agreement, missed in release 1.1, is met in T21 (lane 95.8%, top
-91.1%).
+the top bench's run time, against the sign-off command's aim of 40 s,
+which is not a target of the specification (34.9 s in T21, 44.7 s in T18
+with the same bench; T23's figure was not available). It does not change
+the block's interface or timing. The RC agreement is met in T23: lane
+94.4%, top 90.8%, and 90.3% for the top after ECO 1, whose 5 nets that
+cannot be compared count as misses (limit 90%).
