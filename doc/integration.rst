@@ -288,9 +288,12 @@ input reads less setup slack and every output more, with the signs
 reversed at hold. The model's ``clk`` pin is a lumped capacitance, where
 the netlist has the 0.11 pF clock net with its resistance, and the
 driving cell's delay into the two differs by that much. A chip that times
-the lane from its model should keep 15 ps of margin at the lane's ports;
-the top's own sign-off, which reads the lane's model, and the flat timing
-of the closing run both passed.
+the lane from its model should keep 15 ps of margin at the lane's ports.
+The flat timing of T23 across E2 and L21 passed in both modes, with
++0.541 ns of setup slack at the slow corner and +0.035 ns of hold slack at
+the fast one in functional mode (``make flat-timing``).
+The top's own sign-off, which reads the lane's model, passed on T21; its
+run on T23 had not ended when these figures were taken.
 
 Before the fix of runs/V1.rst, the models had been written with an ideal
 ramp at each port in place of the driving cell, and the outputs differed
