@@ -87,7 +87,7 @@ run T23 of release 1.3 (lane L21, top E2 after ECO 1), ties included.
 =====  ======  ======  ====  ======================================
 Level  Groups  Cells   Used  Cell kinds
 =====  ======  ======  ====  ======================================
-Lane   30      270     0     7 logic kinds and the diode, 60 ties
+Lane   30      270     0     6 logic kinds and the diode, 60 ties
 Top    42      1,302   45    10 logic kinds and the diode, 294 ties
 =====  ======  ======  ====  ======================================
 
