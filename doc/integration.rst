@@ -505,10 +505,9 @@ worst VSS terminal apart. ``make ir-hierarchy`` finds it near (576, 1202)
 um (5.714 mV), close to where it lay on T21, and the sign-off's voltage
 file gives 0.496 mV there. The sign-off finds it at the clock buffer
 ``clkbuf_6_16_0_clk_regs`` near (635, 477) um (0.945 mV), where ``make
-ir-hierarchy`` gives 0.339 mV. The mean
-terminal drop is close in both (0.16 to 0.17 mV here, 0.20 mV at
-sign-off). Since the means agree and the worst terminals do not, the
-remaining factor is local. It lies in where the current is drawn or in the
+ir-hierarchy`` gives 0.339 mV. The mean terminal drop is close in both
+(0.16 to 0.17 mV here, 0.20 mV at sign-off). Since the means agree and the
+worst drops do not, the remaining factor is local. It lies in where the current is drawn or in the
 two tools' grid models, and was not taken further apart. The judged
 figure, the larger, is the one given for the block.
 
