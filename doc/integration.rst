@@ -23,7 +23,9 @@ cells of the base top. ECO 1 makes a write to DONE_COUNT clear it (interface
 specification, section 3.3). In releases 1.0 to 1.2 DONE_COUNT is read-only
 and a write to it changes nothing, so software that writes it must expect the
 clear from release 1.3 on. The ECO adds, removes, moves and resizes no cell,
-so the outline, the pins and the lane placements are those of the base top.
+and the sign-off command's frozen check on T23 found no change of ports,
+pins, outline, base layers or clock tree, so the block's physical interface
+is that of the base top.
 
 2 Views
 =======
@@ -292,8 +294,8 @@ the lane from its model should keep 15 ps of margin at the lane's ports.
 The flat timing of T23 across E2 and L21 passed in both modes, with
 +0.541 ns of setup slack at the slow corner and +0.035 ns of hold slack at
 the fast one in functional mode (``make flat-timing``).
-The top's own sign-off, which reads the lane's model, passed on T21; its
-run on T23 had not ended when these figures were taken.
+The top's own sign-off, which reads the lane's model, passed on both tops
+of T23 (``SIGNOFF PASS fulnek`` and ``SIGNOFF PASS fulnek_eco1``).
 
 Before the fix of runs/V1.rst, the models had been written with an ideal
 ramp at each port in place of the driving cell, and the outputs differed
@@ -554,11 +556,9 @@ Static IR drop              at most 3% per rail     0.506% (VSS) and 0.446%
                                                     (section 9)
 Outline                     2:1, fixed at RTL       4127.04 um x 2063.88 um
                             freeze
-Cell count                  78,000 planned          27,250 placed in each lane
-                                                    (L21), spare cells included;
-                                                    the top's count of T23 was
-                                                    not available, T21 placed
-                                                    26,092 without spares
+Cell count                  78,000 planned          27,419 placed at the top
+                                                    (E2) and 27,250 in each lane
+                                                    (L21), spare cells included
 Power at the workload       none                    168.5 mW for the block, the
                                                     top's 22.9 mW plus four lanes
                                                     of 36.2 to 36.5 mW, each from
@@ -568,12 +568,11 @@ Power at the workload       none                    168.5 mW for the block, the
                                                     without an RTL name takes
                                                     propagated activity. The
                                                     sign-off command's power
-                                                    check gives 26.0 mW for a
-                                                    lane alone (L21); its figure
-                                                    for the top was not
-                                                    available from T23 (T21:
-                                                    126.8 mW, with the lanes as
-                                                    their Liberty states them)
+                                                    check gives 125.4 mW for the
+                                                    top (E2) with the lanes as
+                                                    their Liberty states them,
+                                                    and 26.0 mW for a lane alone
+                                                    (L21)
 Pin positions                                       section 8
 Timing-model accuracy       within 20 ps            top 3.2 ps, lane 15.0 ps
                                                     (section 5)
