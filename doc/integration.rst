@@ -584,6 +584,7 @@ which is not a target of the specification. In T23 the twelve runs took
 39.0 s together on the base top and 36.1 s on E2 with ECO 1's patched
 bench (the sums of ``walltime`` in the command's run logs), against 34.9 s
 in T21 and 44.7 s in T18. The figure follows the machine's load, so the
-row stays open. It does not change the block's interface or timing. The RC agreement is met in T23: lane
-94.4%, top 90.8%, and 90.3% for the top after ECO 1, whose 5 nets that
-cannot be compared count as misses (limit 90%).
+row stays open. It does not change the block's interface or timing. The
+RC agreement is met in T23: lane 94.4%, top 90.8%, and 90.3% for the top
+after ECO 1, whose 5 nets that cannot be compared count as misses (limit
+90%).
