@@ -160,6 +160,9 @@ T22    L20     cts        +0.634    0.000     +2.938    +0.047     n/a       n/a
 T22    L20     grt        +0.682    0.000     +2.961    +0.067     0         n/a    n/a     n/a        n/a
 T22    L20     routed     +0.614    0.000     +2.935    +0.038     0         0      27,419  597,451    85.3%
 E1     L20     routed     +0.613    0.000     +2.935    +0.035     0         n/a    27,419  597,451    85.3%
+L21    own     eco        +0.864    0.000     +3.907    +0.052     0         0      27,250  507,183    52.9%
+T23    L21     routed     +0.614    0.000     +2.935    +0.038     0         0      27,419  597,451    85.3%
+E2     L21     routed     +0.613    0.000     +2.935    +0.035     0         0      27,419  597,451    85.3%
 =====  ======  =========  ========  ========  ========  =========  ========  =====  ======  =========  =====
 
 Cells and area are the standard cells of the level itself. Utilization
@@ -236,7 +239,10 @@ L20 and T22 are the base of release 1.3, with spare cells and the post-tree
 repair that keeps input ports' nets (runs/T22.rst); their routed rows are
 the sign-off command's on the trial build. E1 is ECO 1 on T22, attempt g of
 runs/E1.rst: the same cells in the same places, 507 nets rerouted; its DRC
-column was not run on that attempt.
+column was not run on that attempt. L21, T23 and E2 are the closing run of
+release 1.3 (runs/T23.rst), ``make signoff`` of commit ``7ef0a53``; their
+databases equal L20, T22 and E1's, so their stage rows are the same and
+only the routed rows are given.
 
 L18, T19 and T20 are the first runs of release 1.2's flow (runs/RC3.rst):
 repeaters on the lane, strong drivers on long nets and shared reset ties.
