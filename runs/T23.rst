@@ -129,7 +129,17 @@ checks on the ECO top; the lane's figures from the sign-off command at
 5 Release runs
 ==============
 
-The ``--release`` run of ``fulnek_lane`` on the same build gave SIGNOFF PASS, 30 passed (1,067 s). The runs of ``fulnek`` and ``fulnek_eco1`` were started at 02:03 UTC.
+The ``--release`` runs on the same build, each with its own ``--out``,
+are given below. Their record checks compare with runs/signoff.csv as this
+run recorded it.
+
+=================  ===============================  ======
+Configuration      Verdict                          Time
+=================  ===============================  ======
+``fulnek_lane``    SIGNOFF PASS, 30 passed          1067 s
+``fulnek``         SIGNOFF PASS, 31 passed          1388 s
+``fulnek_eco1``    SIGNOFF PASS, 32 passed          1442 s
+=================  ===============================  ======
 
 6 Not done or open
 ==================

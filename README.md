@@ -39,8 +39,9 @@ every own check with its fault run.
   over 200 um has a driver of the kit's smallest drive strength.
 - The views' manifest names the clean commit `7ef0a53` and the top's flow
   variant `main-eco1`.
-- The `--release` runs followed on the same build (runs/T23.rst,
-  section 5).
+- The `--release` runs on the same build: `fulnek_lane` SIGNOFF PASS (30
+  passed), `fulnek` SIGNOFF PASS (31 passed), `fulnek_eco1` SIGNOFF PASS
+  (32 passed).
 - One row stays open in signoff/pending: the top bench's run time, held to
   the sign-off command's aim of 40 s. It is not a target of the
   specification. It read 39.0 s (base) and 36.1 s (ECO 1) in this run.
@@ -189,7 +190,8 @@ row of the project's own stays open in signoff/pending:
 
 CI passed on a clean clone with an empty HOME on commit `f4fc7a5` (the
 release commit less ECO 1's committed plan and the rerouted-net bound) in
-992 s, beside the closing run.
+992 s, beside the closing run, and on `d5b7673`, the release records, in
+1436 s beside the release runs.
 
 ## RTL freeze
 
