@@ -96,7 +96,6 @@ module fulnek_axi_write (
     logic [2:0]  fifo_count;
     logic [2:0]  reserved;
     logic        w_handshake;
-    logic [4:0]  w_allowed;
 
     logic        b_valid;
     logic        b_error;
@@ -359,8 +358,9 @@ module fulnek_axi_write (
     // Write data channel
     // ==============================================================
 
-    // Data of a burst waits until its address has been accepted
-    assign m_axi_wvalid = (fifo_count != '0) && (w_allowed != '0);
+    // A beat enters the FIFO only after its burst's address has been
+    // issued, so beats leave in address order without waiting for AWREADY
+    assign m_axi_wvalid = fifo_count != '0;
     assign m_axi_wdata  = fifo_data[fifo_read];
     assign m_axi_wlast  = fifo_last[fifo_read];
     assign w_handshake  = m_axi_wvalid && m_axi_wready;
@@ -371,7 +371,6 @@ module fulnek_axi_write (
             fifo_read  <= '0;
             fifo_count <= '0;
             reserved   <= '0;
-            w_allowed  <= '0;
         end else begin
             if (stage2_valid) begin
                 fifo_write <= fifo_write + 2'd1;
@@ -381,9 +380,6 @@ module fulnek_axi_write (
             end
             fifo_count <= fifo_count + 3'(stage2_valid) - 3'(w_handshake);
             reserved   <= reserved + 3'(beat_issue) - 3'(w_handshake);
-            w_allowed  <= w_allowed
-                + 5'(m_axi_awvalid && m_axi_awready)
-                - 5'(w_handshake && m_axi_wlast);
         end
     end
 
