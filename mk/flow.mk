@@ -20,10 +20,6 @@ LANE_FINAL_RUN     = $(LANE_RUN)-eco
 LANE_FINAL_RESULTS = $(LANE_WORK)/results/$(PLATFORM_ID)/fulnek_lane/$(LANE_FINAL_RUN)
 LANE_ECO_SPEF      = $(BUILD)/eco/lane-$(LANE_RUN)/parasitics
 
-# The top's metal-only functional ECO 1 is a variant of its run, without
-# a global route of its own
-ECO_RESULTS = $(TOP_WORK)/results/$(PLATFORM_ID)/fulnek/$(TOP_RUN)-eco1
-
 # ORFS stages are not safe under a parallel make
 ORFS = $(MAKE) --no-print-directory -j 1 --file=$(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_THREADS)
 LANE_ORFS = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/lane/config.mk WORK_HOME=$(LANE_WORK) FLOW_VARIANT=$(LANE_RUN)

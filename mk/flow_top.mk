@@ -54,12 +54,11 @@ top-picture:
 	    -rd lefs="$(PICTURE_LEFS) $(LANE_FINAL_RESULTS)/fulnek_lane.lef" -rd png=$(PICTURE_DIR)/fulnek_place.png
 
 ## top-picture-final   PNG of the routed top in build/pictures
-TOP_PICTURE ?= $(PICTURE_DIR)/fulnek_final.png
 top-picture-final:
 	PICTURE_DB=$(TOP_RESULTS)/6_final.odb PICTURE_DEF=$(TOP_RESULTS)/6_final_picture.def \
 	    PICTURE_MARKS=$(TOP_RESULTS)/6_final_spares.txt $(OPENROAD_TCL) flow/picture.tcl
 	$(KLAYOUT_PICTURE) -rd def_file=$(TOP_RESULTS)/6_final_picture.def -rd marks=$(TOP_RESULTS)/6_final_spares.txt \
-	    -rd lefs="$(PICTURE_LEFS) $(LANE_FINAL_RESULTS)/fulnek_lane.lef" -rd png=$(TOP_PICTURE)
+	    -rd lefs="$(PICTURE_LEFS) $(LANE_FINAL_RESULTS)/fulnek_lane.lef" -rd png=$(PICTURE_DIR)/fulnek_final.png
 
 ## check-floorplan-top placed top against the floorplan and scan targets
 check-floorplan-top:

@@ -244,7 +244,7 @@ ir-hierarchy-fault: $(IR_VIEWS)
 # Sign-off command, one level a run
 # ------------------------------------------------------------------
 
-.PHONY: signoff-lane signoff-top signoff-eco1
+.PHONY: signoff-lane signoff-top
 
 # Only SIGNOFF PASS is signed off, so OPEN, which exits 0, fails here.
 # A recording run's runs/signoff.csv is kept in the build and the
@@ -276,10 +276,6 @@ signoff-lane:
 signoff-top:
 	$(call SIGNOFF_COMMAND,fulnek,$(SIGNOFF_TOP_VARS))
 
-## signoff-eco1        the sign-off command on the top after ECO 1, every check
-signoff-eco1:
-	$(call SIGNOFF_COMMAND,fulnek_eco1,$(SIGNOFF_TOP_VARS))
-
 # ------------------------------------------------------------------
 # Whole run and summary
 # ------------------------------------------------------------------
@@ -287,38 +283,26 @@ signoff-eco1:
 space := $(subst ,, )
 
 # The whole run goes in four phases. The steps of a phase run side by
-# side, and a step written as a+b runs a, then b. The top's build, the
-# ECO's synthesis and the lane's sign-off need only the lane. The ECO is
-# made on the base top, and the views are written from it right after,
-# before any record enters the checkout. The RC agreement and the own
-# checks need both levels and run beside the sign-off of both tops, and
+# side, and a step written as a+b runs a, then b. The top's build and the
+# lane's sign-off need only the lane. The views are written right after the
+# top's build, before any record enters the checkout. The RC agreement and
+# the own checks need both levels and run beside the top's sign-off, and
 # the records are copied into runs/ last.
 SIGNOFF_OWN_STEPS   := flat-timing flat-clock floorplan-routed ir-hierarchy scan-sim xcheck sim-top-long \
-                       sim-top-internal stage-margins formal-mutants eco1-plan-check eco1-fault
+                       sim-top-internal stage-margins formal-mutants
 SIGNOFF_FAULT_STEPS := flat-timing-fault flat-clock-fault floorplan-routed-fault ir-hierarchy-fault \
-                       scan-sim-fault xcheck-fault sim-top-internal-fault stage-margins-fault eco1-plan-check-fault
-SIGNOFF_PHASE_1     := lane-final eco1-sources+eco1-synth
-SIGNOFF_PHASE_2     := top-final+eco1-final+views+views-accuracy+views-accuracy-fault signoff-lane
-SIGNOFF_PHASE_3     := signoff-top signoff-eco1 rc-agreement+rc-agreement-fault+long-nets+long-nets-fault+long-nets-fault-eco \
+                       scan-sim-fault xcheck-fault sim-top-internal-fault stage-margins-fault
+SIGNOFF_PHASE_1     := lane-final
+SIGNOFF_PHASE_2     := top-final+views+views-accuracy+views-accuracy-fault signoff-lane
+SIGNOFF_PHASE_3     := signoff-top rc-agreement+rc-agreement-fault+long-nets+long-nets-fault \
                        $(subst $(space),+,$(strip $(SIGNOFF_OWN_STEPS) $(SIGNOFF_FAULT_STEPS)))
 SIGNOFF_PHASE_4     := records
-
-# The hand-off is the top after its ECO: these steps read the ECO's
-# database and its patched sources. The stage margins, the RC agreement
-# and the base top's sign-off read the base top's run.
-SIGNOFF_HANDOFF_STEPS := views views-accuracy views-accuracy-fault flat-timing flat-timing-fault flat-clock \
-                         flat-clock-fault floorplan-routed floorplan-routed-fault ir-hierarchy ir-hierarchy-fault \
-                         scan-sim scan-sim-fault xcheck xcheck-fault sim-top-long sim-top-internal sim-top-internal-fault
-SIGNOFF_HANDOFF_VARS  := TOP_RUN=$(ECO_RUN) SIM_SOURCE=$(ECO1_SRC_PATH)
-# The RC agreement and the driver rule also judge the top after ECO 1
-SIGNOFF_LONG_NET_LEVELS := lane top eco1
 
 # One step: $$step, with its log, wall time and result line in the summary
 define SIGNOFF_STEP
 log=$(SIGNOFF_WORK)/steps/$$step.log; start=$$(date +%s); \
-handoff=""; case " $(SIGNOFF_HANDOFF_STEPS) " in *" $$step "*) handoff="$(SIGNOFF_HANDOFF_VARS)";; esac; \
 if $(MAKE) --no-print-directory $$step SIGNOFF_STAGE=$(SIGNOFF_STAGE) SCAN_STAGE=$(SIGNOFF_STAGE) \
-    LONG_NET_LEVELS="$(SIGNOFF_LONG_NET_LEVELS)" $$handoff > $$log 2>&1; then result=PASS; else result=FAIL; fi; \
+    > $$log 2>&1; then result=PASS; else result=FAIL; fi; \
 printf '%-4s %6d s  %-24s %s\n' $$result $$(( $$(date +%s) - start )) $$step $$log \
     > $(SIGNOFF_WORK)/steps/$$step.result
 endef
@@ -368,10 +352,9 @@ signoff-own:
 records:
 	@ls $(PICTURE_DIR)/*.png > /dev/null 2>&1 || { echo "records: FAIL, no picture in $(PICTURE_DIR)"; exit 1; }
 	cp $(PICTURE_DIR)/*.png runs/
-	@lane=$(SIGNOFF_RECORDS)/fulnek_lane.csv; top=$(SIGNOFF_RECORDS)/fulnek.csv; eco=$(SIGNOFF_RECORDS)/fulnek_eco1.csv; \
-	if [ ! -f $$lane ] && [ ! -f $$top ] && [ ! -f $$eco ]; then echo "records: no recorded figures, runs/signoff.csv kept"; exit 0; fi; \
-	[ -f $$lane ] || lane=runs/signoff.csv; [ -f $$top ] || top=runs/signoff.csv; [ -f $$eco ] || eco=runs/signoff.csv; \
-	{ head -n 1 runs/signoff.csv; grep '^fulnek,' $$top; grep '^fulnek_lane,' $$lane; grep '^fulnek_eco1,' $$eco; } \
-	    > $(SIGNOFF_RECORDS)/signoff.csv \
+	@lane=$(SIGNOFF_RECORDS)/fulnek_lane.csv; top=$(SIGNOFF_RECORDS)/fulnek.csv; \
+	if [ ! -f $$lane ] && [ ! -f $$top ]; then echo "records: no recorded figures, runs/signoff.csv kept"; exit 0; fi; \
+	[ -f $$lane ] || lane=runs/signoff.csv; [ -f $$top ] || top=runs/signoff.csv; \
+	{ head -n 1 runs/signoff.csv; grep '^fulnek,' $$top; grep '^fulnek_lane,' $$lane; } > $(SIGNOFF_RECORDS)/signoff.csv \
 	    && mv $(SIGNOFF_RECORDS)/signoff.csv runs/signoff.csv \
-	    && echo "records: PASS, runs/signoff.csv from $$top, $$lane and $$eco"
+	    && echo "records: PASS, runs/signoff.csv from $$top and $$lane"

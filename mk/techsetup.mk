@@ -19,7 +19,6 @@ RC_INPUTS = $(TECHSETUP)/rc_layers.py $(RC_FIT) \
 	$(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/*.rules)
 
 .PHONY: techsetup techsetup-check rc-fit rc-agreement rc-agreement-fault long-nets long-nets-fault
-.PHONY: long-nets-fault-eco
 
 ## techsetup           regenerate the don't-use list and the layer RC from the kit
 techsetup: $(TECHSETUP)/dont_use.tcl $(TECHSETUP)/rc_layers.tcl
@@ -49,18 +48,11 @@ RC_RUN     ?= lane flow run $(LANE_RUN)
 RC_ROUTED   = $(LANE_RESULTS)/6_final.odb
 RC_GLOBAL   = $(LANE_RESULTS)/5_1_grt.odb
 
-# Levels that rc-agreement and long-nets judge. The closing run adds eco1
-LONG_NET_LEVELS ?= lane top
-
 # Each level is judged against its own extraction. The top reads the
-# lane through its final slow-corner view. ECO 1 is estimated on its base
-# top's global route, which lacks the nets that the ECO made, so those
-# count as misses of the delay agreement.
+# lane through its final slow-corner view.
 RC_AGREEMENT_lane = --routed $(LANE_RESULTS)/6_final.odb --global-route $(LANE_RESULTS)/5_1_grt.odb \
 	--liberty $(SLOW_LIBERTY) --sdc constraints/fulnek_lane.func.sdc
 RC_AGREEMENT_top  = --routed $(TOP_RESULTS)/6_final.odb --global-route $(TOP_RESULTS)/5_1_grt.odb \
-	--liberty $(SLOW_LIBERTY) $(LANE_FINAL_RESULTS)/fulnek_lane_slow.lib --sdc constraints/fulnek.func.sdc
-RC_AGREEMENT_eco1 = --routed $(ECO_RESULTS)/6_final.odb --global-route $(TOP_RESULTS)/5_1_grt.odb \
 	--liberty $(SLOW_LIBERTY) $(LANE_FINAL_RESULTS)/fulnek_lane_slow.lib --sdc constraints/fulnek.func.sdc
 RC_AGREEMENT = $(PYTHON) $(TECHSETUP)/rc_agreement.py --rc $(TECHSETUP)/rc_layers.tcl --threads $(RC_THREADS)
 
@@ -78,7 +70,7 @@ rc-fit:
 ## rc-agreement        coupling-aware global-route estimate against extraction per level: WNS and long nets
 rc-agreement:
 	mkdir -p $(RC_WORK)
-	status=0; set -o pipefail; $(foreach level,$(LONG_NET_LEVELS),\
+	status=0; set -o pipefail; $(foreach level,lane top,\
 	$(RC_AGREEMENT) $(RC_AGREEMENT_$(level)) --work $(RC_WORK)/agreement_$(level) 2>&1 \
 	    | sed "s/^RC AGREEMENT/RC AGREEMENT $(level)/" | tee $(RC_WORK)/agreement_$(level).log || status=1;) \
 	exit $$status
@@ -101,12 +93,11 @@ rc-agreement-fault:
 LONG_NETS      = $(PYTHON) $(TECHSETUP)/long_net_probe.py --threads $(RC_THREADS)
 LONG_NETS_lane = --routed $(LANE_FINAL_RESULTS)/6_final.odb --netlist $(LANE_RESULTS)/1_2_yosys.v
 LONG_NETS_top  = --routed $(TOP_RESULTS)/6_final.odb --netlist $(TOP_RESULTS)/1_2_yosys.v
-LONG_NETS_eco1 = --routed $(ECO_RESULTS)/6_final.odb --netlist $(TOP_RESULTS)/1_2_yosys.v
 
 ## long-nets           long nets' delay errors by driver, length, layer and coupling; no x1 driver on a net over 200 um
 long-nets:
 	mkdir -p $(RC_WORK)
-	status=0; set -o pipefail; $(foreach level,$(LONG_NET_LEVELS),\
+	status=0; set -o pipefail; $(foreach level,lane top,\
 	$(LONG_NETS) $(LONG_NETS_$(level)) --agreement $(RC_WORK)/agreement_$(level) \
 	    --out $(RC_WORK)/long_nets_$(level).tsv --check-drivers 2>&1 \
 	    | sed "s/^LONG NET \(DRIVERS\|COUNT\)/LONG NET \1 $(level)/" | tee $(RC_WORK)/long_nets_$(level).log || status=1;) \
@@ -120,24 +111,3 @@ long-nets-fault:
 	    > $(RC_WORK)/long_nets_fault.log 2>&1 || status=$$?; \
 	cat $(RC_WORK)/long_nets_fault.log; \
 	test $$status -eq 2 && grep -q "^LONG NET DRIVERS FAIL" $(RC_WORK)/long_nets_fault.log
-
-# A copy of ECO 1's database in which one long net of the agreement gets
-# an x1 driver and a name that the agreement lacks. An unlisted net with a
-# strong driver takes the old name, so that the agreement's list still
-# resolves and only the renamed net can break the rule.
-LONG_NET_FAULT_DB = $(RC_WORK)/long_nets_fault_eco/6_final.odb
-
-## long-nets-fault-eco the driver rule must fail on ECO 1 for an x1-driven long net that only the database holds
-long-nets-fault-eco:
-	mkdir -p $(dir $(LONG_NET_FAULT_DB))
-	FAULT_ODB=$(ECO_RESULTS)/6_final.odb FAULT_NETS=$(RC_WORK)/long_nets_eco1.nets \
-	    FAULT_OUT=$(LONG_NET_FAULT_DB) openroad -no_splash -no_init -exit -threads $(RC_THREADS) \
-	    $(TECHSETUP)/long_net_fault.tcl \
-	    > $(RC_WORK)/long_nets_fault_eco_db.log 2>&1 || { cat $(RC_WORK)/long_nets_fault_eco_db.log; exit 1; }
-	grep "^FAULT" $(RC_WORK)/long_nets_fault_eco_db.log
-	status=0; $(LONG_NETS) --routed $(LONG_NET_FAULT_DB) --netlist $(TOP_RESULTS)/1_2_yosys.v \
-	    --agreement $(RC_WORK)/agreement_eco1 --out $(RC_WORK)/long_nets_fault_eco.tsv --check-drivers \
-	    > $(RC_WORK)/long_nets_fault_eco.log 2>&1 || status=$$?; \
-	cat $(RC_WORK)/long_nets_fault_eco.log; \
-	test $$status -eq 2 && grep -q "^LONG NET DRIVERS FAIL: .* drive strength 1 or less$$" $(RC_WORK)/long_nets_fault_eco.log \
-	    && grep -q "^    eco1_fault sg13g2_buf_1 (database only)$$" $(RC_WORK)/long_nets_fault_eco.log
