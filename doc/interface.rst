@@ -241,9 +241,11 @@ slice's ceil(bytes / 8) words in bursts of up to 16 beats. No burst crosses a
 ----------
 
 Each slice's coefficients are written in 16-beat bursts in increasing address
-order. Bursts of different slices may interleave in any order, and a burst's
-data beats follow its address. The block accepts write responses at any time
-and never issues more than 16 writes without a response.
+order. Bursts of different slices may interleave in any order. The beats of
+the bursts are sent in the order of their addresses, and ``m_axi_wvalid`` does
+not wait for ``m_axi_awready``, so a burst's beats can reach the slave before
+its address is accepted. The block accepts write responses at any time and
+never issues more than 16 writes without a response.
 
 4.3 Errors
 ----------
