@@ -833,7 +833,7 @@ core and the sides on the site and row grid, the lane is 994.08 um by
 rounded up to whole rows, is 2063.88 um, which leaves the strip 419.10 um.
 Flow run L6 reached 52.1% at global route on this outline.
 
-The RTL under rtl/ is frozen as it stands at commit ``ff88527``, and the die
+The RTL was frozen at commit ``ff88527``, and the die
 outline of 4127.04 um by 2063.88 um and the lane outline of 994.08 um by
 1553.58 um are fixed with it. A later RTL change needs a reason from a
 report, a review finding or a failing test, and the commit that makes it
