@@ -49,6 +49,7 @@ module fulnek_tb_axi_check (
     int writes_outstanding;
     int write_addresses;
     int write_bursts_done;
+    int write_responses;
     int write_beat;
 
     function automatic void report(string message);
@@ -116,8 +117,19 @@ module fulnek_tb_axi_check (
             writes_outstanding = 0;
             write_addresses    = 0;
             write_bursts_done  = 0;
+            write_responses    = 0;
             write_beat         = 0;
         end else begin
+
+            // Write response after both the address and the last beat,
+            // counted before this edge's handshakes
+            if (bvalid && bready) begin
+                write_responses++;
+                if (write_responses > write_addresses || write_responses > write_bursts_done) begin
+                    report($sformatf("write response %0d with %0d addresses and %0d last beats taken before it",
+                                     write_responses, write_addresses, write_bursts_done));
+                end
+            end
 
             // read address
             if (ar_waiting) begin
@@ -186,9 +198,6 @@ module fulnek_tb_axi_check (
             w_data    = wdata;
             w_last    = wlast;
             if (wvalid && wready) begin
-                if (write_addresses <= write_bursts_done) begin
-                    report("write data beat ahead of its burst's address");
-                end
                 if (wlast != (write_beat == 15)) begin
                     report($sformatf("m_axi_wlast %0b on beat %0d of a 16-beat burst", wlast, write_beat + 1));
                 end

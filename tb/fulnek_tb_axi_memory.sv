@@ -101,6 +101,7 @@ module fulnek_tb_axi_memory (
 
     read_burst_t  read_queue     [$];
     write_burst_t write_queue    [$];
+    logic [63:0]  data_queue     [$];
     response_t    response_queue [$];
     int           read_beat;
     int           write_beat;
@@ -199,29 +200,32 @@ module fulnek_tb_axi_memory (
         write_queue.push_back(burst);
     endfunction
 
-    function automatic void take_write_beat(logic [63:0] data);
+    // Beats are held in order until their burst's address has been
+    // taken, since AXI4 lets write data come ahead of its address. A
+    // burst's response is queued once both its address and its last beat
+    // are in.
+    function automatic void write_held_beats();
         int word;
         response_t response;
-        if (write_queue.size() == 0) begin
-            report("AXI write data beat accepted with no write address before it");
-            return;
-        end
-        word = write_queue[0].word + write_beat;
-        if (word < 0 || word >= WORDS) begin
-            report($sformatf("AXI write beyond the memory model, byte address 0x%08x", word * 8));
-        end else begin
-            mem[word] = data;
-            if (write_count[word] != 8'hFF) begin
-                write_count[word] = write_count[word] + 8'd1;
+        while (write_queue.size() != 0 && data_queue.size() != 0) begin
+            word = write_queue[0].word + write_beat;
+            if (word < 0 || word >= WORDS) begin
+                report($sformatf("AXI write beyond the memory model, byte address 0x%08x", word * 8));
+                void'(data_queue.pop_front());
+            end else begin
+                mem[word] = data_queue.pop_front();
+                if (write_count[word] != 8'hFF) begin
+                    write_count[word] = write_count[word] + 8'd1;
+                end
             end
-        end
-        write_beat++;
-        if (write_beat == write_queue[0].beats) begin
-            response.due   = cycle + longint'(pick(response_latency_min, response_latency_max));
-            response.error = write_queue[0].error;
-            response_queue.push_back(response);
-            void'(write_queue.pop_front());
-            write_beat = 0;
+            write_beat++;
+            if (write_beat == write_queue[0].beats) begin
+                response.due   = cycle + longint'(pick(response_latency_min, response_latency_max));
+                response.error = write_queue[0].error;
+                response_queue.push_back(response);
+                void'(write_queue.pop_front());
+                write_beat = 0;
+            end
         end
     endfunction
 
@@ -244,6 +248,7 @@ module fulnek_tb_axi_memory (
         if (!rst_n) begin
             read_queue.delete();
             write_queue.delete();
+            data_queue.delete();
             response_queue.delete();
             read_beat  = 0;
             write_beat = 0;
@@ -283,8 +288,9 @@ module fulnek_tb_axi_memory (
                 accept_write(awaddr, awlen);
             end
             if (wvalid && wready) begin
-                take_write_beat(wdata);
+                data_queue.push_back(wdata);
             end
+            write_held_beats();
             if (bvalid && bready) begin
                 void'(response_queue.pop_front());
             end
