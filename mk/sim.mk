@@ -48,6 +48,7 @@ define TOP_SIM_RUNS
 +test=last_short
 +test=tall
 +test=odd
++test=data_first
 +test=apb
 +test=core_reset +seed=3
 +test=apb_reset +seed=4

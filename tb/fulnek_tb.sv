@@ -764,6 +764,26 @@ module fulnek_tb;
         end
     end
 
+    // Write channel watchdog. A slave may hold AWREADY until WVALID is 1,
+    // so a master that waits for AWREADY before WVALID hangs there.
+    localparam int WRITE_STALL_CYCLES = 2000;
+
+    int write_stall = 0;
+
+    always @(posedge clk) begin
+        if (!rst_n || !active || !(m_axi_awvalid || m_axi_wvalid)
+            || (m_axi_awvalid && m_axi_awready) || (m_axi_wvalid && m_axi_wready)) begin
+            write_stall = 0;
+        end else begin
+            write_stall++;
+            if (write_stall == WRITE_STALL_CYCLES) begin
+                fail($sformatf("watchdog: no write handshake for %0d clk cycles, awvalid %0b awready %0b wvalid %0b wready %0b",
+                               WRITE_STALL_CYCLES, m_axi_awvalid, m_axi_awready, m_axi_wvalid, m_axi_wready));
+                finish_run();
+            end
+        end
+    end
+
     // A core reset abandons every picture pushed before its release
     function automatic void abandon_all();
         foreach (outstanding[i]) begin
@@ -1661,6 +1681,39 @@ module fulnek_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // data_first: a write slave that takes an address only with WVALID
+    // ------------------------------------------------------------------
+
+    task automatic run_data_first();
+        int tags [$];
+        watchdog_ns = 1_000_000.0;
+        if (pic_width[0] != 256 || pic_height[0] != 16 || pic_slices[0] != 1 || pic_header_error[0]) begin
+            fail("case small does not start with a valid 256x16 picture of one slice");
+            finish_run();
+        end
+
+        // AWREADY follows WVALID, WREADY is held at 1, and every response is
+        // OKAY, BVALID one cycle after the last beat
+        set_axi(32, 32, 0, 0, 0);
+        u_memory.address_with_data = 1'b1;
+        u_memory.read_error_index  = -1;
+        u_memory.write_error_index = -1;
+        ready_mode = 0;
+        start_resets();
+        write_ok(REG_CTRL, 32'd1);
+        push_must(0, 1, pic_output[0], 0);
+        tags.push_back(1);
+        wait_all_done(400_000.0);
+        check_done_order(tags, "data_first");
+        $display("data_first: %0d write bursts, %0d clk cycles", write_bursts, clk_cycles);
+        if (write_bursts * 16 != pic_words[0]) begin
+            fail($sformatf("data_first: %0d write bursts for %0d output words", write_bursts, pic_words[0]));
+        end
+        wait_pclk(20);
+        check_pclk_state("data_first end");
+    endtask
+
+    // ------------------------------------------------------------------
     // apb: registers, W1C, unmapped offsets, refusals, interrupt
     // ------------------------------------------------------------------
 
@@ -2397,8 +2450,8 @@ module fulnek_tb;
         presetn = 1'b0;
         active  = 1'b1;
 
-        // The register and reset runs use case small, every other run its own
-        if (test_name inside {"apb", "core_reset", "apb_reset", "reset_sweep"}) begin
+        // A run not named after a case uses case small
+        if (test_name inside {"apb", "core_reset", "apb_reset", "reset_sweep", "data_first"}) begin
             load_case("small");
         end else begin
             load_case(test_name);
@@ -2418,6 +2471,7 @@ module fulnek_tb;
             "core_reset":  run_core_reset();
             "apb_reset":   run_apb_reset();
             "reset_sweep": run_reset_sweep();
+            "data_first":  run_data_first();
             default:       fail($sformatf("unknown test '%s'", test_name));
         endcase
         finish_run();

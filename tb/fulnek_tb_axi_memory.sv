@@ -63,6 +63,7 @@ module fulnek_tb_axi_memory (
     int response_latency_max = 2;
     int stall_percent        = 0;
     int read_capacity        = 6;
+    bit address_with_data    = 1'b0;
     int unsigned random_state = 32'h1234_5678;
 
     // Error injection: the burst numbered *_error_index among those
@@ -234,11 +235,19 @@ module fulnek_tb_axi_memory (
     // in reset or in the first cycle after it would be taken
     // ------------------------------------------------------------------
 
+    logic awready_drawn;
+    logic wready_drawn;
+
     always @(posedge clk) begin
-        arready <= (read_queue.size() < read_capacity) && !stall();
-        awready <= !stall();
-        wready  <= !stall();
+        arready       <= (read_queue.size() < read_capacity) && !stall();
+        awready_drawn <= !stall();
+        wready_drawn  <= !stall();
     end
+
+    // With address_with_data set, an address is taken only in a cycle in
+    // which WVALID is 1, as AXI4 allows a slave to do
+    assign awready = address_with_data ? wvalid : awready_drawn;
+    assign wready  = address_with_data ? 1'b1 : wready_drawn;
 
     // ------------------------------------------------------------------
     // Channels, reset with the core as the interconnect is
