@@ -221,3 +221,51 @@ sim-top-internal-fault: $(INTERNAL_FAULT_EXE)
 	if [ $$zero -gt 0 ] && [ $$parent -gt 0 ] && [ $$failures -eq $$((zero + parent)) ] && grep -q '^BENCH PASS$$' $$log; then \
 	    echo "sim-top-internal-fault: PASS, both faults were caught, and the bench alone passed the run"; \
 	else echo "sim-top-internal-fault: FAIL, the faults were not caught alone, see $$log"; exit 1; fi
+
+# ------------------------------------------------------------------
+# Write slave that waits for WVALID
+# ------------------------------------------------------------------
+
+# Run data_first on a copy of the write master whose WVALID also waits for
+# a count of accepted addresses, the gating that AXI4 forbids. Its slave
+# raises AWREADY only with WVALID, so the first burst hangs and the bench's
+# write watchdog must stop the run.
+AWREADY_FAULT_DIR     := $(SIM_BUILD)/sim_awready_fault
+AWREADY_FAULT_EXE     := $(AWREADY_FAULT_DIR)/obj/fulnek_tb
+AWREADY_FAULT_WRITE   := $(AWREADY_FAULT_DIR)/rtl/fulnek_axi_write.sv
+AWREADY_FAULT_SOURCES := $(patsubst $(SIM_ROOT)rtl/top/fulnek_axi_write.sv,$(AWREADY_FAULT_WRITE),$(TOP_SIM_SOURCES))
+AWREADY_FAULT_SAYS    := BENCH FAIL: watchdog: no write handshake for 2000 clk cycles
+
+.PHONY: sim-top-awready-fault
+
+$(AWREADY_FAULT_WRITE): $(SIM_ROOT)rtl/top/fulnek_axi_write.sv mk/sim.mk
+	@mkdir -p $(@D)
+	@sed -e "s/^    logic        w_handshake;/&\n    logic [4:0]  w_allowed;/" \
+	    -e "s/^    assign m_axi_wvalid = fifo_count != '0;/    assign m_axi_wvalid = (fifo_count != '0) \&\& (w_allowed != '0);/" \
+	    -e "s/^            reserved   <= '0;/&\n            w_allowed  <= '0;/" \
+	    -e "s/^            reserved   <= reserved + 3'(beat_issue) - 3'(w_handshake);/&\n            w_allowed  <= w_allowed\n                + 5'(m_axi_awvalid \&\& m_axi_awready)\n                - 5'(w_handshake \&\& m_axi_wlast);/" \
+	    $< > $@
+	@[ $$(diff $< $@ | grep -c '^>') -eq 6 ] && [ $$(diff $< $@ | grep -c '^<') -eq 1 ] \
+	    || { echo "sim-top-awready-fault: the fault could not be placed in fulnek_axi_write.sv"; rm -f $@; exit 1; }
+
+$(AWREADY_FAULT_EXE): $(AWREADY_FAULT_SOURCES) mk/sim.mk
+	@[ -n "$(PDK_ROOT)" ] || { echo "sim-top-awready-fault: PDK_ROOT is not set"; exit 1; }
+	@mkdir -p $(AWREADY_FAULT_DIR)
+	@echo "verilator: building $@"
+	@$(call INTERNAL_SIM_VERILATOR,$(AWREADY_FAULT_DIR)) $(AWREADY_FAULT_SOURCES) \
+	    > $(AWREADY_FAULT_DIR)/build.log 2>&1 || { tail -n 40 $(AWREADY_FAULT_DIR)/build.log; exit 1; }
+
+## sim-top-awready-fault  the run data_first must stop on its write watchdog when WVALID waits for AWREADY
+sim-top-awready-fault: $(AWREADY_FAULT_EXE)
+	@log=$(AWREADY_FAULT_DIR)/test=data_first.log; \
+	$(AWREADY_FAULT_EXE) +test=data_first +period_ns=$(TOP_SIM_PERIOD) > $$log 2>&1; \
+	$(TOP_SIM_JUDGE); \
+	first=$$(grep -m 1 'BENCH FAIL' $$log); \
+	echo "$$first"; \
+	case "$$first" in \
+	    "$(AWREADY_FAULT_SAYS)"*) caught=1 ;; \
+	    *) caught=0 ;; \
+	esac; \
+	if [ $$status -ne 0 ] && [ $$caught -eq 1 ]; then \
+	    echo "sim-top-awready-fault: PASS, the run stopped on its write watchdog"; \
+	else echo "sim-top-awready-fault: FAIL, the run did not stop on its write watchdog, see $$log"; exit 1; fi
