@@ -17,6 +17,13 @@ synth = "build/flow/top/results/ihp-sg13g2/fulnek/$top/1_2_yosys.v"
 odb   = "build/flow/top/results/ihp-sg13g2/fulnek/$top/6_final.odb"
 gds   = "build/flow/top/results/ihp-sg13g2/fulnek/$top/6_final.gds"
 
+# Top bench runs past the twelve of design.json, which the bench check
+# does not run; coverage and mutants count them, a release does not
+[[extra_bench]]
+top      = "fulnek_tb"
+files    = ["tb/fulnek_tb.sv", "tb/fulnek_tb_apb.sv", "tb/fulnek_tb_apb_check.sv", "tb/fulnek_tb_axi_check.sv", "tb/fulnek_tb_axi_memory.sv", "tb/fulnek_tb_done_check.sv"]
+plusargs = ["+test=data_first"]
+
 # Modes
 [[mode]]
 name = "func"
