@@ -877,6 +877,8 @@ tall          256x1088, the 34 slices of a 1080-row picture, rows per band
               and words written
 odd           a 288x160 picture, whose fifth slice runs on stream 0 of lane 2,
               with chroma level-4 bands of odd width and small magnitudes
+data_first    a write slave that raises AWREADY only while WVALID is 1, as
+              AXI4 allows, with the 256x16 picture of case small
 hd            1920x1080 coded as 1088 rows, rows per band and words written,
               as a long run at sign-off (``make sim-top-long``) outside CI
 apb           register accesses, refused pushes and error responses
@@ -888,7 +890,15 @@ reset_sweep   each reset at its minimum length, alone and together, from a
 ============  ================================================================
 
 Every reset run also makes an access in the first cycle after each reset
-ends.
+ends. A run fails and stops when AWVALID or WVALID has been high for 2000
+clk cycles without a write handshake.
+
+The sign-off command's bench check takes at most twelve runs. Run
+``data_first`` is therefore listed in ``signoff/fulnek.toml`` as an extra
+bench, which the command's coverage and mutant checks run and its bench check
+and release runs do not. ``make sim-top`` runs it with the others, and
+``make sim-top-awready-fault`` must see it stopped by its watchdog on a write
+master whose WVALID waits for an accepted address.
 
 The lane has a bench of its own for short runs, selected with ``+case=NAME``,
 one for each lane case: ``lane_basic``, ``lane_edges``, ``lane_narrow``,
