@@ -25,7 +25,7 @@ ci:
 	@echo "CI: all checks passed"
 
 .PHONY: ci-checks
-ci-checks: ci-lock test-model ci-function-lane ci-function-top sim-top-internal sim-top-internal-fault \
+ci-checks: ci-lock test-model ci-function-lane ci-function-top sim-top-internal sim-top-internal-fault sim-top-awready-fault \
            ci-lane-gpl check-floorplan check-floorplan-fault ci-early-lane ci-early-top
 
 ## ci-lock           the locked limits are unchanged

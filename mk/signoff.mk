@@ -291,7 +291,7 @@ space := $(subst ,, )
 SIGNOFF_OWN_STEPS   := flat-timing flat-clock floorplan-routed ir-hierarchy scan-sim xcheck sim-top-long \
                        sim-top-internal stage-margins formal-mutants
 SIGNOFF_FAULT_STEPS := flat-timing-fault flat-clock-fault floorplan-routed-fault ir-hierarchy-fault \
-                       scan-sim-fault xcheck-fault sim-top-internal-fault stage-margins-fault
+                       scan-sim-fault xcheck-fault sim-top-internal-fault sim-top-awready-fault stage-margins-fault
 SIGNOFF_PHASE_1     := lane-final
 SIGNOFF_PHASE_2     := top-final+views+views-accuracy+views-accuracy-fault signoff-lane
 SIGNOFF_PHASE_3     := signoff-top rc-agreement+rc-agreement-fault+long-nets+long-nets-fault \

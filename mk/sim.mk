@@ -4,15 +4,14 @@
 # ==================================================================
 
 # Sources from the repository, or from a patched copy of its rtl/ and tb/
-# (SIM_SOURCE=build/eco1/src after make eco1-sources), whose builds and
-# logs then go beside that copy
+# (SIM_SOURCE=folder), whose builds and logs then go beside that copy
 SIM_SOURCE ?=
 SIM_ROOT   := $(if $(SIM_SOURCE),$(SIM_SOURCE)/,)
 SIM_BUILD  := $(if $(SIM_SOURCE),$(abspath $(SIM_SOURCE)/..),$(BUILD))
 
 define SIM_SOURCE_CHECK
 [ -z "$(SIM_SOURCE)" ] || [ -f $(SIM_ROOT)rtl/top/fulnek.sv ] \
-    || { echo "$(1): SIM_SOURCE=$(SIM_SOURCE) holds no rtl/top/fulnek.sv (make eco1-sources writes ECO 1's copy)"; exit 1; }
+    || { echo "$(1): SIM_SOURCE=$(SIM_SOURCE) holds no rtl/top/fulnek.sv"; exit 1; }
 endef
 
 TOP_SIM_DIR     := $(SIM_BUILD)/sim_top
