@@ -7,14 +7,14 @@
 # Reads the work folder that `make rc-agreement` left for one level
 # (delays_extracted.tsv, delays_estimated.tsv, extracted_nominal.spef), the
 # routed database and the synthesized netlist of the same run. For every
-# net that the agreement judges, it writes one row to NETS.tsv: the stage
-# delay error, the driver cell and its drive strength, whether the driver
-# was inserted or resized by repair, the routed length and its share on
-# each layer, and the coupling share of the extracted capacitance, with the
-# one neighbour that couples most. It then prints, for each of these, the
-# share of nets within the limit in bins, and how well the figure alone
-# separates the misses from the rest (the area under the ROC curve: 0.5
-# is none, 1.0 or 0.0 is full).
+# net that the agreement judges, it writes one row to NETS.tsv: the net
+# delay error, the wire capacitance error, the driver cell and its drive
+# strength, whether the driver was inserted or resized by repair, the
+# routed length and its share on each layer, and the coupling share of the
+# extracted capacitance, with the one neighbour that couples most. It
+# then prints, for each of these, the share of nets within the limit in
+# bins, and how well the figure alone separates the misses from the rest
+# (the area under the ROC curve: 0.5 is none, 1.0 or 0.0 is full).
 #
 # With --check-drivers it also judges the flow's driver rule: no net routed
 # over 200 um may be driven by the kit's smallest drive strength. The rule
@@ -32,7 +32,7 @@ from pathlib import Path
 
 import numpy
 
-from rc_agreement import DELAY_LIMIT, LONG_UM, compare_stages, read_delays
+from rc_agreement import DELAY_LIMIT, LONG_UM, compare_nets, read_delays
 from rc_fit import HERE, plain, run_openroad
 
 ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
@@ -141,7 +141,7 @@ def table(title, rows, key, bins, labels):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Features of the long nets against their stage delay error")
+    parser = argparse.ArgumentParser(description="Features of the long nets against their net delay error")
     parser.add_argument("--agreement", type=Path, required=True, help="work folder of make rc-agreement for one level")
     parser.add_argument("--routed", type=Path, required=True, help="routed database that the agreement read")
     parser.add_argument("--netlist", type=Path, required=True, help="synthesized netlist of the same run")
@@ -160,7 +160,7 @@ def main():
             sys.exit(f"long_net_probe.py: {path} is missing")
     extracted = read_delays(inputs[0])
     estimated = read_delays(inputs[1])
-    long_nets, compared, missing, unarced = compare_stages(extracted, estimated)
+    long_nets, compared, missing = compare_nets(extracted, estimated)
     if not compared:
         sys.exit("long_net_probe.py: no long net could be compared")
 
@@ -184,9 +184,10 @@ def main():
     caps = coupling(inputs[2])
     synthesized = netlist_masters(options.netlist)
 
-    lengths_by_plain = {plain(name): length for name, (length, _) in extracted.items()}
+    lengths_by_plain = {plain(name): net.length for name, net in extracted.items()}
     rows = []
-    for name, length, worst, stage_estimated, stage_extracted, wire_estimated, wire_extracted in compared:
+    for compared_row in compared:
+        name = compared_row.name
         if plain(name) not in routed or plain(name) not in caps:
             sys.exit(f"long_net_probe.py: net {name} is missing from the routed database or the SPEF")
         driver, master, lengths = routed[plain(name)]
@@ -200,11 +201,11 @@ def main():
             repair = "none"
         neighbour_length = lengths_by_plain.get(neighbour, 0.0)
         rows.append({
-            "net": name, "error": stage_estimated / stage_extracted - 1.0,
-            "estimated_ns": stage_estimated, "extracted_ns": stage_extracted,
-            "wire_extracted_ns": wire_extracted, "driver": driver, "master": master,
+            "net": name, "error": compared_row.error, "capacitance_error": compared_row.capacitance_error,
+            "estimated_ns": compared_row.estimated_ns, "extracted_ns": compared_row.extracted_ns,
+            "driver": driver, "master": master,
             "kind": kind(master), "strength": strength(master), "repair": repair,
-            "length_um": length,
+            "length_um": compared_row.length,
             "upper_share": (lengths["Metal4"] + lengths["Metal5"]) / total_length if total_length else 0.0,
             **{f"{layer}_share": lengths[layer] / total_length if total_length else 0.0 for layer in ROUTING_LAYERS},
             "total_ff": total * 1e3, "coupling_share": coupled / total if total else 0.0,
@@ -213,7 +214,7 @@ def main():
             "weak": 1.0 if strength(master) == 1 else 0.0,
         })
 
-    columns = ["net", "error", "estimated_ns", "extracted_ns", "wire_extracted_ns", "driver", "master", "kind",
+    columns = ["net", "error", "capacitance_error", "estimated_ns", "extracted_ns", "driver", "master", "kind",
                "strength", "repair", "length_um", "upper_share", *[f"{layer}_share" for layer in ROUTING_LAYERS],
                "total_ff", "coupling_share", "neighbour", "neighbour_share", "neighbour_long"]
     with open(options.out, "w") as handle:
@@ -225,9 +226,8 @@ def main():
 
     errors = numpy.array([row["error"] for row in rows])
     miss = numpy.abs(errors) > DELAY_LIMIT
-    judged = len(long_nets) - len(unarced)
-    print(f"PROBE {options.routed}: {len(rows)} long nets compared of {judged} judged "
-          f"({len(missing)} not comparable, {len(unarced)} without a driver arc left out); "
+    print(f"PROBE {options.routed}: {len(rows)} long nets compared of {len(long_nets)} judged "
+          f"({len(missing)} not comparable); "
           f"{int((~miss).sum())} within {DELAY_LIMIT * 100:g}%, {int(miss.sum())} outside "
           f"({int(numpy.sum(errors < -DELAY_LIMIT))} estimated low, {int(numpy.sum(errors > DELAY_LIMIT))} high)")
 
@@ -272,8 +272,7 @@ def main():
     print(f"\nPROBE table {options.out}")
 
     # Driver rule: no net routed over LONG_UM driven by the smallest drive
-    # strength, over the agreement's long nets (those without a driver arc
-    # included) and the database's own
+    # strength, over the agreement's long nets and the database's own
     if options.check_drivers:
         weakest = 7 if options.fault else 1
         if options.fault:
@@ -283,7 +282,7 @@ def main():
         database_only = sorted(set(routed) - known)
         judged = agreed + database_only
         print(f"LONG NET COUNT: {len(agreed)} judged from the agreement's extraction ({len(compared)} compared, "
-              f"{len(missing)} not comparable, {len(unarced)} without a driver arc), {len(database_only)} only "
+              f"{len(missing)} not comparable), {len(database_only)} only "
               f"from the routed database {options.routed.name}")
         weak = sorted((name, routed[name][1]) for name in judged if 0 < strength(routed[name][1]) <= weakest)
         undriven = sorted(name for name in judged if not routed[name][0])

@@ -10,6 +10,7 @@ import argparse
 import re
 import sys
 from pathlib import Path
+from typing import NamedTuple
 
 import numpy
 
@@ -44,24 +45,50 @@ def slow_spef(nominal, slow):
     return divider
 
 
+class Net(NamedTuple):
+    length: float
+    driver_cell: str
+    wire_pf: float
+    loads: dict
+
+
+class Compared(NamedTuple):
+    name: str
+    length: float
+    driver_cell: str
+    load: str
+    estimated_ns: float
+    extracted_ns: float
+    estimated_pf: float
+    extracted_pf: float
+
+    @property
+    def error(self):
+        return self.estimated_ns / self.extracted_ns - 1.0
+
+    @property
+    def capacitance_error(self):
+        return self.estimated_pf / self.extracted_pf - 1.0 if self.extracted_pf > 0 else float("nan")
+
+
 def read_delays(delays):
-    """{net: (length, {load: (driver ns or None, wire ns)})} from a table of rc_timing.tcl."""
+    """{net: Net} from a table of rc_timing.tcl, with each load's wire delay in ns."""
     nets = {}
     with open(delays) as handle:
         header = handle.readline().rstrip("\n").split("\t")
-        if header != ["net", "length_um", "driver", "load", "driver_ns", "wire_ns"]:
+        if header != ["net", "length_um", "driver", "driver_cell", "wire_pf", "load", "wire_ns"]:
             sys.exit(f"rc_agreement.py: {delays} has an unknown header {header}")
         for line in handle:
-            name, length, _, load, driver, wire = line.rstrip("\n").split("\t")
-            entry = nets.setdefault(name, (float(length), {}))
-            entry[1][load] = (float(driver) if driver else None, float(wire))
+            name, length, _, driver_cell, wire_pf, load, wire = line.rstrip("\n").split("\t")
+            net = nets.setdefault(name, Net(float(length), driver_cell, float(wire_pf), {}))
+            net.loads[load] = float(wire)
     if not nets:
         sys.exit(f"rc_agreement.py: {delays} holds no net")
     return nets
 
 
 def timing(odb, parasitics, options, work, label, **variables):
-    """WNS and {net: (length, {load: (driver ns or None, wire ns)})} from one timing session."""
+    """WNS, TNS and {net: Net} from one timing session."""
     delays = work / f"delays_{label}.tsv"
     log = run_openroad(HERE / "rc_timing.tcl", work / f"timing_{label}.log", options.threads,
                        RC_ODB=odb, RC_LIBERTY=" ".join(options.liberty), RC_SDC=options.sdc.resolve(),
@@ -75,34 +102,36 @@ def timing(odb, parasitics, options, work, label, **variables):
     return float(found[1]), float(found[2]), read_delays(delays)
 
 
-def compare_stages(extracted, estimated):
-    """Long nets and their stage delays, extracted against estimated.
+def compare_nets(extracted, estimated):
+    """Long nets and their net delays, extracted against estimated.
 
-    The stage delay of a net is its driver's worst arc plus the wire delay
-    to a load. The worst load is taken from the extraction, among the loads
-    that both databases share. Returns the long nets, the compared rows
-    (name, length, worst load, estimated stage, extracted stage, estimated
-    wire, extracted wire), the nets with no comparable load, and the nets
-    whose driver has no arc.
+    The net delay is the wire delay from the driver's output pin to the
+    latest load, which is the load with the largest extracted delay among
+    the loads that both analyses share. A net driven by an input port is
+    judged like any other. Returns the long nets, the compared rows and the
+    nets that have no shared load or no extracted delay.
     """
-    long_nets = sorted(name for name, (length, _) in extracted.items() if length > LONG_UM)
-    compared, missing, unarced = [], [], []
+    long_nets = sorted(name for name, net in extracted.items() if net.length > LONG_UM)
+    compared, missing = [], []
     for name in long_nets:
-        length, loads = extracted[name]
-        other = estimated.get(name, (0.0, {}))[1]
-        shared = [load for load in loads if load in other]
-        if any(loads[load][0] is None for load in loads):
-            unarced.append(name)
-            continue
-        if not shared or any(other[load][0] is None for load in shared):
+        net = extracted[name]
+        other = estimated.get(name)
+        shared = [load for load in net.loads if other and load in other.loads]
+        if not shared:
             missing.append(name)
             continue
-        worst = max(shared, key=lambda load: loads[load][0] + loads[load][1])
-        stage_extracted = loads[worst][0] + loads[worst][1]
-        stage_estimated = other[worst][0] + other[worst][1]
-        compared.append((name, length, worst, stage_estimated, stage_extracted,
-                         other[worst][1], loads[worst][1]))
-    return long_nets, compared, missing, unarced
+        latest = max(shared, key=net.loads.get)
+        if net.loads[latest] <= 0.0:
+            missing.append(name)
+            continue
+        compared.append(Compared(name, net.length, net.driver_cell, latest, other.loads[latest], net.loads[latest],
+                                 other.wire_pf, net.wire_pf))
+    return long_nets, compared, missing
+
+
+def percentiles(values):
+    return (f"median {numpy.median(values) * 100:+.1f}%, 5th to 95th percentile "
+            f"{numpy.percentile(values, 5) * 100:+.1f}% to {numpy.percentile(values, 95) * 100:+.1f}%")
 
 
 def main():
@@ -115,15 +144,14 @@ def main():
     parser.add_argument("--work", type=Path, required=True, help="folder for SPEF files, tables and logs")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--fault", choices=["scaled_rc"],
-                        help=f"estimate with every RC value times {FAULT_SCALE:g}, to show the check fails")
+                        help="estimate with scaled RC values, to show that the check misses")
     options = parser.parse_args()
 
     for path in (options.routed, options.global_route, options.sdc, options.rc, *map(Path, options.liberty)):
         if not path.is_file():
             sys.exit(f"rc_agreement.py: {path} is missing")
     options.work.mkdir(parents=True, exist_ok=True)
-    fault_scale = FAULT_SCALE if options.fault else 1.0
-    if options.fault:
+    if options.fault == "scaled_rc":
         print(f"FAULT: the estimate has every layer's, via's and coupling RC value times {FAULT_SCALE:g}")
 
     # Extracted: sign-off's extraction of the routed database at the slow corner
@@ -137,7 +165,7 @@ def main():
     estimated_wns, estimated_tns, estimated = timing(options.global_route, "coupled", options, options.work, "estimated",
                                                      RC_LAYERS=options.rc.resolve(), RC_DIVIDER="/",
                                                      RC_ESTIMATE_DIR=(options.work / "estimate").resolve(),
-                                                     RC_FAULT_SCALE=fault_scale)
+                                                     RC_FAULT_SCALE=FAULT_SCALE if options.fault else 1.0)
 
     # ------------------------------------------------------------------
     # Setup WNS
@@ -154,40 +182,40 @@ def main():
     # ------------------------------------------------------------------
     # Long nets
     # ------------------------------------------------------------------
-    long_nets, compared, missing, unarced = compare_stages(extracted, estimated)
+    long_nets, compared, missing = compare_nets(extracted, estimated)
     if not long_nets:
         sys.exit(f"rc_agreement.py: no net of {options.routed.name} is longer than {LONG_UM:g} um, "
                  "so the delay agreement cannot be judged")
-    if unarced:
-        print(f"note: {len(unarced)} long nets are driven by an input port or a tie cell, which has no arc "
-              f"in the lane, and are left out: {', '.join(unarced[:6])}{' ...' if len(unarced) > 6 else ''}")
-    judged = len(long_nets) - len(unarced)
-    errors = numpy.array([estimate / extracted_delay - 1.0 for _, _, _, estimate, extracted_delay, _, _ in compared])
+    errors = numpy.array([row.error for row in compared])
     within = int(numpy.sum(numpy.abs(errors) <= DELAY_LIMIT))
-    share = within / judged if judged else 0.0
-    verdict = "PASS" if judged and share >= SHARE_LIMIT else "FAIL"
-    print(f"RC AGREEMENT {verdict} net delay: {within} of {judged} nets longer than {LONG_UM:g} um within "
+    share = within / len(long_nets)
+    verdict = "PASS" if share >= SHARE_LIMIT else "FAIL"
+    print(f"RC AGREEMENT {verdict} net delay: {within} of {len(long_nets)} nets longer than {LONG_UM:g} um within "
           f"{DELAY_LIMIT * 100:g}% ({share * 100:.1f}%), limit {SHARE_LIMIT * 100:g}%"
           + (f", {len(missing)} not comparable and counted as misses" if missing else ""))
     if verdict == "FAIL":
         misses.append("net delay")
 
+    # What the misses have in common
     if compared:
-        wire_errors = numpy.array([wire_estimated / wire_extracted - 1.0 if wire_extracted > 0 else 0.0
-                                   for *_, wire_estimated, wire_extracted in compared])
-        print(f"  stage delay error: median {numpy.median(errors) * 100:+.1f}%, "
-              f"5th to 95th percentile {numpy.percentile(errors, 5) * 100:+.1f}% to {numpy.percentile(errors, 95) * 100:+.1f}%")
-        print(f"  wire delay alone (not judged): median error {numpy.median(wire_errors) * 100:+.1f}%, "
-              f"{numpy.mean(numpy.abs(wire_errors) <= DELAY_LIMIT) * 100:.1f}% within {DELAY_LIMIT * 100:g}%")
-        print(f"  worst nets:")
-        print(f"    {'net':<48} {'length um':>9} {'estimated':>9} {'extracted':>9} {'error':>7}  worst load")
-        order = numpy.argsort(-numpy.abs(errors))
-        for index in order[:10]:
-            name, length, worst, stage_estimated, stage_extracted, _, _ = compared[index]
-            print(f"    {name[:48]:<48} {length:9.1f} {stage_estimated:9.4f} {stage_extracted:9.4f} "
-                  f"{errors[index] * 100:+6.1f}%  {worst}")
+        capacitance_errors = numpy.array([row.capacitance_error for row in compared])
+        ports = [index for index, row in enumerate(compared) if row.driver_cell == "port"]
+        print(f"  net delay, driver output to latest load: {percentiles(errors)}, "
+              f"{int(numpy.sum(errors > DELAY_LIMIT))} estimated high and {int(numpy.sum(errors < -DELAY_LIMIT))} low")
+        print(f"  wire capacitance: {percentiles(capacitance_errors)}, "
+              f"{numpy.mean(numpy.abs(capacitance_errors) <= DELAY_LIMIT) * 100:.1f}% within {DELAY_LIMIT * 100:g}%")
+        print(f"  driven by an input port: {len(ports)} nets, "
+              f"{int(numpy.sum(numpy.abs(errors[ports]) <= DELAY_LIMIT))} within {DELAY_LIMIT * 100:g}%")
+        print("  worst nets:")
+        print(f"    {'net':<40} {'length um':>9} {'driver':<16} {'estimated ps':>12} {'extracted ps':>12} "
+              f"{'error':>7} {'wire C':>7}  latest load")
+        for index in numpy.argsort(-numpy.abs(errors))[:10]:
+            row = compared[index]
+            print(f"    {row.name[:40]:<40} {row.length:9.1f} {row.driver_cell[:16]:<16} {row.estimated_ns * 1e3:12.2f} "
+                  f"{row.extracted_ns * 1e3:12.2f} {row.error * 100:+6.1f}% {row.capacitance_error * 100:+6.1f}%  "
+                  f"{row.load}")
     for name in missing[:5]:
-        print(f"    {name}: no shared load with a timed driver in {options.global_route.name}")
+        print(f"    {name}: no load shared with {options.global_route.name}, or no extracted delay")
 
     if misses:
         print(f"RC AGREEMENT FAIL: {', '.join(misses)}")

@@ -1,6 +1,6 @@
 # ==================================================================
 # rc_timing.tcl
-# Setup WNS and net stage delays at the slow corner
+# Setup WNS and net delays at the slow corner
 # ==================================================================
 
 foreach library $::env(RC_LIBERTY) { read_liberty $library }
@@ -37,7 +37,7 @@ set tns [sta::total_negative_slack -max]
 puts [format "RC_TIMING %s WNS %.4f TNS %.4f" $::env(RC_PARASITICS) $wns $tns]
 
 # ------------------------------------------------------------------
-# Stage delays
+# Net delays
 # ------------------------------------------------------------------
 
 # Worst arc delay of a timing edge in ns, over rise, fall, early and late
@@ -51,12 +51,14 @@ proc edge_delay {edge} {
     return [expr {$worst * 1e9}]
 }
 
-# One row for each load of each net: the driver's worst arc into its
-# output and the wire delay to that load. A driver without arcs (an input
-# port or a tie cell) leaves the driver delay empty.
+# One row for each load of each net: the delay of the wire edge from the
+# driver's output pin to that load, and the net's wire capacitance as the
+# delay calculator sees it. Wire delays of a few picoseconds are written to
+# 0.1 fs, so that rounding stays far below the 10% that is judged.
 set units_per_micron [[ord::get_db_block] getDbUnitsPerMicron]
+set scene [sta::cmd_scene]
 set table [open $::env(RC_DELAYS) w]
-puts $table [join {net length_um driver load driver_ns wire_ns} \t]
+puts $table [join {net length_um driver driver_cell wire_pf load wire_ns} \t]
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK}} continue
     set name [$net getName]
@@ -66,28 +68,22 @@ foreach net [[ord::get_db_block] getNets] {
         continue
     }
     set length [format "%.2f" [expr {double([fulnek_routed_length $net]) / $units_per_micron}]]
-    set drivers [get_pins -quiet -of_objects $sta_net -filter "direction == output"]
-    foreach port [get_ports -quiet -of_objects $sta_net -filter "direction == input"] {
-        lappend drivers [sta::get_port_pin $port]
+    set wire_pf [format "%.6f" [expr {[$sta_net wire_capacitance $scene max] * 1e12}]]
+    set drivers {}
+    foreach pin [get_pins -quiet -of_objects $sta_net -filter "direction == output"] {
+        lappend drivers $pin [get_property [get_cells -of_objects $pin] ref_name]
     }
-    foreach pin $drivers {
-        set driver [lindex [$pin vertices] 0]
-        set driver_delay ""
-        set edges [$driver in_edge_iterator]
-        while {[$edges has_next]} {
-            set edge [$edges next]
-            if {[$edge is_disabled_constant]} continue
-            set delay [edge_delay $edge]
-            if {$driver_delay eq "" || $delay > $driver_delay} { set driver_delay $delay }
-        }
-        $edges finish
-        set edges [$driver out_edge_iterator]
+    foreach port [get_ports -quiet -of_objects $sta_net -filter "direction == input"] {
+        lappend drivers [sta::get_port_pin $port] port
+    }
+    foreach {pin cell} $drivers {
+        set edges [[lindex [$pin vertices] 0] out_edge_iterator]
         while {[$edges has_next]} {
             set edge [$edges next]
             if {[$edge role] ne "wire"} continue
             set load [get_full_name [[$edge to] pin]]
-            set driver_text [expr {$driver_delay eq "" ? "" : [format "%.5f" $driver_delay]}]
-            puts $table [format "%s\t%s\t%s\t%s\t%s\t%.5f" $name $length [get_full_name $pin] $load $driver_text [edge_delay $edge]]
+            puts $table [format "%s\t%s\t%s\t%s\t%s\t%s\t%.7f" $name $length [get_full_name $pin] $cell \
+                             $wire_pf $load [edge_delay $edge]]
         }
         $edges finish
     }
