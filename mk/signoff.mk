@@ -299,7 +299,8 @@ SIGNOFF_FAULT_STEPS := flat-timing-fault flat-clock-fault floorplan-routed-fault
                        scan-sim-fault xcheck-fault sim-top-internal-fault stage-margins-fault eco1-plan-check-fault
 SIGNOFF_PHASE_1     := lane-final eco1-sources+eco1-synth
 SIGNOFF_PHASE_2     := top-final+eco1-final+views+views-accuracy+views-accuracy-fault signoff-lane
-SIGNOFF_PHASE_3     := signoff-top signoff-eco1 rc-agreement+rc-agreement-fault+long-nets+long-nets-fault+long-nets-fault-eco \
+SIGNOFF_PHASE_3     := signoff-top signoff-eco1 \
+                       rc-agreement+rc-agreement-fault+rc-agreement-fault-capacitance+long-nets+long-nets-fault+long-nets-fault-eco \
                        $(subst $(space),+,$(strip $(SIGNOFF_OWN_STEPS) $(SIGNOFF_FAULT_STEPS)))
 SIGNOFF_PHASE_4     := records
 

@@ -19,7 +19,7 @@ RC_INPUTS = $(TECHSETUP)/rc_layers.py $(RC_FIT) \
 	$(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/*.rules)
 
 .PHONY: techsetup techsetup-check rc-fit rc-agreement rc-agreement-fault long-nets long-nets-fault
-.PHONY: long-nets-fault-eco
+.PHONY: rc-agreement-fault-capacitance long-nets-fault-eco
 
 ## techsetup           regenerate the don't-use list and the layer RC from the kit
 techsetup: $(TECHSETUP)/dont_use.tcl $(TECHSETUP)/rc_layers.tcl
@@ -90,6 +90,14 @@ rc-agreement-fault:
 	    > $(RC_WORK)/agreement_fault.log 2>&1 || status=$$?; \
 	cat $(RC_WORK)/agreement_fault.log; \
 	test $$status -eq 2 && grep -q "^RC AGREEMENT FAIL net delay" $(RC_WORK)/agreement_fault.log
+
+## rc-agreement-fault-capacitance  the lane's net delay check must miss with the long nets' estimated wire capacitance times 1.4
+rc-agreement-fault-capacitance:
+	mkdir -p $(RC_WORK)
+	status=0; $(RC_AGREEMENT) $(RC_AGREEMENT_lane) --work $(RC_WORK)/agreement_fault_capacitance \
+	    --fault wire_capacitance > $(RC_WORK)/agreement_fault_capacitance.log 2>&1 || status=$$?; \
+	cat $(RC_WORK)/agreement_fault_capacitance.log; \
+	test $$status -eq 2 && grep -q "^RC AGREEMENT FAIL net delay" $(RC_WORK)/agreement_fault_capacitance.log
 
 # ------------------------------------------------------------------
 # Long nets

@@ -14,7 +14,7 @@ from typing import NamedTuple
 
 import numpy
 
-from rc_fit import HERE, extract, run_openroad
+from rc_fit import HERE, extract, plain, run_openroad
 
 # The specification's limits
 WNS_LIMIT_NS = 0.26
@@ -26,8 +26,15 @@ LONG_UM = 200.0
 # 1.12 at the slow corner (maximum RC)
 SIGNOFF_SLOW_SCALE = 1.12
 
-# The fault doubles every layer's and via's RC in the estimate
-FAULT_SCALE = 2.0
+# The scaled_rc fault doubles every layer's and via's RC value in the
+# estimate. The wire_capacitance fault scales the estimated wire capacitance
+# of the long nets alone, so that their drivers' input slews stay as they
+# are. On the lane, a change in the wire capacitance of a sg13g2_buf_4
+# driving 200 to 220 um moves its stage delay by 0.20 of that change and its
+# net delay by 0.63 (runs/RC4.rst). At 1.4 the stage stays within 10% (+8%)
+# while the net delay is 25% off.
+RC_FAULT_SCALE = 2.0
+CAPACITANCE_FAULT_SCALE = 1.4
 
 
 def slow_spef(nominal, slow):
@@ -129,6 +136,23 @@ def compare_nets(extracted, estimated):
     return long_nets, compared, missing
 
 
+def scale_nets(spef, out, names, factor):
+    """Writes the SPEF with the capacitance of the named nets times factor. Returns how many nets were scaled."""
+    count = 0
+
+    def scaled(match):
+        nonlocal count
+        if plain(match[1]) not in names:
+            return match[0]
+        count += 1
+        body = re.sub(r"^(\d+ \S+ )(\S+)$", lambda row: f"{row[1]}{float(row[2]) * factor:.6g}", match[3], flags=re.M)
+        return f"*D_NET {match[1]} {float(match[2]) * factor:.6g}\n{body}*END\n"
+
+    text = re.sub(r"^\*D_NET (\S+) (\S+)\n(.*?)^\*END\n", scaled, spef.read_text(errors="replace"), flags=re.M | re.S)
+    out.write_text(text)
+    return count
+
+
 def percentiles(values):
     return (f"median {numpy.median(values) * 100:+.1f}%, 5th to 95th percentile "
             f"{numpy.percentile(values, 5) * 100:+.1f}% to {numpy.percentile(values, 95) * 100:+.1f}%")
@@ -143,7 +167,7 @@ def main():
     parser.add_argument("--rc", type=Path, required=True, help="the technology set-up's rc_layers.tcl")
     parser.add_argument("--work", type=Path, required=True, help="folder for SPEF files, tables and logs")
     parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--fault", choices=["scaled_rc"],
+    parser.add_argument("--fault", choices=["scaled_rc", "wire_capacitance"],
                         help="estimate with scaled RC values, to show that the check misses")
     options = parser.parse_args()
 
@@ -152,7 +176,10 @@ def main():
             sys.exit(f"rc_agreement.py: {path} is missing")
     options.work.mkdir(parents=True, exist_ok=True)
     if options.fault == "scaled_rc":
-        print(f"FAULT: the estimate has every layer's, via's and coupling RC value times {FAULT_SCALE:g}")
+        print(f"FAULT: the estimate has every layer's, via's and coupling RC value times {RC_FAULT_SCALE:g}")
+    if options.fault == "wire_capacitance":
+        print(f"FAULT: the estimate has the wire capacitance of the nets longer than {LONG_UM:g} um "
+              f"times {CAPACITANCE_FAULT_SCALE:g}")
 
     # Extracted: sign-off's extraction of the routed database at the slow corner
     nominal, slow = options.work / "extracted_nominal.spef", options.work / "extracted_slow.spef"
@@ -165,7 +192,21 @@ def main():
     estimated_wns, estimated_tns, estimated = timing(options.global_route, "coupled", options, options.work, "estimated",
                                                      RC_LAYERS=options.rc.resolve(), RC_DIVIDER="/",
                                                      RC_ESTIMATE_DIR=(options.work / "estimate").resolve(),
-                                                     RC_FAULT_SCALE=FAULT_SCALE if options.fault else 1.0)
+                                                     RC_FAULT_SCALE=RC_FAULT_SCALE if options.fault == "scaled_rc" else 1.0)
+
+    # Fault: the long nets' capacitance scaled and read back as SPEF
+    if options.fault == "wire_capacitance":
+        coupled = sorted((options.work / "estimate").glob("coupled_*.spef"))
+        if len(coupled) != 1:
+            sys.exit(f"rc_agreement.py: expected one coupled SPEF in {options.work / 'estimate'}, found {len(coupled)}")
+        faulty = options.work / "estimated_fault.spef"
+        long_nets = {plain(name) for name, net in extracted.items() if net.length > LONG_UM}
+        count = scale_nets(coupled[0], faulty, long_nets, CAPACITANCE_FAULT_SCALE)
+        if count == 0:
+            sys.exit(f"rc_agreement.py: no long net was found in {coupled[0]}, so the fault changed nothing")
+        print(f"FAULT: {count} of {len(long_nets)} long nets scaled in {faulty.name}")
+        estimated_wns, estimated_tns, estimated = timing(options.global_route, faulty.resolve(), options, options.work,
+                                                         "estimated_fault", RC_DIVIDER="/")
 
     # ------------------------------------------------------------------
     # Setup WNS
