@@ -225,6 +225,8 @@ The runs that decided something have a record of their own:
 - T18.rst: ``make signoff`` of commit ``18ff32a`` from a clean checkout
   (L17 and T18), the closing run of release 1.1 with the checks inside the
   design, and the release runs.
+- RC4.rst: the delay agreement judged on net delay instead of stage delay,
+  its fault runs on a release 1.3 lane build, and why the estimate misses it.
 
 L12 (the tree builder's level balancing) wrote L11's database again and
 has no row of its own. L15 is L14 built again in the closing run T16,
