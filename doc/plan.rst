@@ -793,6 +793,15 @@ setup WNS must lie within 0.26 ns of the extracted figure, and for 90% of the
 nets longer than 200 um the estimated delay must lie within 10% of the
 extracted delay.
 
+The estimate is the coupling-aware global-route estimate of the technology
+set-up, and the extraction is sign-off's at the slow corner. The delay judged
+is the net delay, from the driver's output pin to the net's latest load pin.
+The latest load is the one with the largest extracted delay among the loads
+present in both analyses. The driver cell's own delay is not part of it,
+since it is nearly equal in both analyses and would hide the wire's error.
+Nets driven by an input port are judged in the same way, through the
+driving cell of the SDC.
+
 9 Sizes
 =======
 
