@@ -294,7 +294,7 @@ SIGNOFF_FAULT_STEPS := flat-timing-fault flat-clock-fault floorplan-routed-fault
                        scan-sim-fault xcheck-fault sim-top-internal-fault sim-top-awready-fault stage-margins-fault
 SIGNOFF_PHASE_1     := lane-final
 SIGNOFF_PHASE_2     := top-final+views+views-accuracy+views-accuracy-fault signoff-lane
-SIGNOFF_PHASE_3     := signoff-top rc-agreement+rc-agreement-fault+long-nets+long-nets-fault \
+SIGNOFF_PHASE_3     := signoff-top rc-agreement+rc-agreement-fault+rc-agreement-fault-resistance+long-nets+long-nets-fault \
                        $(subst $(space),+,$(strip $(SIGNOFF_OWN_STEPS) $(SIGNOFF_FAULT_STEPS)))
 SIGNOFF_PHASE_4     := records
 

@@ -19,6 +19,7 @@ RC_INPUTS = $(TECHSETUP)/rc_layers.py $(RC_FIT) \
 	$(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/*.rules)
 
 .PHONY: techsetup techsetup-check rc-fit rc-agreement rc-agreement-fault long-nets long-nets-fault
+.PHONY: rc-agreement-fault-resistance
 
 ## techsetup           regenerate the don't-use list and the layer RC from the kit
 techsetup: $(TECHSETUP)/dont_use.tcl $(TECHSETUP)/rc_layers.tcl
@@ -82,6 +83,14 @@ rc-agreement-fault:
 	    > $(RC_WORK)/agreement_fault.log 2>&1 || status=$$?; \
 	cat $(RC_WORK)/agreement_fault.log; \
 	test $$status -eq 2 && grep -q "^RC AGREEMENT FAIL net delay" $(RC_WORK)/agreement_fault.log
+
+## rc-agreement-fault-resistance  the lane's net delay check must miss with the long nets' estimated resistance times 1.5
+rc-agreement-fault-resistance:
+	mkdir -p $(RC_WORK)
+	status=0; $(RC_AGREEMENT) $(RC_AGREEMENT_lane) --work $(RC_WORK)/agreement_fault_resistance \
+	    --fault resistance > $(RC_WORK)/agreement_fault_resistance.log 2>&1 || status=$$?; \
+	cat $(RC_WORK)/agreement_fault_resistance.log; \
+	test $$status -eq 2 && grep -q "^RC AGREEMENT FAIL net delay" $(RC_WORK)/agreement_fault_resistance.log
 
 # ------------------------------------------------------------------
 # Long nets
