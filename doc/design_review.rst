@@ -612,3 +612,48 @@ their coverage are given below.
        committed as eco/eco1/spares.txt.
      - ``make eco1-plan-check`` in the closing run, which builds the base
        and the ECO from one commit, and its fault run.
+
+9 Findings of the release-1.3 review
+====================================
+
+The review of release 1.3 (commit ``7ef0a53``, closing run T23) found the
+items below. Release 1.4 lays the top out again from RTL that carries both
+ECO 1 and the fix of R18, so ECO 1's scripts and checks of section 8 run at
+commit ``7ef0a53`` and no longer in ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18
+     - A write slave that asserts ``m_axi_awready`` only in a cycle in which
+       ``m_axi_wvalid`` is 1, which AXI4 allows (ARM IHI 0022, section
+       A3.3.1), hangs the block on its first burst: ``m_axi_awvalid`` stays
+       1 and ``m_axi_wvalid`` stays 0, because the write data channel waited
+       for an accepted address.
+     - high
+     - ``m_axi_wvalid`` is the write data FIFO's non-empty flag. A beat
+       enters the FIFO only after its burst's address has been issued, so
+       the beats keep the order of the addresses (interface, section 4.2).
+       The read master has no VALID that waits for a READY of its own
+       transfer.
+     - Top bench run ``data_first`` (write slave with AWREADY equal to
+       WVALID, write watchdog of 2,000 cycles) and ``make
+       sim-top-awready-fault``, which fails that run on the old gating.
+   * - R19
+     - The RC agreement judged each long net's stage delay, the driver's
+       worst arc plus the wire delay. The driver's arc is nearly equal in
+       both analyses, so an estimate with 1.5 times the long nets' wire and
+       via resistance still kept 95.8% of them within 10%.
+     - high
+     - ``rc_agreement.py`` judges the net delay, from the driver's output
+       pin to the latest load pin (specification, section 8.5). Judged so,
+       the agreement is missed at both levels and stands in
+       signoff/pending with its cause (runs/RC4.rst).
+     - ``make rc-agreement`` at the lane and the top in the closing run,
+       and ``make rc-agreement-fault-resistance``.
