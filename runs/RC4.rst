@@ -58,9 +58,11 @@ The extracted net delays of the long nets lie between 2.6 and 180 ps
 4 Fault runs
 ============
 
-The table below gives each estimate under both judgements. The first two
-rows are the make targets. The other rows were run once outside make from
-copies of the scripts, and none of them is in the tree.
+The table below gives each estimate under both judgements. The rows
+"every RC value times 2" and "long nets' wire and via R times 1.5" are the
+make targets ``rc-agreement-fault`` and ``rc-agreement-fault-resistance``
+under the new judgement. The other figures were run once outside make from
+copies of the scripts, and none of those copies is in the tree.
 
 =============================  ==============  =================  ===============
 Estimate                       WNS apart (ns)  Old (stage delay)  New (net delay)
@@ -70,11 +72,23 @@ every RC value times 2         -2.206          0.7%               0.1%
 long nets' wire C times 1.4    -0.182          49.7%              39.4%
 long nets' wire C times 1.5    -0.202          35.2%              33.8%
 every net's wire C times 1.5   -1.108          23.1%              33.7%
-wire and via R times 1.5       -0.125          95.8%              23.4%
+long nets' R times 1.5         -0.105          95.8%              23.4%
 =============================  ==============  =================  ===============
 
 The WNS judgement is the same code in both, and the limits are 0.26 ns and
-90%.
+90%. The resistance row scales every resistor of the long nets in the
+estimate's SPEF by 1.5. Run with release 1.3's ``rc_agreement.py`` and the
+same scaling, it read as below, and with the new judgement it misses.
+
+::
+
+  old  RC AGREEMENT PASS net delay: 910 of 950 nets longer than 200 um within 10% (95.8%), limit 90%
+  old    stage delay error: median +0.2%, 5th to 95th percentile -8.6% to +7.6%
+  old    wire delay alone (not judged): median error +21.0%, 23.6% within 10%
+  new  RC AGREEMENT FAIL net delay: 239 of 1022 nets longer than 200 um within 10% (23.4%), limit 90%
+  new    net delay, driver output to latest load: median +20.7%, 5th to 95th percentile -16.3% to +61.5%, 705 estimated high and 78 low
+
+The capacitance rows show why the make target scales resistance.
 
 The wire capacitance fault was meant to be one that the stage judgement
 passes. It is not. Scaling the long nets' capacitance alone, so that their
