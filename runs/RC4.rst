@@ -28,11 +28,13 @@ their arcs were disabled. All 72 are judged now.
 2 Databases
 ===========
 
-Every figure below comes from one lane build of release 1.3's sources at
-flow variant ``main``: ``5_1_grt.odb`` for the estimate and ``6_final.odb``
-for the extraction, with the arguments of ``RC_AGREEMENT_lane`` in
-``mk/techsetup.mk``. Under the old judgement its figures equal L21's. The
-top was not judged.
+Every figure below comes from one lane build of release 1.4's lane
+sources, which are those of release 1.3, at flow variant ``main``:
+``5_1_grt.odb`` for the estimate and ``6_final.odb`` for the extraction,
+with the arguments of ``RC_AGREEMENT_lane`` in ``mk/techsetup.mk``. Its
+final DEF after the routed ECO equals L21's byte for byte (SHA-1
+``562314e1``), and under the old judgement its figures equal L21's. The top
+was not judged here.
 
 3 Old and new judgement
 =======================
