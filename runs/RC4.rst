@@ -28,7 +28,7 @@ their arcs were disabled. All 72 are judged now.
 2 Databases
 ===========
 
-Every figure below comes from one lane build of release 1.4's lane
+Every figure below comes from lane run L22, a build of release 1.4's lane
 sources, which are those of release 1.3, at flow variant ``main``:
 ``5_1_grt.odb`` for the estimate and ``6_final.odb`` for the extraction,
 with the arguments of ``RC_AGREEMENT_lane`` in ``mk/techsetup.mk``. Its
