@@ -163,6 +163,12 @@ E1     L20     routed     +0.613    0.000     +2.935    +0.035     0         n/a
 L21    own     eco        +0.864    0.000     +3.907    +0.052     0         0      27,250  507,183    52.9%
 T23    L21     routed     +0.614    0.000     +2.935    +0.038     0         0      27,419  597,451    85.3%
 E2     L21     routed     +0.613    0.000     +2.935    +0.035     0         0      27,419  597,451    85.3%
+L22    own     eco        +0.864    0.000     +3.907    +0.052     0         n/a    27,250  507,183    52.9%
+T24    L22     placed     +1.081    0.000     +3.339    -0.538     n/a       n/a    n/a     n/a        n/a
+T24    L22     cts        +0.762    0.000     +2.975    +0.058     n/a       n/a    n/a     n/a        n/a
+T24    L22     grt        +0.763    0.000     +2.979    +0.070     0         n/a    n/a     n/a        n/a
+L23    own     eco        +0.864    0.000     +3.907    +0.052     0         0      27,250  507,183    52.9%
+T25    L23     routed     +0.725    0.000     +2.965    +0.029     0         0      27,238  591,785    85.2%
 =====  ======  =========  ========  ========  ========  =========  ========  =====  ======  =========  =====
 
 Cells and area are the standard cells of the level itself. Utilization
@@ -226,7 +232,9 @@ The runs that decided something have a record of their own:
   (L17 and T18), the closing run of release 1.1 with the checks inside the
   design, and the release runs.
 - RC4.rst: the delay agreement judged on net delay instead of stage delay,
-  its fault runs on a release 1.3 lane build, and why the estimate misses it.
+  its fault runs on lane run L22, and why the estimate misses it.
+- T25.rst: ``make signoff`` of commit ``2268af1`` from a clean checkout
+  (L23 and T25), the closing run of release 1.4, and its release runs.
 
 L12 (the tree builder's level balancing) wrote L11's database again and
 has no row of its own. L15 is L14 built again in the closing run T16,
@@ -245,6 +253,13 @@ column was not run on that attempt. L21, T23 and E2 are the closing run of
 release 1.3 (runs/T23.rst), ``make signoff`` of commit ``7ef0a53``; their
 databases equal L20, T22 and E1's, so their stage rows are the same and
 only the routed rows are given.
+
+L22 and T24 are the trial of release 1.4 in the work tree: the lane of
+release 1.3's sources, equal to L21, and the top laid out from RTL that
+carries ECO 1 and the write master's fix of review item R18. L22 is the
+lane of runs/RC4.rst. L23 and T25 are the closing run of release 1.4
+(runs/T25.rst), ``make signoff`` of commit ``2268af1``; their databases
+equal L22 and T24's, so only the routed rows are given.
 
 L18, T19 and T20 are the first runs of release 1.2's flow (runs/RC3.rst):
 repeaters on the lane, strong drivers on long nets and shared reset ties.

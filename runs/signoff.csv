@@ -1,19 +1,19 @@
 name,figure,value
 fulnek,bench_bins_per_kcycle,3906
 fulnek,bench_cycles,229463
-fulnek,cell_area_um2,597451
+fulnek,cell_area_um2,591785
 fulnek,core_area_um2,8.51772e+06
 fulnek,die_area_um2,8.51772e+06
-fulnek,excepted_endpoints,14636
+fulnek,excepted_endpoints,14621
 fulnek,exceptions,17
-fulnek,hold_slack_ns,0.038376
+fulnek,hold_slack_ns,0.02878
 fulnek,max_delays_ns,8.62
 fulnek,period_ns,8.62
-fulnek,power_mw,125.394
-fulnek,setup_slack_ns,0.613558
-fulnek,synth_cells,16232
-fulnek,timed_endpoints,34807
-fulnek,wire_length_um,2.20286e+06
+fulnek,power_mw,124.952
+fulnek,setup_slack_ns,0.725498
+fulnek,synth_cells,16325
+fulnek,timed_endpoints,34772
+fulnek,wire_length_um,2.22312e+06
 fulnek_lane,bench_cycles,139646
 fulnek_lane,bench_lane_bins_per_kcycle,995
 fulnek_lane,cell_area_um2,507183
@@ -28,18 +28,3 @@ fulnek_lane,setup_slack_ns,0.864404
 fulnek_lane,synth_cells,21965
 fulnek_lane,timed_endpoints,21429
 fulnek_lane,wire_length_um,1.21923e+06
-fulnek_eco1,bench_bins_per_kcycle,3906
-fulnek_eco1,bench_cycles,229463
-fulnek_eco1,cell_area_um2,597451
-fulnek_eco1,core_area_um2,8.51772e+06
-fulnek_eco1,die_area_um2,8.51772e+06
-fulnek_eco1,excepted_endpoints,14636
-fulnek_eco1,exceptions,17
-fulnek_eco1,hold_slack_ns,0.034664
-fulnek_eco1,max_delays_ns,8.62
-fulnek_eco1,period_ns,8.62
-fulnek_eco1,power_mw,125.396
-fulnek_eco1,setup_slack_ns,0.612711
-fulnek_eco1,synth_cells,16426
-fulnek_eco1,timed_endpoints,34807
-fulnek_eco1,wire_length_um,2.21171e+06
