@@ -378,7 +378,10 @@ WSTRB                   all ones             every byte written
 ======================  ===================  ===================================
 
 The block keeps up to 4 reads outstanding and never issues more than 16 writes
-without a response. No burst crosses a 4 KB boundary.
+without a response. No burst crosses a 4 KB boundary. The write beats are
+sent in the order of their addresses, and ``m_axi_wvalid`` does not wait for
+``m_axi_awready``, so a burst's beats can reach the interconnect before its
+address is accepted (interface specification, section 4.2).
 
 8 Pins
 ======
@@ -522,8 +525,8 @@ The chip must provide the following:
   APB subsystem, balanced as in section 3;
 * ``rst_n`` and ``presetn`` at their minimum length, with ``rst_n`` also
   resetting the AXI interconnect and the synthesis block;
-* an AXI4 interconnect that takes the defaults of section 7 and returns read
-  data in request order;
+* an AXI4 interconnect that takes the defaults of section 7, returns read
+  data in request order and accepts write data ahead of its address;
 * drivers and loads at the ports no worse than those of section 4, and
   neighbours that meet the port budgets from the same clock reference;
 * ``test_mode`` and ``scan_en`` at 0 in functional operation, and the 17 scan
