@@ -17,22 +17,19 @@ control over APB3 on ``pclk``. Its ports, registers and transfer rules are
 given in the interface specification, and its floorplan and budgets in the
 specification, sections 7 and 8.
 
-The block of release 1.3 is the top after ECO 1 (sign-off configuration
-``fulnek_eco1``, flow variant ``main-eco1``), made in metal on the spare
-cells of the base top. ECO 1 makes a write to DONE_COUNT clear it (interface
-specification, section 3.3). In releases 1.0 to 1.2 DONE_COUNT is read-only
-and a write to it changes nothing, so software that writes it must expect the
-clear from release 1.3 on. The ECO adds, removes, moves and resizes no cell,
-and the sign-off command's frozen check on T23 found no change of ports,
-pins, outline, base layers or clock tree, so the block's physical interface
-is that of the base top.
+The block of release 1.4 is ``fulnek`` as the flow lays it out (flow
+variant ``main``, sign-off configuration ``signoff/fulnek.toml``), built in
+the closing run T25 with lane L23. A write to DONE_COUNT clears it
+(interface specification, section 3.3). In releases 1.0 to 1.2 a write to
+DONE_COUNT changes nothing, so software written for them must expect the
+clear.
 
 2 Views
 =======
 
 ``make views`` writes the views below from the final databases of both
-levels into ``build/views``. The top's views are written from the top after
-ECO 1 (flow variant ``main-eco1``), and the lane's from its final database
+levels into ``build/views``. The top's views are written from its final
+database (flow variant ``main``), and the lane's from its final database
 (flow variant ``main-eco``). The chip uses those of ``fulnek``. The views of
 ``fulnek_lane`` are handed over as well, for flat analysis across the
 hierarchy. Nothing under ``build/views`` is committed. Its ``manifest.txt``
@@ -78,25 +75,25 @@ The views are made as follows.
   names its reference register (section 4), and the file can be read
   without the sign-off set-up's scripts.
 
-From release 1.3 both levels contain spare cells (technology set-up,
-section 3.8), which stand in the netlists and the GDS like any other cell.
-Their instance names begin with ``spare_r`` (for example
-``spare_r0_c0_1_sg13g2_mux2_2``). Every input of an unused spare is tied
-low through a ``sg13g2_tielo`` of its own group, and its output is
-unconnected. The counts below are those of the databases of the closing
-run T23 of release 1.3 (lane L21, top E2 after ECO 1), ties included.
+Both levels contain spare cells (technology set-up, section 3.8), which
+the flow places after global placement (``flow/common/spares.tcl``) and
+which stand in the netlists and the GDS like any other cell. Their instance
+names begin with ``spare_r`` (for example ``spare_r0_c0_1_sg13g2_mux2_2``).
+Every input of a spare is tied low through a ``sg13g2_tielo`` of its own
+group, and its output is unconnected. No spare is used. The counts below
+are those of the closing run T25 (lane L23, top T25), ties included.
 
 =====  ======  ======  ====  ======================================
 Level  Groups  Cells   Used  Cell kinds
 =====  ======  ======  ====  ======================================
 Lane   30      270     0     6 logic kinds and the diode, 60 ties
-Top    42      1,302   45    10 logic kinds and the diode, 294 ties
+Top    42      1,302   0     10 logic kinds and the diode, 294 ties
 =====  ======  ======  ====  ======================================
 
-The 45 spares of ECO 1 are listed in eco/eco1/spares.txt with their
-functions. A chip-level check that lists cells with an unconnected output
-will list the unused spares. They must be kept, because a later metal ECO
-is made on them.
+The spare list in eco/eco1/spares.txt names cells of release 1.3's layout
+and does not apply to this one. A chip-level check that lists cells with an
+unconnected output will list the spares. They must be kept, because a later
+metal ECO is made on them.
 
 The technology set-up (scripts, don't-use list, RC tables and stage margins) is
 handed over with the views as the flow defaults for the next blocks.
@@ -123,35 +120,34 @@ on either side.
 
 The arrivals below were measured flat across the hierarchy from both
 levels' netlists and SPEF, with a ``sg13g2_buf_4`` driving the clock port.
-The slow corner is from ``make flat-clock`` in the closing run T23 of
-release 1.3, on the top after ECO 1 (E2) with lane L21. T23 does not run
-``make flat-clock-corners``, so the typical and fast rows are still
-those of the closing run T21 of release 1.2 (lane L19), run on its build
-after it. Latest, earliest and mean are late arrivals with the 5% derate at
-every flop and SRAM clock pin, as the specification's limits count them;
-the mean is taken over all of them. The skew column is the spread, latest
-less earliest.
+The slow corner is from ``make flat-clock`` in the closing run T25, on
+top T25 with lane L23. T25 does not run ``make flat-clock-corners``, so the
+typical and fast rows are still those of the closing run T21 of release 1.2
+(lane L19), run on its build after it. Latest, earliest and mean are late
+arrivals with the 5% derate at every flop and SRAM clock pin, as the
+specification's limits count them; the mean is taken over all of them. The
+skew column is the spread, latest less earliest.
 
 =======  ======  =========  =============  ===========  =========  ========
 Clock    Corner  Mean (ns)  Earliest (ns)  Latest (ns)  Skew (ns)  Run
 =======  ======  =========  =============  ===========  =========  ========
-clk      slow    4.245      4.012          4.492        0.480      E2, L21
+clk      slow    3.893      3.665          4.148        0.484      T25, L23
 clk      typ     2.731      2.571          2.892        0.321      T21, L19
 clk      fast    1.890      1.781          2.012        0.231      T21, L19
-pclk     slow    1.119      1.006          1.175        0.170      E2, L21
+pclk     slow    1.106      0.995          1.151        0.156      T25, L23
 pclk     typ     0.705      0.635          0.743        0.108      T21, L19
 pclk     fast    0.472      0.422          0.497        0.075      T21, L19
 =======  ======  =========  =============  ===========  =========  ========
 
-The clk figures cover 19,702 flop and SRAM clock pins and the pclk figures
-328 flops. The earliest clk sinks are registers of the top's prefetch
-buffer (``g_prefetch[1]``), and the latest is the clock pin of a row store
-SRAM in ``u_lane0`` (``g_stream[1].u_neighbour.u_row_store``). The port
-budgets count from one reference register near the mean, whose early and
-late arrivals section 4 gives. The slow clk figures were 4.252, 4.026,
-4.485 and 0.459 ns on T21, and 4.169, 3.920, 4.430 and 0.510 ns on T16
-(release 1.0). The spare cells are not on the clock tree, and ECO 1 holds
-the tree's 17 trunk and H-tree nets as the base top routed them.
+The clk figures cover 19,697 flop and SRAM clock pins and the pclk figures
+328 flops. The earliest clk sinks are registers of the neighbour logic in
+``u_lane2`` and ``u_lane3`` (``g_stream[0].u_neighbour.pair_address[2]``),
+and the latest are registers of the top's first packer
+(``g_packer[0].u_packer``). The port budgets count from one reference
+register near the mean, whose early and late arrivals section 4 gives. The
+slow clk figures were 4.252, 4.026, 4.485 and 0.459 ns on T21, and 4.169,
+3.920, 4.430 and 0.510 ns on T16 (release 1.0). The spare cells are not on
+the clock tree.
 
 4 Port budgets
 ==============
@@ -182,22 +178,22 @@ the clock port and add the reference register's arrival. That arrival is
 taken late for ``-max`` and early for ``-min`` delays, as the timer does
 with a reference pin. The input delay is then the budget plus the arrival,
 and the output delay the budget less it. The arrivals on the closing run
-T23 of release 1.3, on the top after ECO 1 (E2) and on lane L21, are given
-below, from ``make views-accuracy``, whose netlist sessions name the
-reference register. The reference register is chosen again on each run,
-so it moves between runs. (On T21 the top's clk reference arrived at 3.847
-and 4.252 ns slow, 1.710 and 1.890 ns fast; the lane's at 1.581 and 1.748
-ns slow, 0.692 and 0.764 ns fast.)
+T25, on top T25 and on lane L23, are given below as ``make views-accuracy``
+prints them, since its netlist sessions name the reference register. The
+reference register is chosen again on each run, so it moves between runs.
+(On T21 the top's clk reference arrived at 3.847 and 4.252 ns slow, 1.710
+and 1.890 ns fast; the lane's at 1.581 and 1.748 ns slow, 0.692 and 0.764
+ns fast.)
 
 ===========  =======  ======  ==========  ==========  =======================================================
 Level        Clock    Corner  Early (ns)  Late (ns)   Reference register
 ===========  =======  ======  ==========  ==========  =======================================================
-fulnek       clk      slow    3.841       4.245       ``u_lane1/g_stream[0].u_neighbour.head[51]``
-fulnek       clk      fast    1.698       1.876       ``u_lane0/g_stream[0].u_neighbour.stage1_parent_tag[7]``
-fulnek       pclk     slow    1.010       1.116       ``u_apb.done_tag[6]``
-fulnek       pclk     fast    0.430       0.476       ``u_apb.done_tag[6]``
-fulnek_lane  clk      slow    1.617       1.787       ``g_stream[0].u_neighbour.parent_write_data[19]``
-fulnek_lane  clk      fast    0.707       0.782       ``g_stream[1].u_neighbour.fifo[26]``
+fulnek       clk      slow    3.5220      3.8928      ``u_lane1/g_stream[1].u_neighbour.pushed[3]``
+fulnek       clk      fast    1.5659      1.7308      ``u_lane0/u_decoder.u_bank0.g_context[3].stored[4]``
+fulnek       pclk     slow    0.9952      1.1000      ``u_apb.apb_prdata[7]``
+fulnek       pclk     fast    0.4275      0.4725      ``u_apb.apb_prdata[29]``
+fulnek_lane  clk      slow    1.6170      1.7872      ``g_stream[0].u_neighbour.parent_write_data[19]``
+fulnek_lane  clk      fast    0.7074      0.7819      ``g_stream[1].u_neighbour.fifo[26]``
 ===========  =======  ======  ==========  ==========  =======================================================
 
 5 Timing models
@@ -241,10 +237,10 @@ and derates, with the reference register's arrival of section 4 added to
 each delay. The netlist is timed with the same SDC, the top linked flat
 with its four lanes as ``flow/signoff/flat_timing.tcl`` links them. The
 tables below give the worst slack of each interface in the closing run
-T23 of release 1.3, on the top after ECO 1 (E2) with lane L21, setup at
-the slow corner and hold at the fast one, in functional mode. A positive
-difference means that the model reads more slack than the netlist. In
-shift mode every difference is the same to within 0.1 ps. The check allows 20 ps and passed
+T25, on top T25 with lane L23, setup at the slow corner and hold at the
+fast one, in functional mode. A positive difference means that the model
+reads more slack than the netlist. In shift mode every difference is the
+same to within 0.1 ps. The check allows 20 ps and passed
 (``ACCURACY PASS, every difference within 20 ps``); its fault run, a lane
 model written without driving cells, was caught at up to 111.0 ps.
 
@@ -252,21 +248,18 @@ model written without driving cells, was caught at up to 111.0 ps.
 Interface   Dir  Setup     Setup     Diff      Hold      Hold      Diff
                  netlist   model     (ps)      netlist   model     (ps)
 ==========  ===  ========  ========  ========  ========  ========  ========
-m_axi_*     in   +0.541    +0.541    -0.2      +0.131    +0.131    +0.6
-m_axi_*     out  +1.203    +1.203    +0.6      +0.101    +0.101    -0.7
-apb_*       in   +7.746    +7.743    -2.7      +0.088    +0.087    -0.9
-apb_*       out  +10.889   +10.892   +3.1      +0.140    +0.137    -2.9
-irq         out  +15.299   +15.302   +3.1      +0.242    +0.239    -2.8
-pic_done_*  in   +1.211    +1.211    -0.1      +0.459    +0.460    +0.4
-pic_done_*  out  +2.661    +2.661    +0.5      +0.521    +0.520    -0.7
+m_axi_*     in   +0.679    +0.679    -0.2      +0.146    +0.146    +0.5
+m_axi_*     out  +1.709    +1.710    +0.6      +0.096    +0.095    -0.7
+apb_*       in   +7.438    +7.435    -2.9      +0.094    +0.093    -0.9
+apb_*       out  +10.997   +11.000   +3.2      +0.172    +0.169    -2.9
+irq         out  +15.074   +15.078   +3.2      +0.351    +0.348    -2.9
+pic_done_*  in   +1.717    +1.721    +4.6      +0.327    +0.324    -3.2
+pic_done_*  out  +2.603    +2.603    +0.7      +0.512    +0.511    -0.6
 ==========  ===  ========  ========  ========  ========  ========  ========
 
-The top's ``m_axi_*`` inputs read +0.541 ns of setup slack, 0.138 ns more
-than on T21 (+0.403 ns) and 0.087 ns less than on T16 (+0.628 ns). The
-``apb_*`` inputs read 0.248 ns less than on T21 (+7.994 ns). Their worst
-path runs from ``apb_paddr[8]``, an input of the address decode that ECO 1
-extends, to the read data register ``u_apb.apb_prdata[18]``. Whether the
-decode's added load accounts for the change was not analysed.
+The ``m_axi_*`` inputs have the least setup slack of the top's ports. Their
+worst path runs from ``m_axi_arready`` to the read channel's burst register
+``u_read.burst_dest[7]`` (``make flat-timing``).
 
 The lane's model was compared in the same way at its own ports.
 
@@ -283,19 +276,19 @@ out_*       out  +4.358    +4.373    +15.0     +0.106    +0.094    -12.2
 rst_n       in   +2.396    +2.383    -13.3     +0.175    +0.188    +13.1
 ==========  ===  ========  ========  ========  ========  ========  ========
 
-The top's model agrees within 3.1 ps in functional mode and 3.2 ps in
-shift mode (T21: 3.0 and 3.2 ps, T16: 3.5 and 3.7 ps). The lane's shows one
+The top's model agrees within 4.6 ps in both modes (T21: 3.0 and 3.2 ps in
+functional and shift mode, T16: 3.5 and 3.7 ps). The lane's shows one
 shift of the clock, 12 to 15 ps: every
 input reads less setup slack and every output more, with the signs
 reversed at hold. The model's ``clk`` pin is a lumped capacitance, where
 the netlist has the 0.11 pF clock net with its resistance, and the
 driving cell's delay into the two differs by that much. A chip that times
 the lane from its model should keep 15 ps of margin at the lane's ports.
-The flat timing of T23 across E2 and L21 passed in both modes, with
-+0.541 ns of setup slack at the slow corner and +0.035 ns of hold slack at
-the fast one in functional mode (``make flat-timing``).
-The top's own sign-off, which reads the lane's model, passed on both tops
-of T23 (``SIGNOFF PASS fulnek`` and ``SIGNOFF PASS fulnek_eco1``).
+The flat timing of T25 across top T25 and lane L23 passed in both modes,
+with +0.679 ns of setup slack at the slow corner and +0.029 ns of hold
+slack at the fast one in functional mode (``make flat-timing``).
+The top's own sign-off, which reads the lane's model, passed on T25
+(``SIGNOFF PASS fulnek: 30 passed``).
 
 Before the fix of runs/V1.rst, the models had been written with an ideal
 ramp at each port in place of the driving cell, and the outputs differed
@@ -341,10 +334,9 @@ its port during scan, and must be 0 in functional operation. ``scan_en``
 selects shift in every scan flop and enables every clock gate. The block
 has full scan with mux-D scan flops in 17 chains, shifted at 25 MHz. The
 chain lengths below were measured by the scan shift simulation
-(``make scan-sim``) of the closing run T23 of release 1.3, on the top after
-ECO 1 (E2) with lane L21, and are the same as on T16 and T21. Every chain
-shifted with no mismatch. The spare cells hold no flop, so they add no
-scan cell, and ECO 1 changes no chain.
+(``make scan-sim``) of the closing run T25, on top T25 with lane L23, and
+are the same as on T16 and T21. Every chain shifted with no mismatch. The
+spare cells hold no flop, so they add no scan cell.
 
 =======  ======  =======  ======  ==============================================
 Chain    Clock   Length   Pins    Contents
@@ -387,10 +379,11 @@ address is accepted (interface specification, section 4.2).
 ======
 
 The outline of ``fulnek`` is 4127.04 um by 2063.88 um. Its signal pins lie
-on the edges and layers below, as the LEF view of the closing run T23 of
-release 1.3 gives them (top E2, after ECO 1), at the same positions as on
-T16 and T21. Positions count from the southwest
-corner, along the edge, at the pin's centre.
+on the edges and layers below, as the LEF view of the closing run T25
+gives them. Positions count from the southwest corner, along the edge, at
+the pin's centre. Except for ``clk``, the pin placer sets each pin's
+position inside its group's edge region on every layout, so the positions
+hold for this release only, and the chip takes each pin from its LEF view.
 
 ====================  =====  ======  ======  ====================  ===========
 Ports                 Pins   Edge    Layer   Position (um)         Pin (um)
@@ -400,14 +393,14 @@ apb_*                 81     west    Metal3  y 1614.06 to 2023.14  0.72 x 0.20
 irq, pclk, presetn    3      west    Metal3  y 1687.98 to 1689.66  0.72 x 0.20
 rst_n                 1      west    Metal3  y 1554.42             0.72 x 0.20
 clk                   1      west    Metal3  y 15.12               0.80 x 0.20
-pic_done_*            13     east    Metal3  y 1618.26 to 1645.14  0.72 x 0.20
+pic_done_*            13     east    Metal3  y 1614.90 to 1672.02  0.72 x 0.20
 scan_en, test_mode    2      west    Metal3  y 1566.18 to 1568.70  0.72 x 0.20
 scan chains 0 to 7    16     west    Metal3  y 1555.26 to 1573.74  0.72 x 0.20
 scan chain 16         2      west    Metal3  y 1690.50 to 2021.46  0.72 x 0.20
 scan chains 8 to 15   16     east    Metal3  y 1556.94 to 1573.74  0.72 x 0.20
 ====================  =====  ======  ======  ====================  ===========
 
-The lane, 994.08 um by 1553.58 um on L21 as on L19, has every signal pin
+The lane, 994.08 um by 1553.58 um on L23 as on L19, has every signal pin
 on its north edge on Metal4, facing the top's strip.
 
 9 Power and layers
@@ -417,7 +410,7 @@ The supplies are ``VDD`` and ``VSS``, with the block's supply pins on
 TopMetal2. The block routes signals on Metal1 to TopMetal1 and carries its
 grid straps on TopMetal2 over the whole block, so chip-level wiring must not
 cross it. The supply pins are the horizontal straps below, as the LEF view
-of E2 gives them, unchanged from T21. Each runs across the full width of
+of T25 gives them, unchanged from T21. Each runs across the full width of
 the block, except the lowest VDD strap, which starts 16.7 um from the west
 edge.
 
@@ -429,7 +422,7 @@ VSS     TopMetal2  28      2.2         75.6        12.5, then 88.1 to 2053.7
 ======  =========  ======  ==========  ==========  ===========================
 
 The lanes' supply pins are 13 vertical TopMetal1 straps per rail, 2.2 um wide
-at a pitch of 75.6 um (L21, as on L19), which the top's TopMetal2 straps
+at a pitch of 75.6 um (L23, as on L19), which the top's TopMetal2 straps
 join.
 
 The static IR drop inside the block is at most 3% per rail, counted from
@@ -456,10 +449,9 @@ terminal of that lane are then added per rail. The timer's default activity
 on the inputs, propagated through the logic, is kept as a second bound and
 is reported but not judged. Both levels are fed at their own supply pins.
 
-The figures below are from the closing run T23 of release 1.3, on the
-databases of the top after ECO 1 (E2) and lane L21, with the activity of
-the run's own workload simulation of the patched RTL, at the typical
-corner (``make ir-hierarchy``).
+The figures below are from the closing run T25, on the databases of top
+T25 and lane L23, with the activity of the run's own workload simulation,
+at the typical corner (``make ir-hierarchy``).
 
 =================================  ==============  ================
 Figure                             Workload        Default activity
@@ -468,8 +460,8 @@ Lane power, ``u_lane0``            36.51 mW        107.94 mW
 Lane power, ``u_lane1``            36.46 mW        107.94 mW
 Lane power, ``u_lane2``            36.38 mW        107.94 mW
 Lane power, ``u_lane3``            36.24 mW        107.94 mW
-Top power, own cells and SRAMs     22.94 mW        115.03 mW
-Block power, top and four lanes    168.53 mW       546.79 mW
+Top power, own cells and SRAMs     22.58 mW        111.17 mW
+Block power, top and four lanes    168.17 mW       542.93 mW
 Lane drop, VDD                     0.430%          0.775%
 Lane drop, VSS                     0.476%          1.418%
 Top drop at a lane's pins, VDD     0.016%          0.047%
@@ -477,17 +469,17 @@ Top drop at a lane's pins, VSS     0.030%          0.089%
 Sum, VDD                           0.446%          0.823%
 Sum, VSS                           0.506%          1.508%
 Annotated pins, each lane          5,710           none
-Annotated pins, top                8,738           none
+Annotated pins, top                8,718           none
 =================================  ==============  ================
 
 The check needs 3,258 annotated pins in each lane (85% of its 3,833 flops)
-and 3,979 at the top (85% of 4,682). On T21, 3,541 of the lane's flops and
-4,366 of the top's were found by name in the simulation. The others are
+and 3,975 at the top (85% of 4,677). On T25, 3,541 of the lane's flops and
+4,361 of the top's were found by name in the simulation. The others are
 elements of unpacked arrays, which synthesis renames, and state registers
-that it re-encodes. The top's count includes the lanes' ports. These
-counts were not taken again on the closing run T23 of release 1.3.
+that it re-encodes. The top's count of annotated pins includes the lanes'
+ports.
 
-On L21 the sign-off command's ``ir`` check gives the lane 0.094% (1.132 mV,
+On L23 the sign-off command's ``ir`` check gives the lane 0.094% (1.132 mV,
 VDD) at 25.98 mW, from a gate-level simulation of the lane's own bench.
 With the default activity, ``make ir-hierarchy`` gives 15.0 times that
 figure, of which the power explains 4.2. At the workload it gives 0.476%
@@ -499,11 +491,11 @@ agreed with the sign-off's (12.3, 10.0 and 0.98 mW against 12.2, 9.3 and
 1.04 mW), since they are read from the workload at the clock gates,
 registers and SRAMs. The logic's power did not (12.5 against 3.2 mW),
 because most logic nets have no RTL name and take propagated activity,
-which treats the inputs of every gate as independent. L21's sign-off gives
+which treats the inputs of every gate as independent. L23's sign-off gives
 12.26, 9.20, 1.04 and 3.48 mW for the four groups (T21: 12.5, 9.2, 1.04
 and 3.5 mW).
 
-The two analyses agree on the worst VDD terminal of L21, at the clock
+The two analyses agree on the worst VDD terminal of L23, at the clock
 buffer ``clkbuf_6_20_0_clk_regs`` near (906, 428) um, where ``make
 ir-hierarchy`` gives 5.157 mV and the sign-off 1.132 mV. They place the
 worst VSS terminal apart. ``make ir-hierarchy`` finds it near (576, 1202)
@@ -536,20 +528,20 @@ The chip must provide the following:
 11 Figures of the closing run
 =============================
 
-The figures below were measured on the closing run T23 of release 1.3
-(runs/T23.rst), on the top after ECO 1 (E2) with lane L21, except where a
-figure names another run. Figures of the top that rest on the lane's
-abstract and timing models, or on the SRAMs' views, are estimates in that
-sense; the flat figures read both levels' netlists and SPEF. Sections 3 to
-9 give T23's figures, except where a figure names another run.
+The figures below were measured on the closing run T25 of release 1.4
+(runs/T25.rst), on top T25 with lane L23, except where a figure names
+another run. Figures of the top that rest on the lane's abstract and timing
+models, or on the SRAMs' views, are estimates in that sense. The flat
+figures read both levels' netlists and SPEF. Sections 3 to 9 give T25's
+figures, except where a figure names another run.
 
 ==========================  ======================  ==============================
 Figure                      Limit or plan           Measured
 ==========================  ======================  ==============================
-Clock insertion delay       at most 5.1 ns          4.492 ns (clk), 1.175 ns
+Clock insertion delay       at most 5.1 ns          4.148 ns (clk), 1.151 ns
                                                     (pclk), slow corner, flat
                                                     (section 3)
-Clock skew                  at most 0.7 ns          0.480 ns (clk), 0.170 ns
+Clock skew                  at most 0.7 ns          0.484 ns (clk), 0.156 ns
                                                     (pclk), slow corner, flat
 Static IR drop              at most 3% per rail     0.506% (VSS) and 0.446%
                                                     (VDD) at the workload's
@@ -559,11 +551,15 @@ Static IR drop              at most 3% per rail     0.506% (VSS) and 0.446%
                                                     (section 9)
 Outline                     2:1, fixed at RTL       4127.04 um x 2063.88 um
                             freeze
-Cell count                  78,000 planned          27,419 placed at the top
-                                                    (E2) and 27,250 in each lane
-                                                    (L21), spare cells included
-Power at the workload       none                    168.5 mW for the block, the
-                                                    top's 22.9 mW plus four lanes
+Partition utilization       53%                     52.88% in the lane
+Channels between            at most 30 um           29.76 um between lanes,
+partitions                                          11.34 um from each lane to
+                                                    the top's strip
+Cell count                  78,000 planned          27,238 placed at the top
+                                                    and 27,250 in each lane,
+                                                    spare cells included
+Power at the workload       none                    168.2 mW for the block, the
+                                                    top's 22.6 mW plus four lanes
                                                     of 36.2 to 36.5 mW, each from
                                                     its own netlist at the
                                                     typical corner (section 9);
@@ -571,23 +567,33 @@ Power at the workload       none                    168.5 mW for the block, the
                                                     without an RTL name takes
                                                     propagated activity. The
                                                     sign-off command's power
-                                                    check gives 125.4 mW for the
-                                                    top (E2) with the lanes as
-                                                    their Liberty states them,
-                                                    and 26.0 mW for a lane alone
-                                                    (L21)
+                                                    check gives 125.0 mW for the
+                                                    top, counting each lane at
+                                                    the 25.98 mW of the lane's
+                                                    own run, and 26.0 mW for a
+                                                    lane alone
 Pin positions                                       section 8
-Timing-model accuracy       within 20 ps            top 3.2 ps, lane 15.0 ps
+Timing-model accuracy       within 20 ps            top 4.6 ps, lane 15.0 ps
                                                     (section 5)
 ==========================  ======================  ==============================
 
-Open items of the block are listed in signoff/pending and in the README:
-the top bench's run time, against the sign-off command's aim of 40 s,
-which is not a target of the specification. In T23 the twelve runs took
-39.0 s together on the base top and 36.1 s on E2 with ECO 1's patched
-bench (the sums of ``walltime`` in the command's run logs), against 34.9 s
-in T21 and 44.7 s in T18. The figure follows the machine's load, so the
-row stays open. It does not change the block's interface or timing. The
-RC agreement is met in T23: lane 94.4%, top 90.8%, and 90.3% for the top
-after ECO 1, whose 5 nets that cannot be compared count as misses (limit
-90%).
+The closing run T25 leaves the items below open.
+
+* The RC agreement of the technology set-up (its section 3.3) is not met on
+  net delay at either level. 232 of the lane's 1,022 nets routed over
+  200 um lie within 10% of their extracted delay (22.7%), and 767 of the
+  top's 3,628 (21.1%), against 90%. The setup WNS of the estimate lies
+  0.108 ns (lane) and 0.119 ns (top) from the extracted figure, within the
+  0.26 ns allowed. The miss concerns the parasitic estimate that the flow
+  uses before detailed routing. Sign-off, the flat checks and the views use
+  the extraction, so it does not change the block's views or timing.
+* ``make long-nets`` misses at the top. One of its 3,628 nets routed over
+  200 um, ``net8189``, is driven by a ``sg13g2_buf_1``, which the long-net
+  rule of the technology set-up (section 3.7) does not allow. The lane
+  passes (none of its 1,024 such nets).
+* The top bench's run time, against the sign-off command's aim of 40 s,
+  which is not a target of the specification. The twelve runs took 49.5 s
+  together (the sum of ``walltime`` in the command's run logs), beside the
+  own checks of the same phase, against 34.9 s in T21 and 44.7 s in T18.
+  The figure follows the machine's load. It does not change the block's
+  interface or timing.
