@@ -188,3 +188,8 @@ the top bench's run time (49 s here, against the sign-off command's aim of
 40 s), which is not a target of the specification. ``make
 flat-clock-corners`` was not run, so the typical and fast clock figures of
 doc/integration.rst stay T21's.
+
+The top's pins are placed by the flow in each run, inside each group's
+region. With the new top netlist the ``pic_done_*`` pins moved on the east
+edge from y 1618.26 to 1645.14 um (T23) to y 1614.90 to 1672.02 um (T25),
+so the chip must take them from this release's LEF view.
