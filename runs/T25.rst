@@ -174,8 +174,8 @@ run recorded it.
 =================  ===============================  ======
 Configuration      Verdict                          Time
 =================  ===============================  ======
-``fulnek_lane``    @REL_LANE@
-``fulnek``         @REL_TOP@
+``fulnek_lane``    SIGNOFF PASS, 30 passed          963 s
+``fulnek``         SIGNOFF PASS, 31 passed          1581 s
 =================  ===============================  ======
 
 6 Not done or open

@@ -41,9 +41,9 @@ GDS, wrote the hand-off views, ran the sign-off command at `fulnek_lane`
 and `fulnek`, and every own check with its fault runs.
 
 - `fulnek_lane` (L23) ends its whole `signoff run` in **SIGNOFF PASS** (29
-  checks passed), and its `--release` run @REL_LANE@.
+  checks passed), and its `--release` run too (30 passed).
 - `fulnek` (T25) ends its whole `signoff run` in **SIGNOFF PASS** (30
-  checks passed), and its `--release` run @REL_TOP@.
+  checks passed), and its `--release` run too (31 passed).
 - Two own checks miss, so the block is **not signed off** by this run, and
   item 7 of the requirements is not met: the RC agreement on net delay at
   both levels, and the long-net driver rule at the top (one net). The run's
@@ -190,7 +190,8 @@ the RTL carries its change. Its files stay in the tree outside `make` and
 CI, and run at commit `7ef0a53`.
 
 CI passed on a clean clone with an empty HOME on commit `d7fa3d5` (the
-release commit plus run records) in 807 s, beside the closing run.
+release commit plus run records) in 807 s, beside the closing run, and on
+`904c8b2`, the release records, in 1112 s beside the release runs.
 
 ## RTL freeze
 
