@@ -153,9 +153,14 @@ words that the decoder did not need, it pulses ``slc_done`` and is idle.
 ===========
 
 The registers are 32 bits wide, on pclk, at the byte offsets below. A read of
-a write-only field returns 0. An access to any other offset completes with
-``apb_pslverr`` set, reads 0 and changes nothing. ``apb_pready`` is 1 in every
-cycle once pclk logic is out of reset, so every access takes two pclk cycles.
+a write-only field returns 0. Bits outside the listed fields read as 0, and
+writes to them are ignored. A write to a read-only register (ID, STATUS,
+DONE_LAST) changes nothing and completes without ``apb_pslverr``. An access to
+any other offset completes with ``apb_pslverr`` set, reads 0 and changes
+nothing. ``apb_pready`` is 1 in every cycle once pclk logic is out of reset,
+so every access takes two pclk cycles. Read data and the refusal of a push
+are formed from the registers as they stand in the setup phase. A write takes
+effect on the edge that completes it.
 
 =======  ===========  ======  ==================================================================
 Offset   Name         Access  Fields
@@ -163,19 +168,20 @@ Offset   Name         Access  Fields
 0x000    ID           RO      0x464E4B31
 0x004    CTRL         RW      bit 0 ENABLE: the core takes queued pictures; reset 0
 0x008    STATUS       RO      bit 0 CORE_READY, bits 2:1 QUEUE_COUNT, bit 3 BUSY
-0x00C    IRQ_STATUS   W1C     bit 0 DONE, bit 1 ERROR, bit 2 LOST, bit 3 REFUSED
+0x00C    IRQ_STATUS   W1C     bit 0 DONE, bit 1 ERROR, bit 2 LOST, bit 3 REFUSED; reset 0
 0x010    IRQ_ENABLE   RW      one enable per IRQ_STATUS bit; reset 0
-0x014    DESC_HEADER  RW      header address; bits 2:0 read as 0
-0x018    DESC_OUTPUT  RW      output base address; bits 6:0 read as 0
+0x014    DESC_HEADER  RW      header address; bits 2:0 read as 0; reset 0
+0x018    DESC_OUTPUT  RW      output base address; bits 6:0 read as 0; reset 0
 0x01C    DESC_PUSH    WO      bits 7:0 tag; a write queues a picture
 0x020    DONE_COUNT   WC      bits 15:0 pictures completed since presetn or the last write,
                               wrapping; any write sets it to 0 (section 3.3)
-0x024    DONE_LAST    RO      bits 7:0 tag and bits 10:8 status of the last completed picture
+0x024    DONE_LAST    RO      bits 7:0 tag and bits 10:8 status of the last completed picture;
+                              reset 0
 =======  ===========  ======  ==================================================================
 
-``irq`` is 1 while any bit of IRQ_STATUS and IRQ_ENABLE is set in both.
-DONE_COUNT is WC (write clears) from release 1.3 on. In releases 1.0 to 1.2 it
-is RO and a write to it changes nothing.
+``irq`` is 1 while any bit of IRQ_STATUS and IRQ_ENABLE is set in both. An
+event that sets an IRQ_STATUS bit on the edge of a write that clears it leaves
+the bit set.
 
 3.1 Descriptor queue
 --------------------
@@ -183,12 +189,14 @@ is RO and a write to it changes nothing.
 A write to DESC_PUSH queues the picture {DESC_HEADER, DESC_OUTPUT, tag}. The
 queue holds two pictures, counted in QUEUE_COUNT from the push until their
 completion. A push is refused, with ``apb_pslverr`` set and IRQ_STATUS.REFUSED
-raised, when QUEUE_COUNT is 2 or CORE_READY is 0. BUSY is 1 while QUEUE_COUNT
-is not 0.
+raised, when QUEUE_COUNT is 2 or CORE_READY is 0 in its setup phase. BUSY is 1
+while QUEUE_COUNT is not 0.
 
 The core takes queued pictures in push order while CTRL.ENABLE is 1, and holds
 at most two pictures in flight. Clearing ENABLE stops it taking more; pictures
-already taken are finished.
+already taken are finished. A change of CTRL.ENABLE reaches the core on the
+second clk edge after the write, or one edge later when a synchronizer
+resolves late.
 
 3.2 Completion
 --------------
@@ -197,22 +205,22 @@ A picture completes when its last coefficient write has a response and the
 picture-done handshake has taken it. Completions come strictly in push order,
 even when a later picture finishes decoding first. Each completion raises
 IRQ_STATUS.DONE, raises ERROR when its status is not 0, updates DONE_COUNT and
-DONE_LAST and frees its queue entry. The pclk side sees the completion a few
-pclk cycles after the handshake, and counts it on one pclk edge, on which all
-of these registers change.
+DONE_LAST and frees its queue entry. The pclk side counts the completion on
+the fourth rising pclk edge after the picture-done handshake, or one edge
+later when a synchronizer resolves late, and all of these registers change on
+that edge.
 
 3.3 DONE_COUNT clear
 --------------------
 
-From release 1.3 (ECO 1) a write to DONE_COUNT sets it to 0, so that software
-can restart the count without ``presetn``, which would also empty the queue and
-clear IRQ_STATUS. The written value is ignored, and the write completes without
-``apb_pslverr``, also while the core is in reset. DONE_LAST, IRQ_STATUS and the
-descriptor queue do not change on the write.
+A write to DONE_COUNT sets it to 0, so that software can restart the count
+without ``presetn``, which would also empty the queue and clear IRQ_STATUS.
+The written value is ignored, and the write completes without
+``apb_pslverr``, also while the core is in reset. DONE_LAST, IRQ_STATUS and
+the descriptor queue do not change on the write.
 
-The clear takes effect on the pclk edge that completes the write. When a
-completion is counted on or near that edge, DONE_COUNT reads as follows
-afterwards.
+When a completion is counted on or near the edge that completes the write,
+DONE_COUNT reads as follows afterwards.
 
 =================================  ===========================================
 Completion counted                 DONE_COUNT after the write and completion
@@ -233,9 +241,10 @@ also after ``presetn`` alone.
 4.1 Reads
 ---------
 
-The core reads the header word, then the slice table in bursts, then each
-slice's ceil(bytes / 8) words in bursts of up to 16 beats. No burst crosses a
-4 KB boundary. Up to 4 reads are outstanding. A slice of 0 bytes is not read.
+The core reads the header word, then the slice table one word at a time in
+single-beat reads, then each slice's ceil(bytes / 8) words in bursts of up to
+16 beats. No burst crosses a 4 KB boundary. Up to 4 reads are outstanding. A
+slice of 0 bytes is not read.
 
 4.2 Writes
 ----------
@@ -293,9 +302,12 @@ with ``rst_n`` and discard their outstanding transfers with it.
 ---------------
 
 The core abandons every picture in flight. The pclk side sees the core reset
-through its own synchronizer, empties the queue, raises IRQ_STATUS.LOST when
-the queue was not empty and holds CORE_READY at 0 until the core reset has
-been released and synchronized. A completion already crossing to pclk when
+through its own synchronizer. CORE_READY reads 0 from the second pclk edge
+after ``rst_n`` falls. On the next edge the queue empties, and IRQ_STATUS.LOST
+rises when the queue held a picture or a push completes on that edge.
+CORE_READY returns to 1 on the second pclk edge after both domains have left
+reset (section 5.2). Each edge is the one given, or one edge later when a
+synchronizer resolves late. A completion already crossing to pclk when
 ``rst_n`` falls is either reported as DONE or counted in LOST, never both and
 never with cleared tag or status.
 
@@ -328,6 +340,12 @@ a request is outstanding.
 The testbench's sustained workload decodes at least three pictures back to
 back with about two bits per coefficient. It prints ``FIGURE bins_per_kcycle
 N``, where N is the number of bins decoded by all streams times 1000 divided
-by the clk cycles from the first push taking effect to the last picture-done
-handshake. The target is at least 3200, 80% of the peak of four bins per
-cycle.
+by the clk cycles from the start of the count to the last picture-done
+handshake. The count starts on the pclk edge that completes the first
+DESC_PUSH write. The target is at least 3200, 80% of the peak of four bins per
+cycle, with the workload run's memory: the first beat of a read comes 32 clk
+cycles after its address is accepted at the earliest, reads return in order,
+a write response comes 2 to 6 clk cycles after the burst's last beat, and
+each of ``m_axi_arready``, ``m_axi_rvalid``, ``m_axi_awready``,
+``m_axi_wready`` and ``m_axi_bvalid`` is held low in a random 10% of the
+cycles in which the memory could raise it.

@@ -82,9 +82,10 @@ Bits     Field          Meaning
 63:56    reserved       ignored
 =======  =============  ==============================================================
 
-Slice data lies at header address + offset (modulo 2^32). Byte i of the slice
-is byte i mod 8 of the 64-bit word at (slice address + i) with bits 2:0 of the
-address cleared, little-endian.
+Slice data lies at header address + offset. Byte i of the slice is byte i
+mod 8 of the 64-bit word at (slice address + i) with bits 2:0 of the address
+cleared, little-endian. Every address that the block forms (header, table,
+slice data and output) is taken modulo 2^32.
 
 2.2 Format limits and header errors
 -----------------------------------
@@ -278,6 +279,8 @@ A slice holds 2 * W * R coefficients. They are written in decode order
 is written at output base + k * 128 * W, so a slice of 16 rows fills the first
 half of its area. The output base is a multiple of 128 bytes, and every slice
 fills a whole number of 16-beat bursts.
+A picture's output area must not overlap the header, slice table or slice
+data of a picture in flight. The decoded result is then undefined.
 
 2.10 Encoder
 ------------
