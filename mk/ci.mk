@@ -26,7 +26,7 @@ ci:
 
 .PHONY: ci-checks
 ci-checks: ci-lock test-model ci-function-lane ci-function-top sim-top-internal sim-top-internal-fault sim-top-awready-fault \
-           ci-lane-gpl check-floorplan check-floorplan-fault ci-early-lane ci-early-top
+           ci-lane-gpl check-floorplan check-floorplan-fault ci-early-lane ci-early-top antenna-gds-fault
 
 ## ci-lock           the locked limits are unchanged
 ci-lock:

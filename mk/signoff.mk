@@ -287,15 +287,18 @@ space := $(subst ,, )
 # lane's sign-off need only the lane. The views are written right after the
 # top's build, before any record enters the checkout. The RC agreement and
 # the own checks need both levels and run beside the top's sign-off, and
-# the records are copied into runs/ last.
+# the records are copied into runs/ last. The antenna deck on the lane's
+# GDS runs beside the top's build, and on the top's GDS beside its
+# sign-off.
 SIGNOFF_OWN_STEPS   := flat-timing flat-clock floorplan-routed ir-hierarchy scan-sim xcheck sim-top-long \
                        sim-top-internal stage-margins formal-mutants
 SIGNOFF_FAULT_STEPS := flat-timing-fault flat-clock-fault floorplan-routed-fault ir-hierarchy-fault \
                        scan-sim-fault xcheck-fault sim-top-internal-fault sim-top-awready-fault stage-margins-fault
 SIGNOFF_PHASE_1     := lane-final
-SIGNOFF_PHASE_2     := top-final+views+views-accuracy+views-accuracy-fault signoff-lane
+SIGNOFF_PHASE_2     := top-final+views+views-accuracy+views-accuracy-fault signoff-lane antenna-gds-lane
 SIGNOFF_PHASE_3     := signoff-top rc-agreement+rc-agreement-fault+rc-agreement-fault-resistance+long-nets+long-nets-fault \
-                       $(subst $(space),+,$(strip $(SIGNOFF_OWN_STEPS) $(SIGNOFF_FAULT_STEPS)))
+                       $(subst $(space),+,$(strip $(SIGNOFF_OWN_STEPS) $(SIGNOFF_FAULT_STEPS))) \
+                       antenna-gds-top+antenna-gds-fault
 SIGNOFF_PHASE_4     := records
 
 # One step: $$step, with its log, wall time and result line in the summary
@@ -324,7 +327,7 @@ for step in $(3); do \
     result=$(SIGNOFF_WORK)/steps/$$step.result; log=$(SIGNOFF_WORK)/steps/$$step.log; \
     if [ -f $$result ]; then cat $$result | tee -a $$summary; else echo "FAIL      - s  $$step no result" | tee -a $$summary; fi; \
     grep -q '^PASS' $$result 2>/dev/null || failed="$$failed $$step"; \
-    grep -E '^(SIGNOFF (PASS|OPEN|FAIL|PARTIAL|ERROR)|FLAT |CLOCK |ROUTED |IR |RC |LONG NET |MARGIN |VIEWS? |chain |[a-z-]+( [a-z]+)?: (PASS|FAIL|[0-9]+ passed))' $$log 2>/dev/null \
+    grep -E '^(SIGNOFF (PASS|OPEN|FAIL|PARTIAL|ERROR)|FLAT |CLOCK |ROUTED |IR |RC |LONG NET |MARGIN |ANTENNA |VIEWS? |chain |[a-z-]+( [a-z]+)?: (PASS|FAIL|[0-9]+ passed))' $$log 2>/dev/null \
         | sed 's/^/      /' >> $$summary; \
 done; \
 echo; cat $$summary; echo; \
@@ -340,7 +343,7 @@ signoff:
 
 ## signoff-own         every own check and its fault run on the existing databases
 signoff-own:
-	$(call SIGNOFF_SUMMARY,"$(subst $(space),+,$(strip $(SIGNOFF_OWN_STEPS) $(SIGNOFF_FAULT_STEPS)))",signoff-own,$(SIGNOFF_OWN_STEPS) $(SIGNOFF_FAULT_STEPS))
+	$(call SIGNOFF_SUMMARY,"$(subst $(space),+,$(strip $(SIGNOFF_OWN_STEPS) $(SIGNOFF_FAULT_STEPS))) antenna-gds-lane+antenna-gds-top+antenna-gds-fault",signoff-own,$(SIGNOFF_OWN_STEPS) $(SIGNOFF_FAULT_STEPS) antenna-gds-lane antenna-gds-top antenna-gds-fault)
 
 # ------------------------------------------------------------------
 # Records into runs/

@@ -68,3 +68,6 @@ export FULNEK_SPARE_GROUP = sg13g2_buf_4 sg13g2_mux2_2 sg13g2_nand2_2 sg13g2_nor
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Diodes at the SRAM inputs before global routing (flow/common/sram_diodes.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(LANE_DIR)/pre_global_route.tcl

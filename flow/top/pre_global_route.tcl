@@ -1,6 +1,6 @@
 # ==================================================================
 # pre_global_route.tcl
-# Routing grid and antenna diodes at the lane edges
+# Routing grid and antenna diodes at the lane edges and SRAM inputs
 # ==================================================================
 
 source $::env(FULNEK_TECHSETUP)/pre_global_route.tcl
@@ -75,6 +75,13 @@ foreach lane [$block getInsts] {
   }
 }
 puts "Antenna diodes at the lane edges: $count"
+
+# ------------------------------------------------------------------
+# Antenna diodes at the SRAM inputs
+# ------------------------------------------------------------------
+
+source $::env(FULNEK_FLOW_DIR)/common/sram_diodes.tcl
+puts "Antenna diodes at the SRAM inputs: [fulnek_sram_diodes $halo]"
 
 global_connect
 detailed_placement
