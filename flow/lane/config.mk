@@ -46,6 +46,7 @@ export CORE_AREA = 0 0 $(LANE_WIDTH) $(LANE_HEIGHT)
 
 export MACRO_PLACEMENT_TCL = $(LANE_DIR)/macros.tcl
 export MACRO_PLACE_HALO    = 10 10
+export FULNEK_MACRO_HALO   = $(MACRO_PLACE_HALO)
 export IO_CONSTRAINTS      = $(LANE_DIR)/pins.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/common/pin_keepout.tcl
 export PDN_TCL             = $(LANE_DIR)/pdn.tcl
