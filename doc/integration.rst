@@ -17,9 +17,9 @@ control over APB3 on ``pclk``. Its ports, registers and transfer rules are
 given in the interface specification, and its floorplan and budgets in the
 specification, sections 7 and 8.
 
-The block of release 1.4 is ``fulnek`` as the flow lays it out (flow
+The block of release 1.5 is ``fulnek`` as the flow lays it out (flow
 variant ``main``, sign-off configuration ``signoff/fulnek.toml``), built in
-the closing run T25 with lane L23. A write to DONE_COUNT clears it
+the closing run T26 with lane L24. A write to DONE_COUNT clears it
 (interface specification, section 3.3). In releases 1.0 to 1.2 a write to
 DONE_COUNT changes nothing, so software written for them must expect the
 clear.
@@ -81,7 +81,8 @@ which stand in the netlists and the GDS like any other cell. Their instance
 names begin with ``spare_r`` (for example ``spare_r0_c0_1_sg13g2_mux2_2``).
 Every input of a spare is tied low through a ``sg13g2_tielo`` of its own
 group, and its output is unconnected. No spare is used. The counts below
-are those of the closing run T25 (lane L23, top T25), ties included.
+are those of the closing runs T25 (lane L23, top T25) and T26 (lane L24,
+top T26), ties included.
 
 =====  ======  ======  ====  ======================================
 Level  Groups  Cells   Used  Cell kinds
@@ -120,8 +121,8 @@ on either side.
 
 The arrivals below were measured flat across the hierarchy from both
 levels' netlists and SPEF, with a ``sg13g2_buf_4`` driving the clock port.
-The slow corner is from ``make flat-clock`` in the closing run T25, on
-top T25 with lane L23. T25 does not run ``make flat-clock-corners``, so the
+The slow corner is from ``make flat-clock`` in the closing run T26, on
+top T26 with lane L24. T26 does not run ``make flat-clock-corners``, so the
 typical and fast rows are still those of the closing run T21 of release 1.2
 (lane L19), run on its build after it. Latest, earliest and mean are late
 arrivals with the 5% derate at every flop and SRAM clock pin, as the
@@ -131,10 +132,10 @@ skew column is the spread, latest less earliest.
 =======  ======  =========  =============  ===========  =========  ========
 Clock    Corner  Mean (ns)  Earliest (ns)  Latest (ns)  Skew (ns)  Run
 =======  ======  =========  =============  ===========  =========  ========
-clk      slow    3.893      3.665          4.148        0.484      T25, L23
+clk      slow    3.892      3.623          4.121        0.497      T26, L24
 clk      typ     2.731      2.571          2.892        0.321      T21, L19
 clk      fast    1.890      1.781          2.012        0.231      T21, L19
-pclk     slow    1.106      0.995          1.151        0.156      T25, L23
+pclk     slow    1.101      0.992          1.167        0.175      T26, L24
 pclk     typ     0.705      0.635          0.743        0.108      T21, L19
 pclk     fast    0.472      0.422          0.497        0.075      T21, L19
 =======  ======  =========  =============  ===========  =========  ========
@@ -284,10 +285,12 @@ reversed at hold. The model's ``clk`` pin is a lumped capacitance, where
 the netlist has the 0.11 pF clock net with its resistance, and the
 driving cell's delay into the two differs by that much. A chip that times
 the lane from its model should keep 15 ps of margin at the lane's ports.
-The flat timing of T25 across top T25 and lane L23 passed in both modes,
-with +0.679 ns of setup slack at the slow corner and +0.029 ns of hold
-slack at the fast one in functional mode (``make flat-timing``).
-The top's own sign-off, which reads the lane's model, passed on T25
+On the closing run T26 of release 1.5 the check passed again, with its
+largest differences at 8.2 ps (top) and 15.1 ps (lane); the tables above
+are T25's. The flat timing of T26 across top T26 and lane L24 passed in
+both modes, with +0.581 ns of setup slack at the slow corner and +0.040 ns
+of hold slack at the fast one in functional mode (``make flat-timing``).
+The top's own sign-off, which reads the lane's model, passed on T26
 (``SIGNOFF PASS fulnek: 30 passed``).
 
 Before the fix of runs/V1.rst, the models had been written with an ideal
@@ -334,8 +337,8 @@ its port during scan, and must be 0 in functional operation. ``scan_en``
 selects shift in every scan flop and enables every clock gate. The block
 has full scan with mux-D scan flops in 17 chains, shifted at 25 MHz. The
 chain lengths below were measured by the scan shift simulation
-(``make scan-sim``) of the closing run T25, on top T25 with lane L23, and
-are the same as on T16 and T21. Every chain shifted with no mismatch. The
+(``make scan-sim``) of the closing run T26, on top T26 with lane L24, and
+are the same as on T16, T21 and T25. Every chain shifted with no mismatch. The
 spare cells hold no flop, so they add no scan cell.
 
 =======  ======  =======  ======  ==============================================
@@ -380,7 +383,8 @@ address is accepted (interface specification, section 4.2).
 
 The outline of ``fulnek`` is 4127.04 um by 2063.88 um. Its signal pins lie
 on the edges and layers below, as the LEF view of the closing run T25
-gives them. Positions count from the southwest corner, along the edge, at
+gives them. The routed DEF of T26 places every one of the 361 pins where
+T25's does. Positions count from the southwest corner, along the edge, at
 the pin's centre. Except for ``clk``, the pin placer sets each pin's
 position inside its group's edge region on every layout, so the positions
 hold for this release only, and the chip takes each pin from its LEF view.
@@ -400,7 +404,7 @@ scan chain 16         2      west    Metal3  y 1690.50 to 2021.46  0.72 x 0.20
 scan chains 8 to 15   16     east    Metal3  y 1556.94 to 1573.74  0.72 x 0.20
 ====================  =====  ======  ======  ====================  ===========
 
-The lane, 994.08 um by 1553.58 um on L23 as on L19, has every signal pin
+The lane, 994.08 um by 1553.58 um on L24 as on L19, has every signal pin
 on its north edge on Metal4, facing the top's strip.
 
 9 Power and layers
@@ -451,7 +455,9 @@ is reported but not judged. Both levels are fed at their own supply pins.
 
 The figures below are from the closing run T25, on the databases of top
 T25 and lane L23, with the activity of the run's own workload simulation,
-at the typical corner (``make ir-hierarchy``).
+at the typical corner (``make ir-hierarchy``). On T26 the sums were
+0.506% (VSS) and 0.421% (VDD) at the workload, and 1.508% and 0.823% at
+the default activity, for 168.0 mW in the block.
 
 =================================  ==============  ================
 Figure                             Workload        Default activity
@@ -523,27 +529,34 @@ The chip must provide the following:
   neighbours that meet the port budgets from the same clock reference;
 * ``test_mode`` and ``scan_en`` at 0 in functional operation, and the 17 scan
   chains connected to the chip's scan access at 25 MHz;
-* ``VDD`` and ``VSS`` on the TopMetal2 pins.
+* ``VDD`` and ``VSS`` on the TopMetal2 pins;
+* an antenna diode (``sg13g2_antennanp``) beside each input pin of
+  ``fulnek`` and beside each gate that one of its outputs drives, because
+  its LEF abstract carries no antenna areas. The block's own nets were
+  judged on its merged GDS with every port undriven (``make antenna-gds``,
+  doc/techsetup.rst, section 3.9), as the top does for its lanes.
 
 11 Figures of the closing run
 =============================
 
-The figures below were measured on the closing run T25 of release 1.4
-(runs/T25.rst), on top T25 with lane L23, except where a figure names
+The figures below were measured on the closing run T26 of release 1.5
+(runs/T26.rst), on top T26 with lane L24, except where a figure names
 another run. Figures of the top that rest on the lane's abstract and timing
 models, or on the SRAMs' views, are estimates in that sense. The flat
-figures read both levels' netlists and SPEF. Sections 3 to 9 give T25's
-figures, except where a figure names another run.
+figures read both levels' netlists and SPEF. Sections 4 and 5 (reference
+arrivals and the models' interface tables) and the detailed tables of
+section 9 give T25's figures, as they say; T26's summary figures stand
+beside them.
 
 ==========================  ======================  ==============================
 Figure                      Limit or plan           Measured
 ==========================  ======================  ==============================
-Clock insertion delay       at most 5.1 ns          4.148 ns (clk), 1.151 ns
+Clock insertion delay       at most 5.1 ns          4.121 ns (clk), 1.167 ns
                                                     (pclk), slow corner, flat
                                                     (section 3)
-Clock skew                  at most 0.7 ns          0.484 ns (clk), 0.156 ns
+Clock skew                  at most 0.7 ns          0.497 ns (clk), 0.175 ns
                                                     (pclk), slow corner, flat
-Static IR drop              at most 3% per rail     0.506% (VSS) and 0.446%
+Static IR drop              at most 3% per rail     0.506% (VSS) and 0.421%
                                                     (VDD) at the workload's
                                                     activity, lane plus top;
                                                     1.508% (VSS) at the default
@@ -551,49 +564,52 @@ Static IR drop              at most 3% per rail     0.506% (VSS) and 0.446%
                                                     (section 9)
 Outline                     2:1, fixed at RTL       4127.04 um x 2063.88 um
                             freeze
-Partition utilization       53%                     52.88% in the lane
+Partition utilization       53%                     52.94% in the lane, the 167
+                                                    SRAM diodes included
 Channels between            at most 30 um           29.76 um between lanes,
 partitions                                          11.34 um from each lane to
                                                     the top's strip
-Cell count                  78,000 planned          27,238 placed at the top
-                                                    and 27,250 in each lane,
+Cell count                  78,000 planned          27,521 placed at the top
+                                                    and 27,420 in each lane,
                                                     spare cells included
-Power at the workload       none                    168.2 mW for the block, the
-                                                    top's 22.6 mW plus four lanes
-                                                    of 36.2 to 36.5 mW, each from
+Power at the workload       none                    168.0 mW for the block, the
+                                                    top's 22.4 mW plus four lanes
+                                                    of 36.3 to 36.5 mW, each from
                                                     its own netlist at the
                                                     typical corner (section 9);
                                                     an upper bound, since logic
                                                     without an RTL name takes
                                                     propagated activity. The
                                                     sign-off command's power
-                                                    check gives 125.0 mW for the
+                                                    check gives 124.8 mW for the
                                                     top, counting each lane at
                                                     the 25.98 mW of the lane's
                                                     own run, and 26.0 mW for a
                                                     lane alone
+Antenna ratio on the GDS    technology LEF: 200     no gate over either limit in
+                            (metal), 20 (via)       the lane's or the top's
+                                                    merged GDS
+                                                    (``make antenna-gds``)
 Pin positions                                       section 8
-Timing-model accuracy       within 20 ps            top 4.6 ps, lane 15.0 ps
+Timing-model accuracy       within 20 ps            top 8.2 ps, lane 15.1 ps
                                                     (section 5)
 ==========================  ======================  ==============================
 
-The closing run T25 leaves the items below open.
+The closing run T26 leaves the items below open.
 
 * The RC agreement of the technology set-up (its section 3.3) is not met on
-  net delay at either level. 232 of the lane's 1,022 nets routed over
-  200 um lie within 10% of their extracted delay (22.7%), and 767 of the
-  top's 3,628 (21.1%), against 90%. The setup WNS of the estimate lies
-  0.108 ns (lane) and 0.119 ns (top) from the extracted figure, within the
+  net delay at either level. 252 of the lane's 1,022 nets routed over
+  200 um lie within 10% of their extracted delay (24.7%), and 665 of the
+  top's 3,585 (18.5%), against 90%. The setup WNS of the estimate lies
+  0.091 ns (lane) and 0.085 ns (top) from the extracted figure, within the
   0.26 ns allowed. The miss concerns the parasitic estimate that the flow
   uses before detailed routing. Sign-off, the flat checks and the views use
   the extraction, so it does not change the block's views or timing.
-* ``make long-nets`` misses at the top. One of its 3,628 nets routed over
-  200 um, ``net8189``, is driven by a ``sg13g2_buf_1``, which the long-net
-  rule of the technology set-up (section 3.7) does not allow. The lane
-  passes (none of its 1,024 such nets).
+* The sign-off command's antenna check does not see inside the lanes and
+  SRAMs, and ``make antenna-gds`` stands in for it (a 'tool:' row of
+  signoff/pending). It passes on both levels in T26.
 * The top bench's run time, against the sign-off command's aim of 40 s,
-  which is not a target of the specification. The twelve runs took 49.5 s
-  together (the sum of ``walltime`` in the command's run logs), beside the
-  own checks of the same phase, against 34.9 s in T21 and 44.7 s in T18.
-  The figure follows the machine's load. It does not change the block's
-  interface or timing.
+  which is not a target of the specification. The twelve runs took 80 s
+  together in T26, beside the own checks, the antenna deck and CI, against
+  49.5 s in T25 and 34.9 s in T21. The figure follows the machine's load.
+  It does not change the block's interface or timing.

@@ -169,6 +169,11 @@ T24    L22     cts        +0.762    0.000     +2.975    +0.058     n/a       n/a
 T24    L22     grt        +0.763    0.000     +2.979    +0.070     0         n/a    n/a     n/a        n/a
 L23    own     eco        +0.864    0.000     +3.907    +0.052     0         0      27,250  507,183    52.9%
 T25    L23     routed     +0.725    0.000     +2.965    +0.029     0         0      27,238  591,785    85.2%
+L24    own     eco        +0.879    0.000     +3.913    +0.048     0         0      27,420  508,097    52.9%
+T26    L24     placed     +1.073    0.000     +3.343    -0.553     n/a       n/a    n/a     n/a        n/a
+T26    L24     cts        +0.674    0.000     +2.948    +0.068     n/a       n/a    n/a     n/a        n/a
+T26    L24     grt        +0.616    0.000     +2.937    +0.040     0         n/a    n/a     n/a        n/a
+T26    L24     routed     +0.613    0.000     +2.924    +0.040     0         0      27,521  593,761    85.2%
 =====  ======  =========  ========  ========  ========  =========  ========  =====  ======  =========  =====
 
 Cells and area are the standard cells of the level itself. Utilization
@@ -235,6 +240,10 @@ The runs that decided something have a record of their own:
   its fault runs on lane run L22, and why the estimate misses it.
 - T25.rst: ``make signoff`` of commit ``2268af1`` from a clean checkout
   (L23 and T25), the closing run of release 1.4, and its release runs.
+- T26.rst: ``make signoff`` of commit ``0a5884f`` from a clean checkout
+  (L24 and T26), the closing run of release 1.5 with the SRAM input diodes
+  and the antenna check on the GDS, the check on a rebuild of release 1.4,
+  and the release runs.
 
 L12 (the tree builder's level balancing) wrote L11's database again and
 has no row of its own. L15 is L14 built again in the closing run T16,
@@ -260,6 +269,12 @@ carries ECO 1 and the write master's fix of review item R18. L22 is the
 lane of runs/RC4.rst. L23 and T25 are the closing run of release 1.4
 (runs/T25.rst), ``make signoff`` of commit ``2268af1``; their databases
 equal L22 and T24's, so only the routed rows are given.
+
+L24 and T26 are the closing run of release 1.5 (runs/T26.rst), ``make
+signoff`` of commit ``0a5884f``. L24 is L23 up to its clock tree, with equal
+stage rows there, and then has a diode at each driven SRAM input; its ECO
+row is given. T26 is built on L24's views and differs from T25 from
+placement on.
 
 L18, T19 and T20 are the first runs of release 1.2's flow (runs/RC3.rst):
 repeaters on the lane, strong drivers on long nets and shared reset ties.

@@ -8,49 +8,68 @@ write master. Its four lanes are one hardened partition, `fulnek_lane`, placed
 four times. Each lane holds two decode streams that share one two-stage binary
 arithmetic decoder. Software queues pictures over APB3 on its own clock.
 
-![Routed top level, closing run T25](runs/fulnek_final.png)
+![Routed top level, closing run T26](runs/fulnek_final.png)
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is commit `2268af1`. It mends two faults of release 1.3.
+Release 1.5 is commit `0a5884f`. It mends antenna faults of release 1.4
+that the sign-off command does not see.
 
-- The AXI4 write master held `m_axi_wvalid` low until its burst's address
-  had been accepted, which AXI4 forbids (ARM IHI 0022, section A3.3.1).
-  With a write slave that asserts `m_axi_awready` only together with
-  `m_axi_wvalid`, the block hung on its first burst. `m_axi_wvalid` is now
-  the write data FIFO's non-empty flag, and the beats keep the order of
-  their addresses (doc/interface.rst, section 4.2). The top bench's run
-  `data_first` uses such a slave, and `make sim-top-awready-fault` shows
-  that it fails on the old RTL. The read master had no such dependency.
-- The RC agreement judged each long net's stage delay, in which the
-  driver's own delay hid the wire's error. It now judges the net delay,
-  from the driver's output pin to the latest load pin (specification,
-  section 8.5). Judged so, the agreement is missed at both levels (see
-  Status).
-
-The top is laid out again from RTL that carries both the write master's fix
-and ECO 1's DONE_COUNT clear of release 1.3, so the hand-off is the top
-`fulnek` itself. ECO 1's patches, scripts, make files and sign-off
-configuration stay in eco/eco1/, outside `make` and CI. They run at commit
-`7ef0a53`, the commit of release 1.3. The lane is unchanged: its final
-DEF equals release 1.3's byte for byte.
+- On the top's GDS of release 1.4, with the lanes and SRAMs merged in, two
+  input nets of the 256x64 SRAM of packer 1
+  (`g_packer[1].u_packer.u_sram.u_macro`), whose gates lie among its
+  address inputs, broke the technology LEF's antenna rule from Metal4 on, at cumulative ratios of 218.6 and 203.4
+  against 200. The new check below measured them on a rebuild of commit
+  `c7c5174`, whose top DEF equals T25's byte for byte (SHA-1 `ece2bc58`).
+  `check_antennas` passed them, since it judges an SRAM by its LEF. Every
+  SRAM input that logic drives now gets an `sg13g2_antennanp` beside its
+  pin before global routing, at both levels: 167 in each lane and 306 at
+  the top, beside the 571 that the top already put at the lane edges
+  (flow/common/sram_diodes.tcl).
+- `make antenna-gds` runs the kit's antenna deck on each level's merged
+  GDS, in a copy made stricter at run time so that a diode or driver
+  counts only from the metal that joins it (doc/techsetup.rst, section
+  3.9). It stands in for the sign-off command's antenna check, which a row
+  of signoff/pending states as a 'tool:' item. Its fault run
+  (`make antenna-gds-fault`, in CI too) must catch an inverter with a
+  long wire and one whose driver only Metal3 joins, which the kit's own
+  deck passes, and must pass a third with a diode.
 
 One `make signoff SIGNOFF_RECORD=--record` from a clean checkout of it
-(closing run T25, runs/T25.rst) built the lane (L23) and the top (T25) to
+(closing run T26, runs/T26.rst) built the lane (L24) and the top (T26) to
 GDS, wrote the hand-off views, ran the sign-off command at `fulnek_lane`
 and `fulnek`, and every own check with its fault runs.
 
-- `fulnek_lane` (L23) ends its whole `signoff run` in **SIGNOFF PASS** (29
-  checks passed), and its `--release` run too (30 passed).
-- `fulnek` (T25) ends its whole `signoff run` in **SIGNOFF PASS** (30
-  checks passed), and its `--release` run too (31 passed).
-- Two own checks miss, so the block is **not signed off** by this run, and
-  item 7 of the requirements is not met: the RC agreement on net delay at
-  both levels, and the long-net driver rule at the top (one net). The run's
-  summary reads `signoff: FAIL, rc-agreement long-nets` (8,313 s on 15
-  cores). Every other own step passed, and every fault run was caught.
-- The views' manifest names the clean commit `2268af1` and the top's flow
+- `fulnek_lane` (L24) ends its whole `signoff run` in **SIGNOFF PASS** (29
+  checks passed); its `--release` run is given in runs/T26.rst, section 6.
+- `fulnek` (T26) ends its whole `signoff run` in **SIGNOFF PASS** (30
+  checks passed); its `--release` run is given in runs/T26.rst, section 6.
+- `make antenna-gds` finds no gate over the limit on either level's GDS.
+- One own check misses, so the block is **not signed off** by this run,
+  and item 7 of the requirements is not met: the RC agreement on net delay
+  at both levels. The run's summary reads `signoff: FAIL, rc-agreement`
+  (14,694 s on 15 cores, with other work beside it). Every other own step
+  passed, and every fault run was caught. The long-net driver rule, which
+  missed at the top in T25, passes in this layout (see Status).
+- The views' manifest names the clean commit `0a5884f` and the top's flow
   variant `main`.
+
+## Release 1.4
+
+Release 1.4 is commit `2268af1`, built by the closing run T25, whose
+`signoff run` and `--release` runs passed at both levels while two own
+checks missed (runs/T25.rst). It mended two
+faults of release 1.3: the AXI4 write master held `m_axi_wvalid` low until
+its burst's address had been accepted, which AXI4 forbids (ARM IHI 0022,
+section A3.3.1), and the RC agreement judged each long net's stage delay,
+in which the driver's own delay hid the wire's error. It judges the net
+delay since (specification, section 8.5). The top was laid out again from
+RTL that carries both the write master's fix and ECO 1's DONE_COUNT clear
+of release 1.3, so the hand-off is the top `fulnek` itself. ECO 1's
+patches, scripts, make files and sign-off configuration stay in eco/eco1/,
+outside `make` and CI, and run at commit `7ef0a53`. On release 1.4's top
+GDS two SRAM input nets break the antenna rule (see release 1.5). It
+stays buildable from its commit.
 
 ## Release 1.3
 
@@ -104,7 +123,7 @@ committed.
 ## Targets and results
 
 The table gives each target of the specification against the closing run
-T25 of release 1.4 (commit `2268af1`, runs/T25.rst; lane L23, top T25)
+T26 of release 1.5 (commit `0a5884f`, runs/T26.rst; lane L24, top T26)
 unless a row names another run. Stage figures are the flow's estimates at
 the slow corner with 5% derates and 0.26 ns setup uncertainty; after global
 route they are the coupling-aware estimate with its pin term
@@ -117,36 +136,37 @@ target of the specification, and its bound, if any, names its source.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock | 8.62 ns (116 MHz) | 8.62 ns in every run | all |
-| Setup slack after placement | at least 0.86 ns | lane +0.949 ns, top +1.081 ns | L23, T25 |
-| Setup slack after clock tree | at least 0.43 ns | lane +0.898 ns, top +0.762 ns | L23, T25 |
-| Setup slack after global route | at least 0.17 ns | lane +0.859 ns, top +0.763 ns | L23, T25 |
-| Hold from clock tree synthesis on | met | lane +0.080 ns, top +0.058 ns after the tree (fast) | L23, T25 |
-| Lane setup and hold, routed, every corner | met | +0.864 ns and +0.052 ns | L23, `signoff run` |
-| Top setup and hold, routed, every corner (lane models) | met | +0.725 ns and +0.029 ns | T25, `signoff run` |
-| Slew, capacitance and fanout | met | met at both levels | L23, T25, `signoff run` |
-| Flat setup and hold, functional mode | met | +0.679 ns (slow), +0.029 ns (fast) | T25, `make flat-timing` |
-| Flat setup and hold, shift mode | met | +3.023 ns (slow), +0.029 ns (fast) | T25, `make flat-timing` |
-| Clock insertion delay | at most 5.1 ns | 4.148 ns (clk), 1.151 ns (pclk) | T25, `make flat-clock` |
-| Clock skew across the hierarchy | at most 0.7 ns | 0.484 ns (clk), 0.156 ns (pclk) | T25, `make flat-clock` |
-| Static IR drop | 3% per rail, shared | lane 0.476% plus top 0.030% = 0.506% (VSS) at the workload's activity; 1.508% at the default activity, a stated bound | T25, `make ir-hierarchy` |
-| Power at the workload | none | 168.2 mW for the block: top 22.6 mW plus four lanes of 36.2 to 36.5 mW, each from its own netlist (an upper bound) | T25, `make ir-hierarchy` |
-| Lane utilization | 53% at the routed database | 52.88%, spares counted | L23, `signoff run` |
-| Channels between partitions | at most 30 um | 29.76 um between lanes, 11.34 um to the strip | T25, `make floorplan-routed` |
-| Outline | 2:1, fixed at RTL freeze | 4127.04 x 2063.88 um (lane 994.08 x 1553.58 um) | T25, `make floorplan-routed` |
-| RC agreement, setup WNS | within 0.26 ns | lane 0.108 ns apart, top 0.119 ns apart | L23, T25, `make rc-agreement` |
-| RC agreement, long nets, net delay | 90% within 10% | **not met**: lane 22.7% (232 of 1,022), top 21.1% (767 of 3,628); the estimate's net delays are about 20% low (see Status) | L23, T25, `make rc-agreement` |
-| Drivers of nets over 200 um | none (release 1.2's own rule: no x1 driver) | **missed at the top**: 1 of 3,628 nets (net8189, 200.5 um); lane none of 1,024 | L23, T25, `make long-nets` |
-| Timing models against netlist and SPEF | none (the project's own bound: within 20 ps) | top 4.6 ps, lane 15.0 ps | T25, `make views-accuracy` |
+| Setup slack after placement | at least 0.86 ns | lane +0.949 ns, top +1.073 ns | L24, T26 |
+| Setup slack after clock tree | at least 0.43 ns | lane +0.898 ns, top +0.674 ns | L24, T26 |
+| Setup slack after global route | at least 0.17 ns | lane +0.859 ns, top +0.616 ns | L24, T26 |
+| Hold from clock tree synthesis on | met | lane +0.080 ns, top +0.068 ns after the tree (fast) | L24, T26 |
+| Lane setup and hold, routed, every corner | met | +0.879 ns and +0.048 ns | L24, `signoff run` |
+| Top setup and hold, routed, every corner (lane models) | met | +0.613 ns and +0.040 ns | T26, `signoff run` |
+| Slew, capacitance and fanout | met | met at both levels | L24, T26, `signoff run` |
+| Flat setup and hold, functional mode | met | +0.581 ns (slow), +0.040 ns (fast) | T26, `make flat-timing` |
+| Flat setup and hold, shift mode | met | +2.912 ns (slow), +0.040 ns (fast) | T26, `make flat-timing` |
+| Clock insertion delay | at most 5.1 ns | 4.121 ns (clk), 1.167 ns (pclk) | T26, `make flat-clock` |
+| Clock skew across the hierarchy | at most 0.7 ns | 0.497 ns (clk), 0.175 ns (pclk) | T26, `make flat-clock` |
+| Static IR drop | 3% per rail, shared | lane 0.476% plus top 0.030% = 0.506% (VSS) at the workload's activity; 1.508% at the default activity, a stated bound | T26, `make ir-hierarchy` |
+| Power at the workload | none | 168.0 mW for the block: top 22.4 mW plus four lanes of 36.3 to 36.5 mW, each from its own netlist (an upper bound) | T26, `make ir-hierarchy` |
+| Lane utilization | 53% at the routed database | 52.94%, spares and the 167 SRAM diodes counted | L24, `signoff run`, `make floorplan-routed` |
+| Channels between partitions | at most 30 um | 29.76 um between lanes, 11.34 um to the strip | T26, `make floorplan-routed` |
+| Outline | 2:1, fixed at RTL freeze | 4127.04 x 2063.88 um (lane 994.08 x 1553.58 um) | T26, `make floorplan-routed` |
+| RC agreement, setup WNS | within 0.26 ns | lane 0.091 ns apart, top 0.085 ns apart | L24, T26, `make rc-agreement` |
+| RC agreement, long nets, net delay | 90% within 10% | **not met**: lane 24.7% (252 of 1,022), top 18.5% (665 of 3,585); the estimate's net delays are about 20% low (see Status) | L24, T26, `make rc-agreement` |
+| Drivers of nets over 200 um | none (release 1.2's own rule: no x1 driver) | none of 3,585 at the top and none of 1,024 in the lane; the top has no pass on routed length (see Status) | L24, T26, `make long-nets` |
+| Antenna ratio on the merged GDS | the technology LEF's 200 (metal) and 20 (via), cumulative | no gate over either limit at both levels; 2 nets at 218.6 and 203.4 on release 1.4's top | L24, T26, `make antenna-gds` (runs/T26.rst, section 4) |
+| Timing models against netlist and SPEF | none (the project's own bound: within 20 ps) | top 8.2 ps, lane 15.1 ps | T26, `make views-accuracy` |
 | Throughput | at least 3200 bins per 1000 cycles | 3906 | bench `+test=workload` |
 | Lane throughput, both streams busy | one bin per cycle | 995 bins per 1000 cycles | lane bench `+case=lane_basic` |
-| Lane cells | 16,000 planned | 20,185 logic cells (+26.2%), 27,250 placed with 270 spares | L23 |
-| Top cells | 14,000 planned | 15,031 logic cells (+7.4%), 27,238 placed with 1,302 spares | T25, `signoff run` |
-| Scan shift through every chain | passes | 4 lane chains and 17 top chains | T25, `make scan-sim` |
-| No control output unknown after reset | passes | passes | T25, `make xcheck` |
-| AXI4 write channel with a slave that waits for WVALID | completes (AXI4, section A3.3.1) | run `data_first` passes; fails on the old write master (`make sim-top-awready-fault`) | T25, `make sim-top-internal`, CI |
-| Coverage, mutants | 90% lines and branches; 26 and 14 (the sign-off command's bars) | lane 98.8% / 98.1%, 26 and 16; top 99.3% / 98.5%, 28 and 17 | L23, T25, `signoff run` |
-| Surviving mutants | a better test or a proof | 1 caught by the run `odd`, 4 proved equivalent, 6 argued equivalent, 3 changing only cycle timing caught by the checks inside the design (runs/M1.rst) | T25, `make formal-mutants`, `make sim-top-internal` |
-| Top bench runs, together | none (the sign-off command's aim: under 40 s) | 49 s (open, see below) | T25, `signoff run` bench |
+| Lane cells | 16,000 planned | 20,185 logic cells (+26.2%), 27,420 placed with 270 spares | L24 |
+| Top cells | 14,000 planned | 15,031 logic cells (+7.4%), 27,521 placed with 1,302 spares | T26, `signoff run` |
+| Scan shift through every chain | passes | 4 lane chains and 17 top chains | T26, `make scan-sim` |
+| No control output unknown after reset | passes | passes | T26, `make xcheck` |
+| AXI4 write channel with a slave that waits for WVALID | completes (AXI4, section A3.3.1) | run `data_first` passes; fails on the old write master (`make sim-top-awready-fault`) | T26, `make sim-top-internal`, CI |
+| Coverage, mutants | 90% lines and branches; 26 and 14 (the sign-off command's bars) | lane 98.8% / 98.1%, 26 and 16; top 99.3% / 98.5%, 28 and 17 | L24, T26, `signoff run` |
+| Surviving mutants | a better test or a proof | 1 caught by the run `odd`, 4 proved equivalent, 6 argued equivalent, 3 changing only cycle timing caught by the checks inside the design (runs/M1.rst) | T26, `make formal-mutants`, `make sim-top-internal` |
+| Top bench runs, together | none (the sign-off command's aim: under 40 s) | 80 s beside other work (open, see below) | T26, `signoff run` bench |
 
 ## Status
 
@@ -160,38 +180,55 @@ long-net rules and the spare cells, scan swap and stitching, both levels
 through routing to GDS, the lane's routed ECO, the top's clock trunk,
 H-tree and clock gate balance, the hand-off views and their timing models'
 accuracy, the project's own sign-off scripts, and the stage-margin check,
-all in `make signoff`. The sign-off command passes at both levels in T25.
-The block is not signed off, because two own checks miss. Three rows stand
-in signoff/pending:
+all in `make signoff`, with the antenna diodes at the SRAM inputs and the
+antenna check on the merged GDS. The sign-off command passes at both levels
+in T26. The block is not signed off, because one own check misses. Three
+rows stand in signoff/pending:
 
 - The RC agreement on long nets (requirements item 7, specification
-  section 8.5), judged on net delay: 22.7% of the lane's and 21.1% of the
-  top's nets over 200 um within 10%, against 90%. The setup WNS agrees
-  (0.108 and 0.119 ns apart, limit 0.26 ns). The estimate's net delays are
-  low by a median of 18.6% and 21.1%. On the lane its resistance from the
-  driver to the latest load is 12.1% low while each net's total agrees, its
-  capacitance is 11 to 21% low on strongly coupled nets, and its own
-  Steiner tree places resistance and capacitance differently from the
-  routed net, so that even exact path resistance and capacitance per net
-  would put only 73.1% within 10% (runs/RC4.rst). No table value can meet
-  the limit, so the per-layer and via tables are handed over as they are,
-  with this figure.
-- The long-net driver rule at the top: one net (net8189, 200.5 um) keeps an
-  x1 driver, because legalization after the rule's last pass moved its
-  loads apart and the top has no pass on routed length (runs/T25.rst).
-  This rule is the project's own, not a target of the specification.
-- The top bench's runs, against the sign-off command's aim of 40 s: 49 s
-  in T25 beside the own checks, 39.0 s in T23; the figure follows the
-  machine's load (runs/B1.rst). This is not a target of the specification.
+  section 8.5), judged on net delay: 24.7% of the lane's and 18.5% of the
+  top's nets over 200 um within 10% in T26, against 90%. The setup WNS
+  agrees (0.091 and 0.085 ns apart, limit 0.26 ns). In T25 the estimate's
+  net delays were low by a median of 18.6% (lane) and 21.1% (top). On the
+  lane its resistance from the driver to the latest load is 12.1% low
+  while each net's total agrees, its capacitance is 11 to 21% low on
+  strongly coupled nets, and its own Steiner tree places resistance and
+  capacitance differently from the routed net, so that even exact path
+  resistance and capacitance per net would put only 73.1% within 10%
+  (runs/RC4.rst). No table value can meet the limit, so the per-layer and
+  via tables are handed over as they are, with this figure.
+- The sign-off command's antenna check (a 'tool:' row): it runs
+  `check_antennas` on the database, which sees of a lane or an SRAM only
+  what its LEF states, and it passed release 1.4's top, whose GDS has two
+  nets over the limit. `make antenna-gds` stands in for it: the kit's
+  antenna deck, made stricter at run time, on each level's merged GDS
+  (doc/techsetup.rst, section 3.9). It finds no gate over the limit in
+  T26.
+- The top bench's runs, against the sign-off command's aim of 40 s: 80 s
+  in T26 beside the own checks, the antenna deck and CI, 49 s in T25 and
+  39.0 s in T23; the figure follows the machine's load (runs/B1.rst). This
+  is not a target of the specification.
+
+The long-net driver rule passes at both levels in T26, so its row of
+release 1.4 is gone. The top still has no pass on routed length, such as
+the lane's routed ECO, so a net that the legalization after the rule's
+last pass stretches (net8189 in T25, runs/T25.rst) can miss it again in
+another layout.
+
+Weaknesses of the antenna work, left as they are (runs/T26.rst, section
+7): the check reads 218.6 where an earlier reading of the same GDS gave
+221 for the net of `A_ADDR[4]`, unexplained; SRAM inputs tied to a constant rest on their
+tie cells, which the check judges but the flow does not enforce; and the
+SRAM diode procedure is a block hook in flow/common, which a next block
+copies beside flow/techsetup.
 
 ECO 1 of release 1.3 (eco/eco1/: its RTL and testbench patches, spare plan,
 scripts, make files and sign-off configuration) is no longer needed, since
 the RTL carries its change. Its files stay in the tree outside `make` and
 CI, and run at commit `7ef0a53`.
 
-CI passed on a clean clone with an empty HOME on commit `d7fa3d5` (the
-release commit plus run records) in 807 s, beside the closing run, and on
-`904c8b2`, the release records, in 1112 s beside the release runs.
+CI passed on a clean clone with an empty HOME on commit `0a5884f`, the
+release commit, in 1027 s beside the closing run.
 
 ## RTL freeze
 
@@ -234,8 +271,8 @@ design, bench, coverage and mutant checks at both levels, the top runs with
 the checks bound inside the design and their fault run, the fault run of the
 run `data_first` on the old write master, the lane's flow through global
 placement with its constraint, macro and supply checks, the floorplan and
-scan check with its bad-input test, and `signoff run --early` at both
-levels.
+scan check with its bad-input test, `signoff run --early` at both levels,
+and the fault run of the antenna check on the GDS.
 
     make signoff
 
@@ -248,8 +285,10 @@ with its fault runs, then the project's own checks: flat timing across the
 hierarchy, clock insertion delay and skew, the routed floorplan figures, IR
 drop across the hierarchy, the scan shift simulation, the four-state
 simulation, the long 1920x1088 run, the top runs with the checks inside the
-design, and the recorded stage margins, each with its fault run. It takes
-about two hours on 15 cores and fails unless every step passes. The layout
+design, the recorded stage margins and the antenna deck on both levels'
+GDS (`make antenna-gds`), each with its fault run. It took 8,313 s on 15
+cores in T25 and 14,694 s in T26 with other work beside it, and fails
+unless every step passes. The layout
 pictures are written into build/pictures, and the views are written before
 anything is copied into the checkout, so that their manifest names a clean
 commit. The last step, `make records`, copies the pictures into runs/. After
