@@ -207,8 +207,16 @@ from the own checks; the routed figures from the sign-off command.
 ==============
 
 The ``--release`` runs on the same build, each with its own ``--out``,
-began at 09:27 UTC, after the run's records. Their verdicts are added here
-when they end.
+began at 09:27 UTC, after the run's records, and ran side by side with CI
+beside them. Their record checks compare with runs/signoff.csv as this run
+recorded it.
+
+=================  ===============================  ======
+Configuration      Verdict                          Time
+=================  ===============================  ======
+``fulnek_lane``    SIGNOFF PASS, 30 passed          1980 s
+``fulnek``         SIGNOFF PASS, 31 passed          2565 s
+=================  ===============================  ======
 
 7 Not done or open
 ==================

@@ -41,9 +41,9 @@ GDS, wrote the hand-off views, ran the sign-off command at `fulnek_lane`
 and `fulnek`, and every own check with its fault runs.
 
 - `fulnek_lane` (L24) ends its whole `signoff run` in **SIGNOFF PASS** (29
-  checks passed); its `--release` run is given in runs/T26.rst, section 6.
+  checks passed), and its `--release` run too (30 passed).
 - `fulnek` (T26) ends its whole `signoff run` in **SIGNOFF PASS** (30
-  checks passed); its `--release` run is given in runs/T26.rst, section 6.
+  checks passed), and its `--release` run too (31 passed).
 - `make antenna-gds` finds no gate over the limit on either level's GDS.
 - One own check misses, so the block is **not signed off** by this run,
   and item 7 of the requirements is not met: the RC agreement on net delay
@@ -228,7 +228,8 @@ the RTL carries its change. Its files stay in the tree outside `make` and
 CI, and run at commit `7ef0a53`.
 
 CI passed on a clean clone with an empty HOME on commit `0a5884f`, the
-release commit, in 1027 s beside the closing run.
+release commit, in 1027 s beside the closing run, and on `55fca7b`, the
+run's records, in 1460 s beside the release runs.
 
 ## RTL freeze
 
